@@ -2,12 +2,12 @@
 package rfs_pkg;
 
   // SIZES
-  localparam int WINDOW_DEPTH = 32;            // reorder window entries, 24 to 48
+  localparam int WINDOW_DEPTH = 24;            // reorder window entries, 24 to 48
   localparam int ENTRY_BITS = $clog2(WINDOW_DEPTH);
   localparam int MISS_SLOTS = 32;              // one AXI ID each
   localparam int LINES = 256;                  // 128 sets of two ways
   localparam int PIECE_LINES = 16;
-  localparam int OUT_CREDITS = 8;              // aligner output queue depth
+  localparam int OUT_CREDITS = 6;              // aligner output queue depth
 
   // LINE KEY
   typedef struct packed {

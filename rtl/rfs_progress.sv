@@ -42,10 +42,11 @@ module rfs_progress
   end
 
   // RESTORE
-  // A restore is held one cycle and then applied only if no strobe of its slot
-  // is in the port register, so a strobe that reaches the port in the same
-  // cycle as the restore, or earlier, wins and the restore is dropped. A strobe
-  // of another slot holds the restore, because the event is one a cycle.
+  // A restore is held one cycle. A strobe of its slot in the port register wins
+  // and the restore is dropped, and a strobe of another slot holds it, because
+  // the event is one a cycle. The generation is written even when a strobe came
+  // first, since the parity of the restarts before rst_n is lost, but the rows
+  // are written only while no strobe has reached the slot.
   logic       held_valid;
   logic [3:0] held_slot;
   logic [8:0] held_rows;
@@ -58,7 +59,7 @@ module rfs_progress
   assign restore_ready = !held_valid;
   assign held_blocked = strobe_valid && strobe_slot != held_slot;
   assign held_done = held_valid && !held_blocked;
-  assign restore_apply = held_valid && !strobe_valid && !progress_updated[held_slot];
+  assign restore_apply = held_valid && !strobe_valid;
   assign strobe_restart = strobe_rows == 9'd0;
 
   always_ff @(posedge clk) begin
@@ -108,7 +109,7 @@ module rfs_progress
         gen <= gen ^ strobe_restart;
         updated <= 1'b1;
       end else begin
-        rows <= held_rows;
+        rows <= updated ? rows : held_rows;
         gen <= held_gen;
       end
     end
@@ -136,7 +137,7 @@ module rfs_progress
       update_restart <= strobe_restart;
     end else if (restore_apply) begin
       update_slot <= held_slot;
-      update_rows <= held_rows;
+      update_rows <= progress_updated[held_slot] ? progress_rows[held_slot] : held_rows;
       update_gen <= held_gen;
       update_restart <= 1'b0;
     end

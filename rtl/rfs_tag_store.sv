@@ -186,7 +186,8 @@ module rfs_tag_store
 
       line_live[i] = state_update[i][1] ? !doomed_update[i] : state_update[i][0];
       line_ready[i] = state_update[i] == VALID;
-      line_free[i] = !state_update[i][1] && line_pins[i] == 6'd0 && !touch[i];
+      // A waiting line with no pins was left unread by a piece that a restart released.
+      line_free[i] = state_update[i] != FILLING && line_pins[i] == 6'd0 && !touch[i];
     end
   end
 

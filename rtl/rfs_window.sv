@@ -416,7 +416,7 @@ module rfs_window
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       want_line[e] = needs_fill[e] & ~requested[e];
-      want[e] = busy[e] && met[e] && |want_line[e];
+      want[e] = busy[e] && met[e] && !stale[e] && |want_line[e];
       want_upper[e] = want[e] && ENTRY_BITS'(e) >= fetch_turn;
     end
   end
@@ -594,7 +594,7 @@ module rfs_window
         end
       end
 
-      ready_next[e] = busy_next[e] && !building_next[e] && met_next[e] && !(|needs_fill_next[e]);
+      ready_next[e] = busy_next[e] && !building_next[e] && met_next[e] && (stale_next[e] || !(|needs_fill_next[e]));
     end
   end
 
@@ -633,7 +633,15 @@ module rfs_window
 
 `ifndef SYNTHESIS
   // CHECKS
+  // The checks wait for the first reset, since a random start state means nothing.
   header_t result_header;
+  logic    reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_comb begin
     result_header = '0;
@@ -643,14 +651,14 @@ module rfs_window
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && alloc_valid && !free_valid) begin
+    if (reset_seen && reset_n && alloc_valid && !free_valid) begin
       $error("allocation without a free entry");
     end
-    if (reset_n && result_valid && !(busy[result_entry] && building[result_entry])) begin
+    if (reset_seen && reset_n && result_valid && !(busy[result_entry] && building[result_entry])) begin
       $error("lookup result for entry %0d, which is not being built", result_entry);
     end
     for (int c = 0; c < 4; c++) begin
-      if (reset_n && result_valid && result_header.cols_m1 >= 2'(c)
+      if (reset_seen && reset_n && result_valid && result_header.cols_m1 >= 2'(c)
           && result_index[c][7:1] != set_of(result_header.row[4:0] + {3'd0, result_row},
                                             result_header.col[4:0] + 5'(c), result_header.plane)) begin
         $error("line index %h of entry %0d is not in the set of its key", result_index[c], result_entry);
