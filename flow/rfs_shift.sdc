@@ -59,8 +59,8 @@ set_output_delay {*}$clk_outside -min 0 $axi_outputs
 
 # CLK: SCAN
 # Chains 0 to 14 shift on clk, chain 15 on pclk; scan_en serves both clocks.
-set clk_scan_inputs [get_ports -regexp {scan_en|scan_in\[([0-9]|1[0-4])\]}]
-set clk_scan_outputs [get_ports -regexp {scan_out\[([0-9]|1[0-4])\]}]
+set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$clk_outside -max 4000 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_scan_outputs
@@ -104,8 +104,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # SCAN ENABLE
-# scan_en is timed against each clock by its own input delay, so its arrival on clk does not
-# count at pclk registers, nor its arrival on pclk at clk registers.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-# Same for scan_en launched on pclk and captured by clk registers and clock gates.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is timed against each clock by its own input delay, and its 4 ns budget alone exceeds the
+# crossing bound. Its paths to registers and clock gates are bounded by one shift period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+# Same bound for scan_en at pclk registers (chain 15 and the APB bridge).
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
