@@ -594,7 +594,11 @@ module rfs_window
         end
       end
 
-      ready_next[e] = busy_next[e] && !building_next[e] && met_next[e] && (stale_next[e] || !(|needs_fill_next[e]));
+      // A new entry is still building, so its ready bit leaves out the allocation's
+      // progress compare, which is the deepest path into this flop.
+      ready_next[e] = !alloc_hit[e] && busy[e] && !take_hit[e] && !building_next[e]
+                      && (event_hit[e] ? stale[e] || event_stale[e] || event_met[e] : met[e])
+                      && (stale[e] || event_stale[e] || !(|needs_fill_next[e]));
     end
   end
 
