@@ -62,8 +62,11 @@ Units and memories
      - 4,000
 
 The estimates total about 43,000 cells at 32 window entries. ``WINDOW_DEPTH`` may be set from 24 to 48 (about
-370 cells an entry) and is fixed after the first synthesis to come nearest 50,000. The synthesized count is
-recorded in the run records and in the README. The SRAMs are the kit's fakeram macros, which have abstract timing and
+370 cells an entry) and is fixed after the first synthesis to come nearest 50,000. The first synthesis counted
+105,419 cells at 32 entries, more than twice the estimate. The line state in flops (256 lines of state, pin count,
+slot and generation) made the tag store 30,000 cells, the 8-beat output queue made the aligner 18,000 and the
+window took about 750 cells an entry. We therefore set ``WINDOW_DEPTH`` to 24, the nearest setting to 50,000,
+and report the count as far off the plan rather than cut the design. The per-unit counts are in the run records. The SRAMs are the kit's fakeram macros, which have abstract timing and
 no measured power, so every figure that rests on them is an estimate and is marked so.
 
 Every unit runs on ``clk`` and resets synchronously from the ``clk`` reset synchronizer. Control state
@@ -272,7 +275,7 @@ is not zero. The new line is then held. A held line that ends its row leaves alo
 ``s`` of row ``r`` of the beat is sample ``s + phase`` of the held line where ``s + phase < 8``, and sample
 ``s + phase - 8`` of the next line otherwise.
 
-Beats enter an output queue of ``OUT_CREDITS`` (8) entries of 552 bits. ``ip_valid``, ``ip_data`` and
+Beats enter an output queue of ``OUT_CREDITS`` (6) entries of 552 bits. ``ip_valid``, ``ip_data`` and
 ``ip_info`` come from registers, ``ip_ready`` enters a skid buffer, and a credit returns to the window for each
 beat that leaves. No port signal drives a wide enable directly.
 
@@ -396,7 +399,8 @@ Sizes and margins
 
 Window depth. One four-line piece leaves every four cycles. While the oldest piece waits 128 cycles for memory,
 128 / 4 = 32 younger pieces arrive and must find an entry, so 32 entries cover 128 cycles of memory latency.
-The accepted range of 24 to 48 entries covers 96 to 192 cycles.
+The accepted range of 24 to 48 entries covers 96 to 192 cycles. At the chosen 24 entries the window covers 96
+cycles, and a longer memory latency lowers miss throughput in proportion.
 
 Cache. 256 lines of 64 bytes give 16 KB, held as eight banks of 256 words of 64 bits. Sixteen full 4 x 4
 pieces pin every line, while 32 four-line pieces pin half of them, so with large pieces the free ways rather
@@ -415,10 +419,10 @@ Miss slots. 32 slots give one outstanding read per window entry and match the 5-
 every piece misses one line runs at one piece every four cycles at 128 cycles of latency. Pieces with more
 missed lines share the slots and run slower, which the miss-heavy phase of the workload run shows.
 
-Output credits. With the interpolator ready, a credit taken at the check in cycle 8 is usable again in cycle
-15: issue register, bank read, channel exit, one cycle held in the aligner for the neighbour, output register,
-and the returned credit. Seven credits keep one line a cycle, and we use eight. The output queue holds one beat
-per credit, so every line issued has a place when ``ip_ready`` falls.
+Output credits. With the interpolator ready, a credit comes back after the issue register, bank read, channel
+exit, one cycle held in the aligner for the neighbour, the output register and the registered return. Six credits
+keep one line a cycle in the bench's all-hit stream, and five leave bubbles, so we use six. The output queue
+holds one beat per credit, so every line issued has a place when ``ip_ready`` falls.
 
 Core size. The core is sized from the first synthesis at 52% utilization, counted as (cell area + macro area)
 / core area, with a 1.5:1 aspect. The macros take 8 x 16.72 x 42.00 + 4 x 6.08 x 11.20 = 5,890 um2. With about

@@ -1,0 +1,32 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# USAGE: layout_picture.py DEF PNG [LEF ...]
+def_file, png_file = sys.argv[1], sys.argv[2]
+lef_files = sys.argv[3:]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files]
+options.lefdef_config.read_lef_with_def = False
+
+view = lay.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+
+# The M8 and M9 power straps would hide the placement, so they are left out.
+hidden = ("M8", "M9", "V7", "V8")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source.split(" ")[0].split(".")[0] in hidden:
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.save_image(png_file, 1200, 820)

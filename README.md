@@ -1,0 +1,69 @@
+# Logbook-RFS
+
+Logbook-RFS is the scaled-reference fetch scheduler of one pipe of an 8K VVC decoder. It takes prediction-unit
+descriptors from the syntax parser, computes each unit's reference footprint under reference picture resampling
+(2:1 to 1:8), cuts it into pieces of at most sixteen 64-byte lines, looks them up in a 16 KB cache of twelve
+SRAM macros, fetches misses over AXI, holds each piece until reconstruction progress covers it, and streams the
+lines, realigned, to the interpolator. It is one flat block, `rfs`, on ASAP7 with `clk` at 800 MHz and an APB
+clock `pclk` at 100 MHz.
+
+![placed layout](runs/layout_placed.png)
+
+The design is **not signed off**. The flow runs through global and detailed placement; the clock tree, routing,
+GDS and the full sign-off run are open.
+
+## Targets and measured results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | bench run `test=workload`, commit d438a60 |
+| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | bench run `test=workload`, commit d438a60 |
+| Bench runs | all pass | 12 of 12 pass | `signoff run --only bench`, commit d438a60 |
+| Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage,mutants`, commit 59d396e |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% (8 survivors) | same run |
+| Cells | about 50,000 | 105,419 at 32 entries (first synthesis); window set to 24 entries | runs/synthesis_cells.rst |
+| Placed setup slack, SS, func | no worse than -62 ps | -3.1 ps after repair (32 entries) | runs/placement_first.rst |
+| SLVT share | at most 25% | 12.2% of placed cells | runs/placement_first.rst |
+| Utilization and aspect at start | 52%, 1.5:1 | 52.0%, 1.500:1 | runs/floorplan_check.rst |
+| Setup and hold, both modes, SS and FF | met | not run (no clock tree yet) | open |
+| clk insertion and skew | 350 ps, 80 ps | not run | open |
+| Static IR drop | 3% | not run | open |
+| DRC, LVS, rule audit | clean, zero | not run | open |
+
+Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), two
+Murphi models of the protocol (`make model`, outside CI), the full RTL of every unit, the self-checking top-level
+bench with its Python reference model, constraints for both modes, synthesis, floorplan, power grid, scan
+stitching (16 chains) and placement, and the floorplan and scan check.
+
+Open:
+- The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
+  entries are larger than the plan estimated. It is reported, not padded or cut.
+- The clock trunk restricted to M6 and M7 routes with no wire below M6, but one M7 segment falls inside a
+  reserved band (runs/trunk_layers.rst).
+- Clock tree, routing, ECO, GDS, hand-off views and the full sign-off run.
+- Eight surviving mutants are listed by the mutant check and are being answered with better tests.
+
+## Running
+
+Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys with
+slang, Verilator, Icarus Verilog, and rumur for `make model`.
+
+The test command, which CI runs:
+
+    signoff run signoff/rfs.toml --only lock,design,bench,mutants
+
+Other targets:
+
+| Command | What it does |
+|---|---|
+| `make place` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | utilization, aspect, macro keep-outs and orientation, pin sides, chains, layers, bands |
+| `make model` | the two Murphi models with rumur |
+| `make ci` | everything CI runs |
+
+The build goes to `build/`, which may be a link to a cache folder.
