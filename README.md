@@ -21,10 +21,10 @@ GDS and the full sign-off run are open.
 | Bench runs | all pass | 12 of 12 pass | `signoff run --only bench`, commit d438a60 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage,mutants`, commit 59d396e |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% (8 survivors) | same run |
-| Cells | about 50,000 | 105,419 at 32 entries (first synthesis); window set to 24 entries | runs/synthesis_cells.rst |
-| Placed setup slack, SS, func | no worse than -62 ps | -3.1 ps after repair (32 entries) | runs/placement_first.rst |
-| SLVT share | at most 25% | 12.2% of placed cells | runs/placement_first.rst |
-| Utilization and aspect at start | 52%, 1.5:1 | 52.0%, 1.500:1 | runs/floorplan_check.rst |
+| Cells | about 50,000 | 105,419 at 32 entries (first synthesis), 96,896 at the chosen 24 | runs/synthesis_cells.rst, runs/synthesis_cells_depth24.rst |
+| Placed setup slack, SS, func | no worse than -62 ps | +28.8 ps after repair, -45.1 ps before | run place-3, commit 67f6f27, runs/placement_depth24.rst |
+| SLVT share | at most 25% | 16.8% of cells at synthesis (24 entries) | runs/synthesis_cells_depth24.rst |
+| Utilization and aspect at start | 52%, 1.5:1 | 52.0%, 1.500:1 | run place-3, `make check-floorplan` |
 | Setup and hold, both modes, SS and FF | met | not run (no clock tree yet) | open |
 | clk insertion and skew | 350 ps, 80 ps | not run | open |
 | Static IR drop | 3% | not run | open |
