@@ -381,4 +381,5 @@ AXI
   A beat whose ID has no outstanding read is dropped.
 - An error response (``axi_rresp`` of 2 or 3 on either beat) is counted in ``AXI_ERRORS``, sets
   ``STATUS.AXI_ERROR``, and its data is delivered as returned to every piece waiting for the line, with
-  ``ip_info.error`` set. The line is then left out of the cache, so the next lookup fetches it again.
+  ``ip_info.error`` set. The line is then left out of the cache, so the next lookup fetches it again. A lookup
+  in the very cycle of that fill counts as a next lookup.

@@ -249,9 +249,11 @@ These decisions were needed for the models to pass, and they go into the specifi
 - A released piece stays released. Later progress updates of the slot do not recompute its ``met``.
 - A line with no pins that was never read can be replaced like an invalid one. Without this, lines left by
   released pieces fill a set and the splitter stalls for ever.
-- The lookup's fill bypass carries the fill's error into the entry. The tag store needs a per-row error bit
-  beside ``result_missing`` for this.
-- No fetch leaves in the cycle of a restart event.
+- A lookup that compares in the cycle of a fill with an error response takes the line as absent, so its row
+  allocates a new line and fetches it again. This serves the same purpose as carrying the error through the
+  bypass and needs no new signal between the tag store and the window.
+- A fetch that leaves in the cycle of a restart event is checked against the new generation in the tag store,
+  and its line is dropped from lookup, so the fill leaves it invalid.
 - A row that stalls in compare keeps its read word with the pending tag write merged into it.
 - A piece is stale when its entry was allocated before the restart event's cycle. A piece of the previous
   generation that is allocated in that cycle or later is taken as the next picture. A descriptor of the
