@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 # FUNCTION
 test:

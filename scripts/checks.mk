@@ -1,0 +1,80 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_OUT ?= $(CHECKS_ROOT)/build/rfs/checks
+CHECK_THREADS ?= 3
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# DATABASES
+FINAL_DB ?= $(CHECKS_ROOT)/build/rfs/final/rfs.odb
+SCAN_DB ?= $(FINAL_DB)
+AUDIT_DB ?= $(FINAL_DB)
+CLOCK_DB ?= $(FINAL_DB)
+SLVT_DB ?= $(FINAL_DB)
+
+# Parasitics for the clock report, one file a corner; left empty, the report extracts its own.
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_FF ?=
+CLOCK_SDCS ?= $(CHECKS_ROOT)/flow/rfs_func.sdc $(CHECKS_ROOT)/flow/rfs_shift.sdc
+
+.PHONY: own-checks scan-shift reset-xcheck rule-audit clock-report slvt-share check-cases
+
+own-checks:
+	@failed=0; \
+	for target in scan-shift reset-xcheck rule-audit clock-report slvt-share; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { failed=$$((failed + 1)); echo "own checks: $$target failed"; }; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+scan-shift:
+	$(CHECKS_ROOT)/scripts/scan_shift $(SCAN_DB) $(CHECKS_OUT)/scan_shift
+
+reset-xcheck:
+	$(CHECKS_ROOT)/scripts/reset_xcheck $(CHECKS_OUT)/reset_xcheck
+
+rule-audit:
+	@mkdir -p $(CHECKS_OUT)
+	AUDIT_DB=$(AUDIT_DB) AUDIT_REPORT=$(CHECKS_OUT)/rule_audit.rpt \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/rule_audit.tcl > $(CHECKS_OUT)/rule_audit.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/rule_audit.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/rule_audit.rpt
+
+# Each corner and mode is its own session, so that no two corners' libraries mix.
+clock-report:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; \
+	for corner in SS FF; do \
+	  spef=$$( [ $$corner = SS ] && echo '$(CLOCK_SPEF_SS)' || echo '$(CLOCK_SPEF_FF)' ); \
+	  for sdc in $(CLOCK_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc CLOCK_SPEF=$$spef \
+	      CLOCK_REPORT=$(CHECKS_OUT)/clock_$${corner}_$$mode.rpt \
+	      $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/clock_report.tcl > $(CHECKS_OUT)/clock_$${corner}_$$mode.log 2>&1 \
+	      || failed=$$((failed + 1)); \
+	    echo "$$corner $$mode:"; grep -E '^(PASS|FAIL|insertion|skew)' $(CHECKS_OUT)/clock_$${corner}_$$mode.log \
+	      || echo "FAIL clock_report: no report, log in $(CHECKS_OUT)/clock_$${corner}_$$mode.log"; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+slvt-share:
+	SLVT_DB=$(SLVT_DB) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/slvt_share.tcl 2>&1 | grep -E '^(logic|PASS|FAIL)'; \
+	  exit $${PIPESTATUS[0]}
+
+# FAILING CASES
+# Each check runs once on its bad input from tests/cases and must fail there.
+CASE_DB ?= $(CHECKS_ROOT)/build/rfs/stages/3_place.odb
+CASES_OUT := $(CHECKS_OUT)/cases
+
+check-cases:
+	@mkdir -p $(CASES_OUT)
+	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/scan_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/scan_shift_broken.tcl
+	! $(CHECKS_ROOT)/scripts/scan_shift $(CASES_OUT)/scan_broken.odb $(CASES_OUT)/scan_shift
+	! $(CHECKS_ROOT)/scripts/reset_xcheck $(CASES_OUT)/reset_xcheck $(CHECKS_ROOT)/tests/cases/reset_xcheck_unreset.f
+	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/audit_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/rule_audit_broken.tcl
+	! AUDIT_DB=$(CASES_OUT)/audit_broken.odb AUDIT_REPORT=$(CASES_OUT)/rule_audit.rpt \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/rule_audit.tcl
+	cat $(CHECKS_ROOT)/flow/rfs_func.sdc $(CHECKS_ROOT)/tests/cases/clock_slew_limit.sdc > $(CASES_OUT)/clock_slew_limit.sdc
+	! CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=SS CLOCK_SDC=$(CASES_OUT)/clock_slew_limit.sdc CLOCK_REPORT=$(CASES_OUT)/clock.rpt \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/clock_report.tcl
+	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/slvt_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/slvt_share_broken.tcl
+	! SLVT_DB=$(CASES_OUT)/slvt_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/slvt_share.tcl
