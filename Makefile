@@ -9,7 +9,6 @@ all: place
 
 include flow/flow.mk
 include model/murphi/model.mk
-include scripts/checks.mk
 
 # FUNCTION
 test:
