@@ -174,6 +174,9 @@ module rfs_aligner
   logic [SLICES-1:0]        out_clk;
   logic [SLICES-1:0][127:0] out_row;
   ip_info_t                 out_info;
+  logic [SLICES-1:0][127:0] head_row;            // queue entry at the read pointer
+
+  assign head_row = queue_row[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -188,9 +191,13 @@ module rfs_aligner
   end
 
   for (genvar r = 0; r < SLICES; r++) begin : g_out
+    logic gate_enable;
+
+    assign gate_enable = out_load | (r == 0 && !reset_n);
+
     rfs_clock_gate u_out_gate (
       .clk        (clk),
-      .enable     (out_load | (r == 0 && !reset_n)),
+      .enable     (gate_enable),
       .test_enable(scan_en),
       .gated_clk  (out_clk[r])
     );
@@ -198,7 +205,7 @@ module rfs_aligner
     logic [127:0] row_reg;
 
     always_ff @(posedge out_clk[r]) begin
-      row_reg <= queue_empty ? beat_row[r] : queue_row[read_pointer][r];
+      row_reg <= queue_empty ? beat_row[r] : head_row[r];
     end
 
     assign out_row[r] = row_reg;

@@ -80,11 +80,15 @@ module rfs_tag_store
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      logic [10:0] col;
+
       request_offset[b] = 2'(b) - request.key.col[1:0];
       request_use[b] = request_valid && request_offset[b] <= request.cols_m1;
       request_col[b] = request.key.col + 11'(request_offset[b]);
+      // Icarus rejects a select below a loop-indexed element, so elements are copied first.
+      col = request_col[b];
       request_word[b] = {request.key.row[1:0],
-                         request_col[b][4:2] ^ request.key.row[4:2] ^ {request.key.plane, 1'b0}};
+                         col[4:2] ^ request.key.row[4:2] ^ {request.key.plane, 1'b0}};
     end
   end
 
@@ -147,22 +151,31 @@ module rfs_tag_store
   assign record_doomed = last_doomed
                       || (restart_valid && last_slot == restart_slot && last_gen != restart_gen);
 
+  // Decoders compare the index rather than shift by it, so an idle request with an index
+  // that was never loaded decodes to zero in four-state simulation too.
   for (genvar b = 0; b < 4; b++) begin : g_record
-    assign touch[64 * b +: 64] = 64'(last_touch[b]) << {last_word[b], last_way[b]};
-    assign allocate[64 * b +: 64] = 64'(last_alloc[b]) << {last_word[b], last_way[b]};
+    for (genvar j = 0; j < 64; j++) begin : g_line
+      assign touch[64 * b + j] = last_touch[b] && {last_word[b], last_way[b]} == 6'(j);
+      assign allocate[64 * b + j] = last_alloc[b] && {last_word[b], last_way[b]} == 6'(j);
+    end
   end
 
-  assign released = LINES'(release_valid) << release_index;
-  assign filled = LINES'(fill_valid) << fill_index;
-  assign fetched = LINES'(fetch_go) << fetch.index;
+  for (genvar i = 0; i < LINES; i++) begin : g_decode
+    assign released[i] = release_valid && release_index == 8'(i);
+    assign filled[i] = fill_valid && fill_index == 8'(i);
+    assign fetched[i] = fetch_go && fetch.index == 8'(i);
+  end
 
   // A line released to no pins in this cycle counts as pinned until the next read, which
   // keeps the pin adder out of the lookup path.
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
-      logic restarted;
+      logic       restarted;
+      logic [1:0] state;
+      logic [1:0] update;
 
       restarted = restart_valid && line_slot[i] == restart_slot && line_gen[i] != restart_gen;
+      state = line_state[i];
 
       state_update[i] = line_state[i];
       doomed_update[i] = line_doomed[i];
@@ -175,7 +188,7 @@ module rfs_tag_store
         if (line_state[i] == VALID) begin
           state_update[i] = INVALID;
         end
-        if (line_state[i][1]) begin
+        if (state[1]) begin
           doomed_update[i] = 1'b1;
         end
       end
@@ -184,7 +197,8 @@ module rfs_tag_store
       doomed_next[i] = doomed_update[i] || (fetched[i] && fetch_stale);
       pins_next[i] = line_pins[i] + 6'(touch[i]) - 6'(released[i]);
 
-      line_live[i] = state_update[i][1] ? !doomed_update[i] : state_update[i][0];
+      update = state_update[i];
+      line_live[i] = update[1] ? !doomed_update[i] : update[0];
       line_ready[i] = state_update[i] == VALID;
       // A waiting line with no pins was left unread by a piece that a restart released.
       line_free[i] = state_update[i] != FILLING && line_pins[i] == 6'd0 && !touch[i];
@@ -244,16 +258,17 @@ module rfs_tag_store
   always_ff @(posedge clk) begin
     check_request <= request;
     for (int b = 0; b < 4; b++) begin
+      logic [10:0] col;
+
+      col = request_col[b];
       check_use[b] <= request_use[b];
       check_word[b] <= request_word[b];
-      check_col_high[b] <= request_col[b][10:5];
+      check_col_high[b] <= col[10:5];
       check_turn[b] <= set_turn[{2'(b), request_word[b]}];
       check_same_set[b] <= request_word[b] == check_word[b];
-      for (int w = 0; w < 2; w++) begin
-        check_live[b][w] <= line_live[{2'(b), request_word[b], 1'(w)}];
-        check_ready[b][w] <= line_ready[{2'(b), request_word[b], 1'(w)}];
-        check_free[b][w] <= line_free[{2'(b), request_word[b], 1'(w)}];
-      end
+      check_live[b] <= line_live[{2'(b), request_word[b], 1'b0} +: 2];
+      check_ready[b] <= line_ready[{2'(b), request_word[b], 1'b0} +: 2];
+      check_free[b] <= line_free[{2'(b), request_word[b], 1'b0} +: 2];
     end
   end
 
@@ -271,16 +286,26 @@ module rfs_tag_store
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [1:0] live;
-      logic [1:0] ready;
-      logic [1:0] free;
-      logic [1:0] fill_now;
-      logic       victim;
+      logic [1:0]  live;
+      logic [1:0]  ready;
+      logic [1:0]  free;
+      logic [1:0]  fill_now;
+      logic        victim;
+      logic [1:0]  set_live;
+      logic [1:0]  set_ready;
+      logic [1:0]  set_free;
+      logic [1:0]  set_present;
+      logic [1:0]  set_hit;
+      logic [45:0] set_tags;
 
       forward[b] = check_same_set[b] && last_touch[b];
       tags[b] = forward[b] && last_alloc[b] ? last_tags[b] : tag_read_data[b];
       check_tag[b] = {check_request.key.slot, check_request.key.gen, check_request.key.plane,
                       check_request.key.row[11:2], check_col_high[b]};
+      set_live = check_live[b];
+      set_ready = check_ready[b];
+      set_free = check_free[b];
+      set_tags = tags[b];
 
       // A line filled in this cycle hits. With an error it is dropped in this cycle, and the
       // row allocates again, because its result comes too late for the fill broadcast.
@@ -289,13 +314,15 @@ module rfs_tag_store
         logic fill_match;
         by_last = forward[b] && last_way[b] == 1'(w);
         fill_match = fill_valid && fill_index == {2'(b), check_word[b], 1'(w)};
-        live[w] = (check_live[b][w] || (by_last && last_alloc[b])) && !(fill_match && fill_error);
-        ready[w] = check_ready[b][w] && !(by_last && last_alloc[b]);
-        free[w] = check_free[b][w] && !by_last;
+        live[w] = (set_live[w] || (by_last && last_alloc[b])) && !(fill_match && fill_error);
+        ready[w] = set_ready[w] && !(by_last && last_alloc[b]);
+        free[w] = set_free[w] && !by_last;
         fill_now[w] = fill_match && !fill_error;
-        present[b][w] = check_use[b] && live[w] && tags[b][23 * w +: 23] == check_tag[b];
-        hit_way[b][w] = present[b][w] && (ready[w] || fill_now[w]);
+        set_present[w] = check_use[b] && live[w] && set_tags[23 * w +: 23] == check_tag[b];
+        set_hit[w] = set_present[w] && (ready[w] || fill_now[w]);
       end
+      present[b] = set_present;
+      hit_way[b] = set_hit;
 
       if (free[0] && free[1]) begin
         victim = ready[0] ? (ready[1] ? check_turn[b] : 1'b1) : 1'b0;
@@ -305,9 +332,9 @@ module rfs_tag_store
 
       need_line[b] = check_use[b] && present[b] == 2'b00;
       stall_bank[b] = need_line[b] && free == 2'b00;
-      way[b] = present[b] != 2'b00 ? present[b][1] : victim && check_use[b];
+      way[b] = set_present != 2'b00 ? set_present[1] : victim && check_use[b];
       missing[b] = check_use[b] && hit_way[b] == 2'b00;
-      tags_written[b] = way[b] ? {check_tag[b], tags[b][22:0]} : {tags[b][45:23], check_tag[b]};
+      tags_written[b] = way[b] ? {check_tag[b], set_tags[22:0]} : {set_tags[45:23], check_tag[b]};
     end
   end
 

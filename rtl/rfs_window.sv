@@ -202,16 +202,19 @@ module rfs_window
     logic [2:0] col_high;
     logic [2:0] row_high;
     logic       mix_match;
+    header_t    entry_header;
 
-    assign col_offset = fill_index[7:6] - header[e].col[1:0];
-    assign row_offset = fill_index[5:4] - header[e].row[1:0];
-    assign col_carry = fill_index[7:6] < header[e].col[1:0];
-    assign row_carry = fill_index[5:4] < header[e].row[1:0];
-    assign col_high_next = header[e].col[4:2] + 3'd1;
-    assign row_high_next = header[e].row[4:2] + 3'd1;
-    assign col_high = col_carry ? col_high_next : header[e].col[4:2];
-    assign row_high = row_carry ? row_high_next : header[e].row[4:2];
-    assign mix_match = (col_high ^ row_high ^ {header[e].plane, 1'b0}) == fill_index[3:1];
+    // Icarus cannot select a field of an array element, so each loop copies the header first.
+    assign entry_header = header[e];
+    assign col_offset = fill_index[7:6] - entry_header.col[1:0];
+    assign row_offset = fill_index[5:4] - entry_header.row[1:0];
+    assign col_carry = fill_index[7:6] < entry_header.col[1:0];
+    assign row_carry = fill_index[5:4] < entry_header.row[1:0];
+    assign col_high_next = entry_header.col[4:2] + 3'd1;
+    assign row_high_next = entry_header.row[4:2] + 3'd1;
+    assign col_high = col_carry ? col_high_next : entry_header.col[4:2];
+    assign row_high = row_carry ? row_high_next : entry_header.row[4:2];
+    assign mix_match = (col_high ^ row_high ^ {entry_header.plane, 1'b0}) == fill_index[3:1];
 
     for (genvar l = 0; l < 16; l++) begin : g_line
       assign fill_hit[e][l] = fill_valid && mix_match && col_offset == 2'(l % 4) && row_offset == 2'(l / 4)
@@ -236,7 +239,10 @@ module rfs_window
     for (int e = 0; e < DEPTH; e++) begin
       if (result_hit[e]) begin
         for (int c = 0; c < 4; c++) begin
-          way[e][{result_row, 2'(c)}] <= result_index[c][0];
+          line_index_t index;
+
+          index = result_index[c];
+          way[e][{result_row, 2'(c)}] <= index[0];
         end
       end
     end
@@ -249,9 +255,12 @@ module rfs_window
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      event_hit[e] = update_valid && busy[e] && header[e].slot == update_slot;
-      event_stale[e] = event_hit[e] && update_restart && header[e].gen != update_gen;
-      event_met[e] = header[e].gen == update_gen && update_rows >= header[e].need_rows;
+      header_t entry_header;
+
+      entry_header = header[e];
+      event_hit[e] = update_valid && busy[e] && entry_header.slot == update_slot;
+      event_stale[e] = event_hit[e] && update_restart && entry_header.gen != update_gen;
+      event_met[e] = entry_header.gen == update_gen && update_rows >= entry_header.need_rows;
     end
   end
 
@@ -316,13 +325,16 @@ module rfs_window
     pick_way = '0;
     pick_error = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      pick_tag |= header[e].tag & {8{pick[e]}};
-      pick_plane |= header[e].plane & {2{pick[e]}};
-      pick_row |= header[e].row & {12{pick[e]}};
-      pick_col |= header[e].col & {11{pick[e]}};
-      pick_rows_m1 |= header[e].rows_m1 & {2{pick[e]}};
-      pick_cols_m1 |= header[e].cols_m1 & {2{pick[e]}};
-      pick_phase |= header[e].phase & {3{pick[e]}};
+      header_t entry_header;
+
+      entry_header = header[e];
+      pick_tag |= entry_header.tag & {8{pick[e]}};
+      pick_plane |= entry_header.plane & {2{pick[e]}};
+      pick_row |= entry_header.row & {12{pick[e]}};
+      pick_col |= entry_header.col & {11{pick[e]}};
+      pick_rows_m1 |= entry_header.rows_m1 & {2{pick[e]}};
+      pick_cols_m1 |= entry_header.cols_m1 & {2{pick[e]}};
+      pick_phase |= entry_header.phase & {3{pick[e]}};
       pick_way |= way[e] & {16{pick[e]}};
       pick_error |= (requested[e] | {16{stale[e]}}) & {16{pick[e]}};
     end
@@ -465,10 +477,13 @@ module rfs_window
     candidate_want = '0;
     candidate_way = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      candidate_slot |= header[e].slot & {4{fetch_pick[e]}};
-      candidate_plane |= header[e].plane & {2{fetch_pick[e]}};
-      candidate_row |= header[e].row & {12{fetch_pick[e]}};
-      candidate_col |= header[e].col & {11{fetch_pick[e]}};
+      header_t entry_header;
+
+      entry_header = header[e];
+      candidate_slot |= entry_header.slot & {4{fetch_pick[e]}};
+      candidate_plane |= entry_header.plane & {2{fetch_pick[e]}};
+      candidate_row |= entry_header.row & {12{fetch_pick[e]}};
+      candidate_col |= entry_header.col & {11{fetch_pick[e]}};
       candidate_want |= want_line[e] & {16{fetch_pick[e]}};
       candidate_way |= way[e] & {16{fetch_pick[e]}};
     end
@@ -557,6 +572,9 @@ module rfs_window
   // ENTRY NEXT STATE
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
+      header_t entry_header;
+
+      entry_header = header[e];
       busy_next[e] = alloc_hit[e] || (busy[e] && !take_hit[e]);
 
       if (alloc_hit[e]) begin
@@ -583,7 +601,7 @@ module rfs_window
           needs_fill_next[e][l] = 1'b0;
           requested_next[e][l] = 1'b0;
         end else if (result_hit[e] && result_row == 2'(l / 4)) begin
-          needs_fill_next[e][l] = result_missing[l % 4] && header[e].cols_m1 >= 2'(l % 4) && !result_filled[l % 4];
+          needs_fill_next[e][l] = result_missing[l % 4] && entry_header.cols_m1 >= 2'(l % 4) && !result_filled[l % 4];
           requested_next[e][l] = result_missing[l % 4] && result_filled[l % 4] && fill_error;
         end else if (needs_fill[e][l] && fill_hit[e][l]) begin
           needs_fill_next[e][l] = 1'b0;
@@ -619,8 +637,10 @@ module rfs_window
       met <= met_next;
       stale <= stale_next;
       ready <= ready_next;
-      needs_fill <= needs_fill_next;
-      requested <= requested_next;
+      for (int e = 0; e < DEPTH; e++) begin
+        needs_fill[e] <= needs_fill_next[e];
+        requested[e] <= requested_next[e];
+      end
     end
   end
 
@@ -662,9 +682,12 @@ module rfs_window
       $error("lookup result for entry %0d, which is not being built", result_entry);
     end
     for (int c = 0; c < 4; c++) begin
+      line_index_t index;
+
+      index = result_index[c];
       if (reset_seen && reset_n && result_valid && result_header.cols_m1 >= 2'(c)
-          && result_index[c][7:1] != set_of(result_header.row[4:0] + {3'd0, result_row},
-                                            result_header.col[4:0] + 5'(c), result_header.plane)) begin
+          && index[7:1] != set_of(result_header.row[4:0] + {3'd0, result_row},
+                                  result_header.col[4:0] + 5'(c), result_header.plane)) begin
         $error("line index %h of entry %0d is not in the set of its key", result_index[c], result_entry);
       end
     end

@@ -1,7 +1,19 @@
 # VALID-LIKE BITS IN A VALUE DUMP
 # Reads the first value of every variable in a VCD and lists those whose name marks a valid,
 # ready, busy, pending, credit, live or synchronizer bit and that hold x or z.
-set pattern {(valid|ready|busy|pending|credit|live|empty|acknowledge|request_sync|pslverr|_sync$)}
+set pattern {(valid|ready|busy|pending|credit|live|empty|acknowledge|request_sync|pslverr|_sync$|check_use)}
+
+# DATA BESIDE A RESET VALID
+# These registers match the pattern by name but hold data that is read only while a reset
+# qualifier says so. Each qualifier is itself in the scan.
+set data_beside_valid {
+  {u_apb_bridge\.command_sync$}        {command word of the request crossing, qualified by request_sync}
+  {u_apb_bridge\.response_sync$}       {response word of the acknowledge crossing, qualified by acknowledge_sync}
+  {u_data_store\.read_pending_info$}   {line info beside read_pending}
+  {u_tag_store\.pending$}              {replay rows, qualified by pending_count}
+  {u_tag_store\.check_(live|ready)$}   {way state of the row in compare, qualified by check_use}
+  {u_tag_store\..*\.(set_)?(live|ready)$} {copies of check_live and check_ready in the compare loop}
+}
 if {$argc != 1 || ![file readable [lindex $argv 0]]} {
   puts "FAIL reset_xcheck: cannot read the value dump '[lindex $argv 0]'"
   exit 1
@@ -42,7 +54,13 @@ dict for {code list} $names {
     exit 1
   }
   if {[regexp {[xXzZ]} [dict get $values $code]]} {
-    foreach name $list { lappend unknown "$name = [dict get $values $code]" }
+    foreach name $list {
+      set data 0
+      foreach {expression reason} $data_beside_valid {
+        if {[regexp $expression $name]} { set data 1 }
+      }
+      if {!$data} { lappend unknown "$name = [dict get $values $code]" }
+    }
   }
 }
 puts "valid-like bits: [dict size $names] signals read, [llength $unknown] unknown"
