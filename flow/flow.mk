@@ -81,3 +81,101 @@ trunk-layers: place
 synth-cells: synth
 	python3 $(FLOW_DIR)/scripts/synthesis_cells.py $(WORK_HOME)/reports/asap7/rfs/base/synth_stat.txt \
 	  > $(DESIGN_ROOT)/runs/synthesis_cells.rst
+
+# STAGES AFTER PLACEMENT
+BACK_SCRIPTS := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/settings.tcl $(FLOW_DIR)/scripts/padding.tcl \
+                $(FLOW_DIR)/scripts/clock_nets.tcl
+FINAL := $(WORK_HOME)/final
+VIEWS := $(WORK_HOME)/views
+REPORTS := $(WORK_HOME)/reports/back
+BACK_ENV := SDC_FILE=$(FUNC_SDC) REPORTS=$(REPORTS) FINAL=$(FINAL) VIEWS=$(VIEWS)
+
+# CLOCK TREE
+CTS_INPUTS := $(PLACE_ODB) $(FLOW_DIR)/scripts/cts.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+CTS_ODB := $(STAGES)/4_cts.odb
+
+.PHONY: cts
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_ODB),$(FLOW_HOME) $(NUM_CORES),\
+	  mkdir -p $(REPORTS) && INPUT=$(PLACE_ODB) TREE_OUTPUT=$(STAGES)/4_1_tree.odb OUTPUT=$(CTS_ODB) $(BACK_ENV) \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+
+# ROUTING
+ROUTE_INPUTS := $(CTS_ODB) $(FLOW_DIR)/scripts/route.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+ROUTE_ODB := $(STAGES)/5_route.odb
+
+.PHONY: route
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_ODB),$(FLOW_HOME) $(NUM_CORES),\
+	  mkdir -p $(REPORTS) && INPUT=$(CTS_ODB) OUTPUT=$(ROUTE_ODB) $(BACK_ENV) \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
+
+# ECO ON THE ROUTED DATABASE
+ECO_INPUTS := $(ROUTE_ODB) $(FLOW_DIR)/scripts/eco.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+ECO_ODB := $(STAGES)/6_eco.odb
+
+.PHONY: eco
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),\
+	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) OUTPUT=$(ECO_ODB) $(BACK_ENV) \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+
+# FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT
+FINISH_INPUTS := $(ECO_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+FINAL_ODB := $(FINAL)/rfs.odb
+
+.PHONY: finish
+finish: eco
+	$(call stage,finish,$(FINISH_INPUTS),$(FINAL_ODB),$(FLOW_HOME),\
+	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO_ODB) $(BACK_ENV) \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
+
+# GDS
+# The layer map's LEF paths count from the DEF's folder, so the .lyt is made there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+            asap7sc7p5t_28_SL_1x_220121a.lef fakeram_32x46.lef fakeram_256x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+FINAL_GDS := $(FINAL)/rfs.gds
+
+.PHONY: gds
+gds: finish
+	$(call stage,gds,$(FINAL_ODB) $(FINAL)/rfs.def,$(FINAL_GDS),$(FLOW_HOME),\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL)/rfs.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL) && \
+	  cd $(FINAL) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rfs -rd in_def=$(FINAL)/rfs.def \
+	    -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$(FINAL_GDS) -rd tech_file=$(FINAL)/rfs.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# HAND-OFF VIEWS
+# Liberty is written one corner a session; the SDC copies go beside the netlist and parasitics.
+VIEWS_INPUTS := $(FINAL_ODB) $(VIEWS)/rfs.spef $(FLOW_DIR)/scripts/timing_model.tcl \
+                $(FLOW_DIR)/scripts/load_corner.tcl $(FUNC_SDC) $(FLOW_DIR)/rfs_shift.sdc
+
+.PHONY: views
+views: finish
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS)/rfs_fast.lib,$(FLOW_HOME),\
+	  CORNER=slow $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/timing_model.tcl && \
+	  CORNER=fast $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/timing_model.tcl && \
+	  cp $(FUNC_SDC) $(FLOW_DIR)/rfs_shift.sdc $(VIEWS)/)
+
+# LAYOUT PICTURE OF THE ROUTED DESIGN
+.PHONY: layout-routed
+layout-routed: finish
+	$${PYTHON_EXE:-python3} $(DESIGN_ROOT)/scripts/layout_picture.py $(FINAL)/rfs.def \
+	  $(DESIGN_ROOT)/runs/layout_routed.png $(GDS_LEFS)
+
+# SIGN-OFF
+# Every stage from a clean checkout to the GDS and views, then the sign-off command and the
+# project's own checks. Both always run; the target fails if either fails, or if the checks'
+# make file is missing.
+CHECKS_MK := $(DESIGN_ROOT)/scripts/checks.mk
+-include $(CHECKS_MK)
+
+.PHONY: signoff
+signoff: gds views
+	@test -f $(CHECKS_MK) || { echo "signoff: $(CHECKS_MK) is missing"; exit 1; }
+	cd $(DESIGN_ROOT) && signoff run signoff/rfs.toml --record; echo $$? > $(WORK_HOME)/signoff.status
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks; echo $$? > $(WORK_HOME)/own_checks.status
+	@test "$$(cat $(WORK_HOME)/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
+	@test "$$(cat $(WORK_HOME)/own_checks.status)" = 0 || { echo "signoff: own checks failed"; exit 1; }

@@ -2,7 +2,7 @@ include = "signoff/rfs.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/rfs/results/asap7/rfs/base/1_synth.v"
+synth = "build/rfs/results/asap7/rfs/base/1_2_yosys.v"
 odb = "build/rfs/final/rfs.odb"
 gds = "build/rfs/final/rfs.gds"
 

@@ -144,6 +144,7 @@ module rfs_tb;
     bit           strict;
     int           python_first;
     logic [551:0] beats [$];
+    logic [551:0] alternate [$];                 // beats if an optional error fill reaches the piece
   endclass
 
   piece_c pending [$];
@@ -154,6 +155,7 @@ module rfs_tb;
   longint lines_expected = 0;
   longint last_beat_cycle = 0;
   int     error_halves [longint];                // line address to beats that return an error
+  int     error_optional [longint];              // the same, for lines that a piece may get either way
   logic [551:0] python_beats [0:4095];
 
   longint accept_edge [256];
@@ -294,6 +296,9 @@ module rfs_tb;
     end
 
     expected = current.beats[current_beat];
+    if (current.alternate.size() > 0 && {info, data} == current.alternate[current_beat]) begin
+      expected = current.alternate[current_beat];
+    end
     if (current.stale) begin
       if (!info[37]) fail($sformatf("beat of a restart-released piece tag %0d without error", info[7:0]));
     end
@@ -327,6 +332,7 @@ module rfs_tb;
     bit    stale;
     bit    strict;
     bit    measure;
+    bit    optional;                             // errors of error_optional may or may not reach it
     int    unit_number;
     int    python_first;
   } request_t;
@@ -349,6 +355,15 @@ module rfs_tb;
     latency_open[request.unit.tag] = 1'b1;
     latency_measure[request.unit.tag] = request.measure;
     predict(request.unit, request.stale, request.strict, request.unit_number, request.python_first, made);
+    if (request.optional) begin
+      piece_c errored [$];
+      int     saved [longint];
+      saved = error_halves;
+      foreach (error_optional[address]) error_halves[address] = error_optional[address];
+      predict(request.unit, request.stale, request.strict, request.unit_number, request.python_first, errored);
+      error_halves = saved;
+      foreach (made[i]) made[i].alternate = errored[i].beats;
+    end
     foreach (made[i]) begin
       lines_expected += made[i].beats.size();
       if (verbose) $display("%0d piece made tag %0d plane %0d row %0d col %0d beats %0d", cycle, made[i].tag,
@@ -412,12 +427,13 @@ module rfs_tb;
     return u;
   endfunction
 
-  task automatic send(unit_t u, bit stale = 1'b0, bit strict = 1'b0, bit measure = 1'b0);
+  task automatic send(unit_t u, bit stale = 1'b0, bit strict = 1'b0, bit measure = 1'b0, bit optional = 1'b0);
     request_t request;
     request.unit = u;
     request.stale = stale;
     request.strict = strict;
     request.measure = measure;
+    request.optional = optional;
     request.unit_number = -1;
     request.python_first = -1;
     pu_queue.push_back(request);
@@ -1235,6 +1251,7 @@ module rfs_tb;
       request.stale = 1'b0;
       request.strict = 1'b0;
       request.measure = 1'b0;
+      request.optional = 1'b0;
       request.unit_number = n;
       request.python_first = 0;
       pu_queue.push_back(request);
@@ -1583,12 +1600,69 @@ module rfs_tb;
     define_slot(1, 1920, 1080);
     define_slot(3, 512, 256);
     define_slot(4, 3840, 2160);
+    define_slot(2, 1920, 1080);
     bring_up();
     full_progress(0);
     ip_ready_percent = 100;
     latency_min = 8;
     latency_max = 8;
     reorder = 1'b0;
+
+    // An errored fill in each cycle around a second unit's lookup of the line. The first
+    // unit is one line on the bottom tile row, in bank 3, and the second unit's second
+    // piece ends on that line, in its first column (shape 0) or its second (shape 1).
+    // One-line pieces of slot 2 wait in the lowest entries, so the second piece always
+    // takes entry 18 or 17, and a restart of slot 0 empties the set after each round, so
+    // the line always takes way 0. The second unit either waits for the fill and gets its
+    // data with the error, or looks up after it and fetches again, but it must finish
+    // either way.
+    for (int round = 0; round < 44; round++) begin
+      int shape;
+      int offset;
+      unit_t first;
+      unit_t second;
+      unit_t fillers [$];
+      logic [39:0] address;
+      longint reads_before;
+      int column;
+      shape = round / 22;
+      offset = round % 22 - 4;
+      column = 403 + 4 * round;
+      progress(2, 1);
+      for (int k = 0; k < 16 - shape; k++) begin
+        fillers.push_back(make_unit(2, 3 + 8 * (k + k / 3), 1079, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+        send(fillers[k]);
+      end
+      first = make_unit(0, 3 + 8 * column, 4319, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+      if (shape == 0) second = make_unit(0, 3 + 8 * column, 4303, 1, 13, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+      else second = make_unit(0, 3 + 8 * (column - 1), 4307, 9, 9, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+      address = line_address(picture[0], 0, 1079, column);
+      inject_error[longint'(address)] = 2;
+      error_halves[longint'(address)] = 2;
+      reads_before = reads_accepted;
+      r_hold = 1'b1;
+      send(first);
+      while (reads_accepted == reads_before || pu_active || pu_queue.size() > 0) @(posedge clk);
+      wait_cycles(10);
+      error_halves.delete(longint'(address));
+      error_optional[longint'(address)] = 2;
+      if (offset < 0) begin
+        r_hold = 1'b0;
+        wait_cycles(-offset);
+        send(second, 1'b0, 1'b0, 1'b0, 1'b1);
+      end else begin
+        send(second, 1'b0, 1'b0, 1'b0, 1'b1);
+        wait_cycles(offset);
+        r_hold = 1'b0;
+      end
+      wait_tag_done(second.tag, 3000, $sformatf("errored fill %0d cycles from a second unit's descriptor", offset));
+      foreach (fillers[k]) if (!tag_waiting(fillers[k].tag)) fail("piece of slot 2 left before progress");
+      error_optional.delete(longint'(address));
+      full_progress(2);
+      wait_drained(3000, "pieces of slot 2");
+      progress(0, 0);
+      full_progress(0);
+    end
 
     // Two units sharing lines, the fill landing in each cycle around the second's lookup.
     for (int delay = 0; delay < 16; delay++) begin
@@ -1805,6 +1879,17 @@ module rfs_tb;
       end
       wait_cycles(500);
       if (!pu_ready_low_seen) fail("descriptor port never pushed back with the window full");
+
+      // An update that still falls short, or one of another slot, must leave every entry
+      // waiting.
+      begin
+        longint beats_before;
+        beats_before = beats_seen;
+        progress(1, 3);
+        progress(0, 511);
+        wait_cycles(200);
+        if (beats_seen != beats_before) fail("piece left on a progress update that does not cover it");
+      end
       progress(1, 9);
       wait_drained(8000, "full window");
     end
@@ -1847,6 +1932,7 @@ module rfs_tb;
     define_slot(0, 7680, 4320);
     define_slot(5, 1920, 1080);
     define_slot(6, 1920, 1080);
+    define_slot(8, 1920, 1080);
     bring_up();
     full_progress(0);
     full_progress(5);
@@ -1909,6 +1995,57 @@ module rfs_tb;
       full_progress(0);
       random_units(8, 0, 400, 300);
       wait_drained(6000, "slot 0 after restart");
+    end
+
+    // Lines fetched after a lookup of another generation. Tile rows 2 of columns 18 and
+    // 50 share one set, as do tile rows 1 of columns 23 and 55, so the units take both ways
+    // of two sets. A unit of slot 0 with the other generation is looked up while they wait,
+    // then progress lets them fetch, and a second pass must hit every line.
+    progress(8, 0);
+    if ((epoch[8] & 1) == (epoch[0] & 1)) progress(8, 0);
+    begin
+      unit_t pair [$];
+      unit_t other;
+      int    lines;
+      pair.push_back(make_unit(8, 3 + 8 * 18, 11, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+      pair.push_back(make_unit(8, 3 + 8 * 50, 11, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+      pair.push_back(make_unit(8, 3 + 8 * 23, 7, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+      pair.push_back(make_unit(8, 3 + 8 * 55, 7, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+      foreach (pair[k]) send(pair[k]);
+      wait_cycles(100);
+      other = make_unit(0, 600, 600, 8, 8, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+      send(other);
+      wait_tag_done(other.tag, 2000, "unit of another generation");
+      foreach (pair[k]) if (!tag_waiting(pair[k].tag)) fail("piece of a restarted slot left before progress");
+      progress(8, 1);
+      wait_drained(3000, "pieces of a restarted slot");
+      clear_line_counters();
+      lines = 0;
+      foreach (pair[k]) begin
+        unit_t again;
+        again = pair[k];
+        again.tag = next_tag;
+        next_tag = (next_tag + 1) & 255;
+        lines += unit_lines(again);
+        send(again);
+      end
+      wait_drained(3000, "second pass of a restarted slot");
+      reg_expect('h010, lines, "HIT_LINES, second pass after a lookup of another generation");
+      reg_expect('h014, 0, "MISS_LINES, second pass after a lookup of another generation");
+
+      // Two restarts bring the generation bit back, and the lines of two pictures ago
+      // must not hit.
+      progress(8, 0);
+      progress(8, 0);
+      full_progress(8);
+      clear_line_counters();
+      foreach (pair[k]) begin
+        unit_t again;
+        again = make_unit(8, pair[k].x, pair[k].y, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+        send(again);
+      end
+      wait_drained(3000, "two restarts later");
+      reg_expect('h014, lines, "MISS_LINES, same lines two restarts later");
     end
   endtask
 
@@ -2059,6 +2196,52 @@ module rfs_tb;
       dut_gen[7] = value[16];
       dut_updated[7] = value[31];
       wait_drained(4000, $sformatf("pieces after a restore racing the final update at %0d", offset));
+    end
+
+    // A progress write while UPDATED is set leaves the count, so a waiting piece stays
+    // held, also when the update just before it was of another slot and covered more.
+    begin
+      unit_t waiting;
+      progress(7, 5);
+      waiting = make_unit(7, 300, 700, 16, 8, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+      send(waiting);
+      wait_cycles(200);
+      progress(0, 511);
+      reg_write('h114 + 32 * 7, 32'd5 | (dut_gen[7] << 16));
+      wait_cycles(300);
+      if (!tag_waiting(waiting.tag)) fail("piece left on a progress write that kept the count");
+      progress(7, 6);
+      wait_drained(4000, "piece after a progress write that kept the count");
+    end
+
+    // A restore that meets strobes of another slot in every cycle waits for them and
+    // then takes effect.
+    begin
+      logic [31:0] value;
+      bit slverr;
+      bit aborted;
+      rst_n = 1'b0;
+      #(rst_min());
+      rst_n = 1'b1;
+      wait_clk_out_of_reset();
+      reg_write('h004, config_value);
+      fork
+        apb_access(1'b1, 'h114 + 32 * 7, 32'd6 | ((epoch[7] & 1) << 16), value, slverr, aborted);
+        begin
+          for (int n = 0; n < 120; n++) begin
+            strobe_t strobe;
+            strobe.slot = 0;
+            strobe.rows = 511;
+            prog_queue.push_back(strobe);
+          end
+          while (prog_queue.size() > 0 || prog_active) @(posedge clk);
+        end
+      join
+      if (slverr || aborted) fail("restore write beside strobes of another slot failed");
+      dut_rows[7] = 6;
+      dut_gen[7] = epoch[7] & 1;
+      wait_cycles(4);
+      reg_expect('h114 + 32 * 7, progress_word(7), "SLOT_PROGRESS restored beside strobes of another slot");
     end
   endtask
 

@@ -1,0 +1,224 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/settings.tcl
+source $::env(FLOW_DIR)/scripts/padding.tcl
+
+set block [ord::get_db_block]
+set clk_net [[$block findBTerm clk] getNet]
+
+# The trunk will run on M6 and M7, so clock wires are estimated with their resistance.
+set_wire_rc -clock -layers {M6 M7}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halve a group of sinks across its longer side until each part drives at most the load limit,
+# counted as the sinks' pin capacitance and a wire as long as the half perimeter of their box.
+proc cluster_load {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set pins 0.0
+  foreach sink $sinks { set pins [expr {$pins + [lindex $sink 3]}] }
+  set wire [expr {($dx + $dy) / double([[ord::get_db_block] getDbUnitsPerMicron]) * $::wire_cap_per_um}]
+  return [list [expr {$pins + $wire}] [expr {$dx >= $dy ? 1 : 2}]]
+}
+
+proc split_sinks {sinks} {
+  lassign [cluster_load $sinks] load axis
+  if {[llength $sinks] == 1 || ($load <= $::leaf_load && [llength $sinks] <= $::leaf_limit)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [split_sinks [lrange $sorted $half end]]]
+}
+
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+proc pin_capacitance {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set key "[$master getName]/[[$iterm getMTerm] getName]"
+  if {![info exists ::pin_caps($key)]} {
+    set ::pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $::pin_caps($key)
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks [list $iterm {*}[location_of [$iterm getInst]] [pin_capacitance $iterm]]
+  }
+  return $sinks
+}
+
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc place_at {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+# LEAF CLUSTERS
+# ICGx1 and BUFx2 reach 60 ps of slew at the typical corner near 8 fF, so a leaf cluster is cut
+# to at most 7 fF of pins and estimated wire (M2 to M5, about 0.18 fF/um), and 20 flops.
+set leaf_limit 20
+set leaf_load 7.0
+set wire_cap_per_um 0.18
+
+# CLOCK GATES AT LEAF LEVEL
+# A gate whose group spans more than one cluster is cloned, one copy a cluster, each on the same
+# enable and test enable and placed at its cluster's centre.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clusters [split_sinks [sinks_of $gated_net]]
+  place_at $gate [centroid [lindex $clusters 0]]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+    [$clone findITerm GCLK] connect $clone_net
+    move_sinks $cluster $clone_net
+    place_at $clone [centroid $cluster]
+    incr clones
+  }
+}
+puts "clock gates: [llength $gates] in the netlist, $clones clones added"
+
+# LEAF BUFFERS
+# Free flops on clk get a leaf buffer for each cluster. Each SRAM clock pin (25 fF, as much as
+# 40 flops) gets a leaf buffer of its own, so the macros hang on the register tree at the same
+# depth as the flops and the tree builder never sees them as macros.
+set leaf_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set free_flops {}
+set macro_pins {}
+foreach sink [sinks_of $clk_net] {
+  set inst [[lindex $sink 0] getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $sink
+  } else {
+    lappend free_flops $sink
+  }
+}
+proc add_leaf_buffer {master cluster name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $::clk_net
+  [$buffer findITerm Y] connect $leaf_net
+  move_sinks $cluster $leaf_net
+  place_at $buffer [centroid $cluster]
+}
+set index 0
+foreach cluster [split_sinks $free_flops] {
+  add_leaf_buffer $leaf_master $cluster clock_leaf_$index
+  incr index
+}
+set macro_index 0
+foreach sink $macro_pins {
+  add_leaf_buffer $macro_master [list $sink] clock_macro_$macro_index
+  incr macro_index
+}
+puts "leaf buffers: $index for [llength $free_flops] flops, $macro_index for SRAM clock pins"
+
+# ENABLE TREES
+# A cloned gate loads its enable and scan_en once more, so both trees are buffered again, with
+# case analysis lifted from the test ports as in placement.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+pad_masters
+detailed_placement
+check_placement -verbose
+
+# TRUNK
+# The tree builder buffers only the nets from the clock pins to the leaf gates and buffers; the
+# leaf nets stay as built above, one driver a cluster.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list [$clk_net getName] [[[$block findBTerm pclk] getNet] getName]] \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -balance_levels -apply_ndr none
+pad_masters
+detailed_placement
+check_placement -verbose
+write_db $::env(TREE_OUTPUT)
+
+# TIMING WITH THE TREE
+# Port delays are now taken from the propagated mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -clocks clk -scenes slow -digits 1
+report_clock_latency -clocks clk -scenes fast -digits 1
+report_clock_skew -setup -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1
+
+# SETUP REPAIR
+repair_timing -setup -skip_last_gasp -max_passes 5
+pad_masters
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# HOLD REPAIR
+# Case analysis is lifted from the test ports so that the scan shift paths, whose hold is judged
+# in the shift mode, are repaired here too. The margin covers the step to extracted parasitics.
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# LEGALIZATION
+pad_masters
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_latency -clocks clk -scenes slow -digits 1
+report_clock_latency -clocks clk -scenes fast -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay min -scenes slow -format slack_only -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUTPUT)

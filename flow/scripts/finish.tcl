@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/settings.tcl
+
+# FILL
+# Decaps first, then plain fillers in what is left of every row.
+filler_placement {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# FINAL DATABASE
+write_db $::env(FINAL)/rfs.odb
+write_def $::env(FINAL)/rfs.def
+
+# NETLIST
+# Taps and fill carry no signal, so the netlist for integration leaves them out.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEWS)/rfs.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(VIEWS)/rfs.spef
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/rfs.lef
+
+# TIMING AT THE FINAL LAYOUT
+read_spef $::env(VIEWS)/rfs.spef
+report_clock_latency -clocks clk -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay min -scenes slow -format slack_only -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1

@@ -1,0 +1,97 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/settings.tcl
+source $::env(FLOW_DIR)/scripts/padding.tcl
+source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+
+set block [ord::get_db_block]
+
+proc guide_lengths {nets} {
+  set lengths {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box dx] == [$box dy]} continue
+      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap {layer length} [lsort -stride 2 -index 0 $lengths] {format "%s %.0f" $layer [expr {$length / double($dbu)}]}]
+}
+
+proc timing_summary {label} {
+  puts "TIMING $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_checks -path_delay min -scenes slow -format slack_only -digits 1
+  report_checks -path_delay min -scenes fast -format slack_only -digits 1
+}
+
+# TRUNK NETS
+# The router gives its clock layer range only to nets with no register clock pin among their
+# loads, and a clock gate's clock pin counts as one, so the trunk nets that end at leaf gates
+# would get the signal range. The trunk is therefore routed in a pass of its own on M6 and M7,
+# after the other nets and their repair, and each pass sets the other's nets aside as special.
+set trunk [trunk_nets {clk pclk}]
+set supplies {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { lappend supplies $net }
+}
+foreach net $trunk { $net setSpecial }
+puts "trunk: [llength $trunk] nets"
+
+# GLOBAL ROUTE OF THE OTHER NETS
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary "at global route"
+
+# REPAIR AT GLOBAL ROUTE
+# Repair works on the signal nets only; cells that it adds or moves are legalized and their nets
+# routed again incrementally.
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes 3
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+global_route -start_incremental
+pad_masters
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+timing_summary "after repair at global route"
+write_db [file rootname $::env(OUTPUT)]_global.odb
+
+# GLOBAL ROUTE OF THE TRUNK
+set others {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  $net setSpecial
+  lappend others $net
+}
+foreach net $trunk { $net clearSpecial }
+# A leaf gate or buffer under a reserved band can only be reached on M6 there, so the trunk
+# pass overflows by a few gcells in the bands; it is let through and judged after detailed
+# routing by the rule audit.
+set_routing_layers -signal M6-M7 -clock M6-M7
+global_route -allow_congestion -verbose
+puts "trunk guides by layer (um): [guide_lengths $trunk]"
+foreach net $others { $net clearSpecial }
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ANTENNAS
+# The technology LEF has no antenna rules, so there is nothing for repair_antennas to fix; the
+# check runs after detailed routing.
+
+# DETAILED ROUTE
+detailed_route -save_guide_updates -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "routing violations: [detailed_route_num_drvs]"
+check_antennas
+
+write_db $::env(OUTPUT)
