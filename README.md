@@ -9,23 +9,25 @@ clock `pclk` at 100 MHz.
 
 ![placed layout](runs/layout_placed.png)
 
-The design is **not signed off**. The flow runs through global and detailed placement; the clock tree, routing,
-GDS and the full sign-off run are open.
+The design is **not signed off**. The flow is proven through placement from a clean checkout; the clock tree,
+routing, GDS and hand-off view stages are written and being brought up, and no full sign-off run exists yet.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | bench run `test=workload`, commit d438a60 |
-| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | bench run `test=workload`, commit d438a60 |
-| Bench runs | all pass | 12 of 12 pass | `signoff run --only bench`, commit d438a60 |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | bench run `test=workload`, commit 0ad3e91 |
+| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | bench run `test=workload`, commit 0ad3e91 |
+| Bench runs | all pass | 12 of 12 pass | `.ci/run` on a clean clone, commit 0ad3e91 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage,mutants`, commit 59d396e |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% (8 survivors) | same run |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | `.ci/run` on a clean clone, commit 0ad3e91 |
 | Cells | about 50,000 | 105,419 at 32 entries (first synthesis), 96,896 at the chosen 24 | runs/synthesis_cells.rst, runs/synthesis_cells_depth24.rst |
 | Placed setup slack, SS, func | no worse than -62 ps | +28.8 ps after repair, -45.1 ps before | run place-3, commit 67f6f27, runs/placement_depth24.rst |
 | SLVT share | at most 25% | 16.8% of cells at synthesis (24 entries) | runs/synthesis_cells_depth24.rst |
 | Utilization and aspect at start | 52%, 1.5:1 | 52.0%, 1.500:1 | run place-3, `make check-floorplan` |
-| Setup and hold, both modes, SS and FF | met | not run (no clock tree yet) | open |
+| Four-state reset simulation | no control output unknown | pass, 0 of 32 cycles unknown | `make -f scripts/checks.mk reset-xcheck`, commit fed2226 |
+| Scan shift through 16 chains | every chain | pass, 19,317 flops | `make -f scripts/checks.mk scan-shift` on run place-2 |
+| Setup and hold, both modes, SS and FF | met | not run on a routed design | open |
 | clk insertion and skew | 350 ps, 80 ps | not run | open |
 | Static IR drop | 3% | not run | open |
 | DRC, LVS, rule audit | clean, zero | not run | open |
@@ -44,8 +46,12 @@ Open:
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - The clock trunk restricted to M6 and M7 routes with no wire below M6, but one M7 segment falls inside a
   reserved band (runs/trunk_layers.rst).
-- Clock tree, routing, ECO, GDS, hand-off views and the full sign-off run.
-- Eight surviving mutants are listed by the mutant check and are being answered with better tests.
+- Clock tree, routing, ECO, GDS, hand-off views and the full sign-off run. The first clock tree had about
+  190 ps of skew at SS against the 80 ps target.
+- One surviving mutant (the splitter's first-piece clamp on pictures over 2,048 tile rows) still needs a test.
+- The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
+  is named in the check with its qualifier.
+- RTL freeze is not declared yet.
 
 ## Running
 
