@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is setup at SS in the functional mode, from the stage's own
-report with estimated parasitics; hold is read with ideal clocks before the clock tree. Figures that involve
-the SRAMs rest on their typical-only views and are estimates.
+report with estimated parasitics; hold is read with ideal clocks before the clock tree, and from the tree on at
+SS / FF with propagated clocks. Insertion is the range of clk arrival at flop and SRAM clock pins at SS, early
+to late derate, and skew is its spread. Figures that involve the SRAMs rest on their typical-only views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +19,8 @@ the SRAMs rest on their typical-only views and are estimates.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Insertion (ps)
+     - Skew (ps)
      - Record
    * - place-1
      - a39831d (32 entries)
@@ -27,6 +31,8 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - not routed
      - 13,872 at synthesis
+     - not built
+     - not built
      - placement_first.rst
    * - place-2
      - a39831d with later RTL edits
@@ -37,6 +43,8 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - not routed
      - 13,874 at synthesis
+     - not built
+     - not built
      - placement_first.rst
    * - place-3
      - 67f6f27 (24 entries, clean clone, CI rehearsal)
@@ -47,4 +55,78 @@ the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - not routed
      - 12,706 at synthesis
+     - not built
+     - not built
      - placement_depth24.rst
+   * - cts-1
+     - 67f6f27 (place-3's database)
+     - clock tree, repaired
+     - -2.9
+     - -2.9
+     - -26.6 / -20.1
+     - not routed
+     - not routed
+     - 15,693 placed
+     - 210.9 to 325.6
+     - 114.7
+     - clock_tree.rst
+   * - cts-2
+     - 67f6f27, branch stage and sink clustering
+     - clock tree, before repair
+     - -30.8
+     - -346.1
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - 215.4 to 370.4
+     - 155.0
+     - clock_tree.rst
+   * - cts-3
+     - 67f6f27, branch stage for flop leaves only
+     - clock tree, before repair
+     - -32.1
+     - -326.6
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - 207.6 to 348.1
+     - 140.5
+     - clock_tree.rst
+   * - cts-4
+     - 67f6f27, groups of four or fewer not split, sink clustering
+     - clock tree, before repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - 226.2 to 339.8
+     - 113.6
+     - clock_tree.rst
+   * - route-1
+     - 67f6f27 (cts-1's database)
+     - global route, repaired; trunk pass stopped
+     - -7.5
+     - -20.4
+     - +18.7 / +9.1
+     - 0, trunk 34
+     - not routed
+     - not read
+     - not read
+     - not read
+     - trunk_routing.rst
+   * - route-2
+     - 67f6f27 (cts-1's database)
+     - detailed route, second of its passes (37,685 markers after the first)
+     - -7.5 at global route
+     - -20.4 at global route
+     - +18.7 / +9.1 at global route
+     - 0, trunk 34
+     - not finished
+     - not read
+     - not read
+     - not read
+     - trunk_routing.rst

@@ -21,7 +21,13 @@ write_def $::env(FINAL)/rfs.def
 
 # NETLIST
 # Taps and fill carry no signal, so the netlist for integration leaves them out.
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEWS)/rfs.v
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(VIEWS)/rfs.v
 
 # PARASITICS
 define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
