@@ -28,7 +28,7 @@ routing, GDS and hand-off view stages are written and being brought up, and no f
 | Four-state reset simulation | no control output unknown | pass, 0 of 32 cycles unknown | `make -f scripts/checks.mk reset-xcheck`, commit fed2226 |
 | Scan shift through 16 chains | every chain | pass, 19,317 flops | `make -f scripts/checks.mk scan-shift` on run place-2 |
 | Setup and hold, both modes, SS and FF | met | not run on a routed design | open |
-| clk insertion and skew | 350 ps, 80 ps | not run | open |
+| clk insertion and skew | 350 ps, 80 ps | 210.9 to 325.6 ps, skew 114.7 ps at SS (first tree, estimated wires) | runs/clock_tree.rst |
 | Static IR drop | 3% | not run | open |
 | DRC, LVS, rule audit | clean, zero | not run | open |
 
@@ -46,8 +46,8 @@ Open:
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - The clock trunk restricted to M6 and M7 routes with no wire below M6, but one M7 segment falls inside a
   reserved band (runs/trunk_layers.rst).
-- Clock tree, routing, ECO, GDS, hand-off views and the full sign-off run. The first clock tree had about
-  190 ps of skew at SS against the 80 ps target.
+- Clock tree, routing, ECO, GDS, hand-off views and the full sign-off run. The first clock tree misses the
+  80 ps skew target (114.7 ps at SS), hold after the tree is not met, and detailed routing had not finished.
 - One surviving mutant (the splitter's first-piece clamp on pictures over 2,048 tile rows) still needs a test.
 - The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
   is named in the check with its qualifier.
