@@ -48,7 +48,9 @@ Open:
   reserved band (runs/trunk_layers.rst).
 - Clock tree, routing, ECO, GDS, hand-off views and the full sign-off run. The first clock tree misses the
   80 ps skew target (114.7 ps at SS), hold after the tree is not met, and detailed routing had not finished.
-- One surviving mutant (the splitter's first-piece clamp on pictures over 2,048 tile rows) still needs a test.
+- One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
+  clamps rows to a 13-bit picture height, that sum after its shift is at most 257, so bits 9 and 10 are always
+  0 and the mutant changes no port. This rests on that argument; no formal proof was run.
 - The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
   is named in the check with its qualifier.
 - RTL freeze is not declared yet.
