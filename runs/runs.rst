@@ -130,3 +130,15 @@ estimates.
      - not read
      - not read
      - trunk_routing.rst
+   * - place-4
+     - 0ad3e91 (24 entries, clean clone, CI rehearsal)
+     - placement
+     - +9.4 (+12.4 before repair)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 18,600 with macros, at start
+     - not built
+     - not built
+     - placement_depth24.rst

@@ -22,7 +22,7 @@ routing, GDS and hand-off view stages are written and being brought up, and no f
 | Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage,mutants`, commit 59d396e |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | `.ci/run` on a clean clone, commit 0ad3e91 |
 | Cells | about 50,000 | 105,419 at 32 entries (first synthesis), 96,896 at the chosen 24 | runs/synthesis_cells.rst, runs/synthesis_cells_depth24.rst |
-| Placed setup slack, SS, func | no worse than -62 ps | +28.8 ps after repair, -45.1 ps before | run place-3, commit 67f6f27, runs/placement_depth24.rst |
+| Placed setup slack, SS, func | no worse than -62 ps | +12.4 ps after legalization, +9.4 ps after repair | run place-4, `.ci/run` on a clean clone of 0ad3e91 |
 | SLVT share | at most 25% | 16.8% of cells at synthesis (24 entries) | runs/synthesis_cells_depth24.rst |
 | Utilization and aspect at start | 52%, 1.5:1 | 52.0%, 1.500:1 | run place-3, `make check-floorplan` |
 | Four-state reset simulation | no control output unknown | pass, 0 of 32 cycles unknown | `make -f scripts/checks.mk reset-xcheck`, commit fed2226 |
