@@ -25,3 +25,7 @@ The worst path after legalization still ended at the window's ready flags, from 
 progress compare. Commit d438a60 takes that compare off the ready flags, so the next run should
 start from a better point. The picture ``layout_placed.png`` is of this database, made by
 ``make layout-picture``.
+
+A second clean-clone run on commit 0ad3e91, which takes the allocation's progress compare off
+the window's ready flags, placed with +12.4 ps of setup slack before repair and +9.4 ps after
+(run place-4). ``.ci/run`` passed in 36 minutes.
