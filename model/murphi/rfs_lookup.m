@@ -102,7 +102,7 @@ var
   table_gen: boolean;
   restarts_left: 0..restarts;
 
--- HELPERS
+-- FUNCTIONS
 function need_rows(p: pos_t): 0..picture_rows+1;
 begin
   if p = 0 then return 1;

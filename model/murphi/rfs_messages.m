@@ -86,7 +86,7 @@ var
   snapshot_rows: rows_t;
   snapshot_gen: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function gen_of(p: picture_t): boolean;
 begin
   return p % 2 = 1;
