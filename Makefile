@@ -12,7 +12,7 @@ include model/murphi/model.mk
 
 # FUNCTION
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # PLACED DESIGN CHECKS
 early: place

@@ -95,7 +95,7 @@ if {[catch {
 
 # SINKS OF CLK
 # Insertion delay is the late arrival at each sink of the edge launched by a rising clk at the
-# port, derates included; skew is the spread of those arrivals over all sinks.
+# port, derates included; skew is the spread of those arrivals over the flop and SRAM clock pins.
 source $script_folder/clock_network.tcl
 if {[catch {clock_network clk} network]} { fail $network }
 set trunks 0
@@ -122,7 +122,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { incr macros }
 }
 if {[dict get $counts macro] != $macros} { fail "[dict get $counts macro] macro clock pins on clk, for $macros macros" }
-set arrivals [lsort -real -index 0 $arrivals]
+# Skew and insertion are taken over the flop, latch and SRAM clock pins, where data is launched
+# and captured. A clock gate's clock pin is a node of the tree ahead of its flops, so its arrival
+# is listed below but takes no part in either figure.
+set all_arrivals $arrivals
+set arrivals [lsort -real -index 0 [lmap entry $arrivals {expr {[lindex $entry 2] ne "gate" ? $entry : [continue]}}]]
+if {[llength $arrivals] == 0} { fail "no flop or macro clock pin on clk" }
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
@@ -130,7 +135,7 @@ say [format "clk sinks: %d flops and latches, %d clock gates, %d macro clock pin
   [dict get $counts register] [dict get $counts gate] [dict get $counts macro] $trunks]
 say [format "insertion delay: %.1f ps at most (%s), %.1f ps at least (%s)" $latest $latest_pin $earliest $earliest_pin]
 foreach kind {register gate macro} {
-  set times [lmap entry $arrivals {expr {[lindex $entry 2] eq $kind ? [lindex $entry 0] : [continue]}}]
+  set times [lmap entry $all_arrivals {expr {[lindex $entry 2] eq $kind ? [lindex $entry 0] : [continue]}}]
   if {[llength $times]} {
     say [format "  %-8s %.1f to %.1f ps" $kind [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }

@@ -1,5 +1,7 @@
 include = "signoff/rfs.limits.toml"
 design = "design.json"
+# About 100,000 cells flat: every tool gets three times its usual time-out.
+patience = 3
 
 [files]
 synth = "build/rfs/results/asap7/rfs/base/1_2_yosys.v"
@@ -36,3 +38,27 @@ reason = "scan flops are swapped and the sixteen chains stitched by location aft
 what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every read is one 64-byte line in two 32-byte beats of an incrementing burst"
+
+# CROSSINGS
+# The APB bridge carries each access between pclk and clk by a four-phase handshake: request and
+# command into clk, acknowledge and response back into pclk, each bit through a two-flop
+# synchronizer. The command and response words are held still while their request or
+# acknowledge is high and are read a cycle after that level is seen (Logbook-RFS plan, Clocks,
+# modes and resets; Logbook-RFS interface, Registers and Resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.command", "u_apb_bridge.request", "u_apb_bridge.response", "u_reset_sync.u_sync.q"]
+reason = "four-phase request and acknowledge with their held command and response words, and the clk domain's reset state seen in pclk, each bit through two flops"
+
+# Each asynchronous reset enters its domain only through its two-flop reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage"]
+reason = "rst_n is asynchronous to clk and reaches only the first stage of the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_preset_sync.u_sync.stage"]
+reason = "presetn is asynchronous to pclk and reaches only the first stage of the pclk reset synchronizer"

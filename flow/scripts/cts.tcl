@@ -3,6 +3,8 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/padding.tcl
+source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+source $::env(FLOW_DIR)/scripts/leaf_balance.tcl
 
 set block [ord::get_db_block]
 set clk_net [[$block findBTerm clk] getNet]
@@ -161,8 +163,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-pad_masters
-detailed_placement
+legalize_clear {clk pclk}
 check_placement -verbose
 
 # TRUNK
@@ -172,15 +173,28 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$clk_net getName] [[[$block findBTerm pclk] getNet] getName]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -balance_levels -apply_ndr none
-pad_masters
-detailed_placement
-check_placement -verbose
-write_db $::env(TREE_OUTPUT)
 
 # TIMING WITH THE TREE
 # Port delays are now taken from the propagated mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -clocks clk -scenes slow -digits 1
+
+# LEAF BALANCING
+# The first tree spread its sink arrivals over about 115 ps at the slow corner against the 80 ps
+# limit: leaves behind a clock gate, behind a lightly loaded gate or on a heavy last-level net
+# differ by up to 60 ps (clock tree record). Early leaves get a BUFx2 ahead of them, in up to four
+# rounds, until every leaf lies within 40 ps of the latest.
+set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
+puts "leaf balance: $delay_buffers delay buffers"
+
+# Trunk cells leave the reserved M7 bands before legalization.
+legalize_clear {clk pclk}
+check_placement -verbose
+puts "trunk cells under a reserved band after legalization: [cells_in_bands {clk pclk}]"
+write_db $::env(TREE_OUTPUT)
+
 estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes slow -digits 1
 report_clock_latency -clocks clk -scenes fast -digits 1
@@ -191,8 +205,7 @@ report_checks -path_delay min -scenes fast -format slack_only -digits 1
 
 # SETUP REPAIR
 repair_timing -setup -skip_last_gasp -max_passes 5
-pad_masters
-detailed_placement
+legalize_clear {clk pclk}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -207,10 +220,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # LEGALIZATION
-pad_masters
-detailed_placement
+legalize_clear {clk pclk}
 optimize_mirroring
 check_placement -verbose
+puts "trunk cells under a reserved band after legalization: [cells_in_bands {clk pclk}]"
 
 estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes slow -digits 1
@@ -219,6 +232,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay min -scenes slow -format slack_only -digits 1
 report_checks -path_delay min -scenes fast -format slack_only -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(OUTPUT)

@@ -5,9 +5,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/settings.tcl
 
 # FILL
-# Decaps first, then plain fillers in what is left of every row.
-filler_placement {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
-                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only: they carry the rails and nothing else. The decap cells have M1 shapes of
+# their own, and placed after routing they can break spacing to the routed pin vias.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 
 # SUPPLIES

@@ -5,6 +5,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/padding.tcl
 source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+source $::env(FLOW_DIR)/scripts/leaf_balance.tcl
 
 set block [ord::get_db_block]
 
@@ -43,8 +44,12 @@ foreach net $trunk { $net setSpecial }
 puts "trunk: [llength $trunk] nets"
 
 # GLOBAL ROUTE OF THE OTHER NETS
+# The first detailed route of this design left 37,685 markers after its first pass, two thirds
+# of them on M2 (end-of-line keep-out and shorts at pin access), with 26% of the global capacity
+# used. M2 is therefore reduced by half in global routing, which moves through-routes up.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -61,8 +66,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 global_route -start_incremental
-pad_masters
-detailed_placement
+legalize_clear {clk pclk}
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
 estimate_parasitics -global_routing
 timing_summary "after repair at global route"

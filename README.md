@@ -53,7 +53,12 @@ Open:
   0 and the mutant changes no port. This rests on that argument; no formal proof was run.
 - The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
   is named in the check with its qualifier.
-- RTL freeze is not declared yet.
+
+## RTL freeze
+
+The RTL is frozen at commit fed2226, the last commit that changed `rtl/`. From freeze on, CI measures coverage
+with the bench, and an RTL change needs a reason from a report, a review row or a failing test, written in its
+commit message and in runs/.
 
 ## Running
 
@@ -62,7 +67,7 @@ slang, Verilator, Icarus Verilog, and rumur for `make model`.
 
 The test command, which CI runs:
 
-    signoff run signoff/rfs.toml --only lock,design,bench,mutants
+    signoff run signoff/rfs.toml --only lock,design,bench,coverage,mutants
 
 Other targets:
 
