@@ -19,7 +19,7 @@ CLOCK_SDCS ?= $(CHECKS_ROOT)/flow/rfs_func.sdc $(CHECKS_ROOT)/flow/rfs_shift.sdc
 
 own-checks:
 	@failed=0; \
-	for target in scan-shift reset-xcheck rule-audit clock-report slvt-share; do \
+	for target in scan-shift reset-xcheck rule-audit clock-report slvt-share check-floorplan; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { failed=$$((failed + 1)); echo "own checks: $$target failed"; }; \
 	done; \
 	echo "own checks: $$failed failed"; \
