@@ -116,12 +116,16 @@ foreach row {0 1} {
 
 # TAG BANKS
 # A 2 x 2 cluster in the centre-west: the west column mirrored, so all pins face one channel.
+# The cluster ends one halo west of the reserved band centred at 5W / 16, which puts it at the
+# plan's 50 to 66 um. A bank wholly under a band cannot be fed: its M5 straps lie in the band,
+# where no stack to M8 may pass M7 (first full pass: two tag banks cut off from the grid).
 set tag_banks [banks_of fakeram_32x46 u_tag_store 4]
 set tag_width 6.08
 set tag_height 11.2
 set tag_channel 6.0
 set tag_gap 3.0
-set cluster_left [expr {$core_left + 0.28 * $core_width - $tag_width - $tag_channel / 2}]
+set band_west_edge [expr {2.5 * $die_width / 8 - $die_width / 64}]
+set cluster_left [expr {$band_west_edge - 2.16 - 2 * $tag_width - $tag_channel}]
 set cluster_bottom [expr {$core_bottom + 0.53 * $core_height - $tag_height - $tag_gap / 2}]
 for {set bank 0} {$bank < 4} {incr bank} {
   set column [expr {$bank % 2}]
