@@ -111,13 +111,16 @@ route: cts
 	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTE_ODB) $(FLOW_DIR)/scripts/eco.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+ECO_INPUTS := $(ROUTE_ODB) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl $(BACK_SCRIPTS) \
+              $(FUNC_SDC)
 ECO_ODB := $(STAGES)/6_eco.odb
 
 .PHONY: eco
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),\
-	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) OUTPUT=$(ECO_ODB) $(BACK_ENV) \
+	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/route.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
+	  INPUT=$(ROUTE_ODB) OUTPUT=$(ECO_ODB) SPEF=$(REPORTS)/route.spef $(BACK_ENV) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT

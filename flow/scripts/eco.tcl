@@ -1,3 +1,7 @@
+# ECO ON THE ROUTED DATABASE
+# Reads the routed database with the parasitics extracted from it (eco_extract.tcl), and repairs
+# what is left of setup, hold and slew. Unchanged cells stay where they are and keep their wires;
+# added and resized cells are legalized around them and their nets routed again.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -8,58 +12,87 @@ source $::env(FLOW_DIR)/scripts/clock_nets.tcl
 
 set block [ord::get_db_block]
 
-# EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The platform has one set of extraction rules, so the same parasitics serve both corners.
+foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
+
+# Setup is judged in the functional mode; hold also with the test ports free, so that the scan
+# shift paths, which the shift mode times, are counted.
+proc test_ports_free {free} {
+  if {$free} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports {scan_in[*]}]
+  } else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+  }
+}
 
 proc misses {} {
   set setup [sta::worst_slack -max]
+  test_ports_free 1
   set hold_slow [sta::worst_slack -min -scene slow]
   set hold_fast [sta::worst_slack -min -scene fast]
   set slews [sta::max_slew_violation_count]
+  test_ports_free 0
   puts [format "setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast), slew violations %d" \
     $setup $hold_slow $hold_fast $slews]
   return [expr {$setup < 0 || $hold_slow < 0 || $hold_fast < 0 || $slews > 0}]
 }
 
+proc worst_paths {} {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  test_ports_free 1
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  test_ports_free 0
+}
+
+worst_paths
 if {![misses]} {
   puts "ECO: nothing to repair"
-  write_db $::env(OUTPUT)
+  file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
 
-# LOCKED PLACEMENT
-# Cells in the routed layout stay where they are; only cells that repair adds or resizes move.
+# REPAIR
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-
 # The trunk keeps its M6 and M7 wires: the incremental router leaves special nets alone.
 set trunk [trunk_nets {clk pclk}]
 foreach net $trunk { $net setSpecial }
 
-# REPAIR
 global_route -start_incremental
+test_ports_free 1
 repair_design
+test_ports_free 0
 repair_timing -setup -skip_last_gasp -max_passes 3
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports {scan_in[*]}]
+test_ports_free 1
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports {scan_in[*]}]
+test_ports_free 0
+
+# LEGALIZATION
+# Unchanged cells are locked around detailed placement, so only added and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 pad_masters
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
 # Nets on added or resized cells lose their wires and are routed again.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    continue
-  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -67,7 +100,7 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "ECO: $changed nets routed again"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets routed again"
 global_route -end_incremental
 foreach net $trunk { $net clearSpecial }
 
@@ -75,8 +108,13 @@ foreach net $trunk { $net clearSpecial }
 set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 puts "routing violations: [detailed_route_num_drvs]"
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-misses
-
 write_db $::env(OUTPUT)
+
+# FIGURES AFTER THE ECO
+# Extracted after the database is written, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(REPORTS)/eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(REPORTS)/eco.spef }
+misses
+worst_paths

@@ -38,7 +38,7 @@ write_spef $::env(VIEWS)/rfs.spef
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/rfs.lef
 
 # TIMING AT THE FINAL LAYOUT
-read_spef $::env(VIEWS)/rfs.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(VIEWS)/rfs.spef }
 report_clock_latency -clocks clk -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
