@@ -96,8 +96,12 @@ set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
+# Every leaf gate is an ICGx2: in the first full pass, ICGx1 gates into their clusters left 729
+# flop clock pins over the 60 ps clock-pin slew that sign-off allows at the typical corner.
+set leaf_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 set clones 0
 foreach gate $gates {
+  $gate swapMaster $leaf_gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
   set clusters [split_sinks [sinks_of $gated_net]]
   place_at $gate [centroid [lindex $clusters 0]]
@@ -173,6 +177,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$clk_net getName] [[[$block findBTerm pclk] getNet] getName]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -balance_levels -apply_ndr none
+
+# HEAVY TREE NETS
+# The tree builder left last-level nets of up to 33 leaf gates (65 to 91 fF), whose loads read
+# 86 ps of slew at the typical corner against sign-off's 60. A tree net over 35 fF of pins and
+# estimated wire is cut in halves across its longer side, each further half driven by a copy of
+# its buffer on the same input, so no level is added.
+# A copy loads the net above it, so the cut repeats, at most three times, until no net is over.
+for {set round 1} {$round <= 3} {incr round} {
+  set tree_splits [split_heavy_nets {clk pclk} 35.0]
+  puts "heavy tree nets, round $round: $tree_splits buffer copies added"
+  if {$tree_splits == 0} break
+}
 
 # TIMING WITH THE TREE
 # Port delays are now taken from the propagated mean arrival at the registers.

@@ -167,3 +167,42 @@ proc legalize_clear {trunk_ports} {
     if {$left == 0} break
   }
 }
+
+# HEAVY TREE NETS
+# Each trunk net driven by a tree buffer whose pins and estimated wire exceed the limit is cut by
+# split_sinks (cts.tcl), and each part after the first gets a copy of the buffer, on the same
+# input net, placed at the part's centre.
+proc split_heavy_nets {trunk_ports limit} {
+  set block [ord::get_db_block]
+  set saved_load $::leaf_load
+  set saved_limit $::leaf_limit
+  set ::leaf_load $limit
+  set ::leaf_limit 1000
+  set copies 0
+  foreach net [trunk_nets $trunk_ports] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set clusters [split_sinks [sinks_of $net]]
+    if {[llength $clusters] < 2} continue
+    set feed [[$driver findITerm A] getNet]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set name "[$driver getName]_split$index"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $feed
+      [$copy findITerm Y] connect $copy_net
+      move_sinks $cluster $copy_net
+      place_at $copy [centroid $cluster]
+      incr copies
+    }
+  }
+  set ::leaf_load $saved_load
+  set ::leaf_limit $saved_limit
+  return $copies
+}
