@@ -111,17 +111,22 @@ route: cts
 	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTE_ODB) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl $(BACK_SCRIPTS) \
-              $(FUNC_SDC)
+ECO_INPUTS := $(ROUTE_ODB) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
+              $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(FUNC_SDC)
 ECO_ODB := $(STAGES)/6_eco.odb
+ECO_ENV := ECO_PLACED=$(STAGES)/6_eco_placed.odb ECO_PINS=$(REPORTS)/eco_pins.txt OUTPUT=$(ECO_ODB)
 
+# Extraction, repair and legalization in one session; then the detailed route in its own, unless
+# nothing missed and the routed database was copied.
 .PHONY: eco
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),\
 	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
-	  INPUT=$(ROUTE_ODB) OUTPUT=$(ECO_ODB) SPEF=$(REPORTS)/route.spef $(BACK_ENV) \
-	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+	  INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/route.spef $(ECO_ENV) $(BACK_ENV) \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl && \
+	  { test -f $(ECO_ODB) || $(ECO_ENV) $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; })
 
 # FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT
 FINISH_INPUTS := $(ECO_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)

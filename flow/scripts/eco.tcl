@@ -53,6 +53,7 @@ if {![misses]} {
   file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
+file delete -force $::env(OUTPUT)
 
 # REPAIR
 set masters {}
@@ -104,17 +105,5 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells add
 global_route -end_incremental
 foreach net $trunk { $net clearSpecial }
 
-# DETAILED ROUTE
-set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "routing violations: [detailed_route_num_drvs]"
-write_db $::env(OUTPUT)
-
-# FIGURES AFTER THE ECO
-# Extracted after the database is written, since extraction drops the router's patches.
-define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(REPORTS)/eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(REPORTS)/eco.spef }
-misses
-worst_paths
+# The placed and globally routed ECO database; eco_route.tcl routes it in sessions of its own.
+write_db $::env(ECO_PLACED)

@@ -1,0 +1,89 @@
+# DETAILED ROUTE OF THE ECO
+# Routes the database that eco.tcl placed and globally routed. The detailed router can stop with
+# DRT-1231 (a pin without access point) on a pin beside the added cells, blocked by wires that the
+# ECO did not touch. Each such pin is written to ECO_PINS and the session ends with code 3; the
+# next session destroys the wires of every net on the cells within ECO_RADIUS um of the pins
+# listed so far, routes them globally again and repeats the detailed route.
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $::env(ECO_PLACED)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/settings.tcl
+source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set pins {}
+if {[file exists $::env(ECO_PINS)]} {
+  set file [open $::env(ECO_PINS)]
+  set pins [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+}
+
+if {[llength $pins]} {
+  set trunk [trunk_nets {clk pclk}]
+  set trunk_names {}
+  foreach net $trunk { dict set trunk_names [$net getName] 1 }
+  set radius [expr {round($::env(ECO_RADIUS) * $dbu)}]
+  set boxes {}
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst "NULL"
+    foreach candidate [list $name [string map {\\ ""} $name] [string map {\[ \\\[ \] \\\]} $name]] {
+      set inst [$block findInst $candidate]
+      if {$inst ne "NULL"} break
+    }
+    if {$inst eq "NULL"} { error "ECO route: no instance for pin $pin" }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+                        [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+  }
+  foreach net $trunk { $net setSpecial }
+  global_route -start_incremental
+  set destroyed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[dict exists $trunk_names [$net getName]]} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO route: [llength $pins] pins without access point so far, wires of $destroyed nets within $::env(ECO_RADIUS) um destroyed"
+  global_route -end_incremental
+  foreach net $trunk { $net clearSpecial }
+}
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+if {[catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "ECO route: detailed routing stopped: $message"
+  exit 3
+}
+puts "routing violations: [detailed_route_num_drvs]"
+write_db $::env(OUTPUT)
+
+# FIGURES AFTER THE ECO
+# Extracted after the database is written, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(REPORTS)/eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(REPORTS)/eco.spef }
+report_worst_slack -max -digits 1
+report_tns -digits 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_in[*]}]
+report_checks -path_delay min -scenes slow -format slack_only -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators
