@@ -5,9 +5,10 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/settings.tcl
 
 # FILL
-# Plain fillers only: they carry the rails and nothing else. The decap cells have M1 shapes of
+# Plain fillers only, of both threshold voltages (the legalizer matches the implant of the
+# neighbours): they carry the rails and nothing else. The decap cells have M1 shapes of
 # their own, and placed after routing they can break spacing to the routed pin vias.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # SUPPLIES
