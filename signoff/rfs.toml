@@ -62,3 +62,29 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_preset_sync.u_sync.stage"]
 reason = "presetn is asynchronous to pclk and reaches only the first stage of the pclk reset synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "every read fetches one 64-byte line, so the address is line-aligned and its six low bits are 0"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["pu_data[123]", "pu_data[124]", "pu_data[125]", "pu_data[126]", "pu_data[127]"]
+reason = "descriptor bits 127 to 123 are reserved and ignored (Logbook-RFS interface, Descriptor)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "an error response is 2 or 3, so bit 1 alone decides; OKAY and EXOKAY are taken alike"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is a two-beat burst, and the miss slot counts its own beats"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access in the setup phase on apb_psel and ends it with apb_pready; the access phase adds nothing it needs"
