@@ -589,9 +589,23 @@ each leaf cluster, on M6 (horizontal) and M7 (vertical) only.
 - Leaf gates and leaf buffers sit at their clusters, and leaf nets use M2 to M5.
 
 The per-net layer restriction must be shown to work on the first placed design. The project's clock script
-measures insertion delay and skew at every sink, macro clock pins included, and the slew at every pin of the
-tree (buffers, gates and clock pins), at every corner and mode on the final layout, and ``make signoff`` fails
-on any of them over the specification's limits. Its figures are recorded in the run record of each routed run.
+measures insertion delay and skew at every flop and macro clock pin, at every corner and mode on the final
+layout, and, where the constraints set a clock-path transition limit, the slew at every pin of the tree; ``make
+signoff`` fails on any of them over the specification's limits. Its figures are recorded in the run record of
+each routed run.
+
+As built (``flow/scripts/cts.tcl``, second full pass):
+
+- The H-tree on the lines ``x = j W / 8`` is not drawn by script. The tree builder buffers the trunk from the
+  ``clk`` pin to the leaf gates and leaf buffers (303 buffers, at least six levels), and routing gives the trunk
+  nets a global pass of their own on M6 and M7.
+- Every clock gate is an ICGx2, cloned so that each copy drives one leaf cluster of at most 7 fF of pins and
+  estimated wire, or 20 flops; flops without a gate get BUFx2 leaf buffers by the same rule, and each macro
+  clock pin a BUFx12f of its own.
+- A tree net over 35 fF is cut, with a copy of its buffer for each further part, so that clock-pin slew stays
+  under the 60 ps that sign-off allows at the typical corner.
+- Leaves whose sinks arrive more than 40 ps before the latest get a BUFx2 ahead of them, up to four in a row.
+- Trunk cells are moved clear of the reserved bands before each legalization.
 
 Power grid
 ----------

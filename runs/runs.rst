@@ -142,3 +142,27 @@ estimates.
      - not built
      - not built
      - placement_depth24.rst
+   * - full-pass-1
+     - 020b3bd (clean clone, ``make signoff``)
+     - sign-off, SIGNOFF FAIL (17 passed)
+     - -11.1 (sign-off)
+     - -55.5 over 11 endpoints (sign-off)
+     - shift -72.8 at SS (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: M6.W.2
+     - 16,074
+     - 155.2 to 214.0 (own report, SS)
+     - 58.7 (own report, SS)
+     - full_pass.rst
+   * - full-pass-2
+     - b9c1cb3 (``make signoff`` from an empty build folder)
+     - sign-off, SIGNOFF FAIL (21 passed)
+     - -4.5 (sign-off)
+     - -4.5 over 1 endpoint (sign-off)
+     - func -2.1 at FF, shift -64.0 at SS (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: M6.W.2
+     - 15,957
+     - 153.6 to 197.0 (own report, SS)
+     - 43.4 (own report, SS)
+     - full_pass2.rst
