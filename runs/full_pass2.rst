@@ -63,11 +63,13 @@ slack, electrical``. Against the first full pass, structure, macros, lvs and clo
 Diagnosis of each failure class:
 
 - grid, ir: 94 M6 shapes per supply net cut off at x = 13.2 to 13.5 um, inside the reserved band centred at
-  W/16, one under each M8 strap. The floorplan removes the stacked M5 to M8 vias in the bands but not the M6 and
-  M7 pads that pdngen drew for them. With the nets in more than one piece, sign-off does not compute the drop.
+  W/16, one under each M8 strap, where the floorplan removes the stacked M5 to M8 vias; read as the pads that
+  pdngen drew for those stacks, which the removal leaves. With the nets in more than one piece, sign-off does
+  not compute the drop.
 - drc: ``M6.W.2`` (M6 at most 640 nm tall), 157 markers in the 77 of 384 windows that the deck ran, at
-  x = 148.26 and 153.66 um and y = 27.76 um: the M5 straps' pitch under an M8 strap. The M6 pads of the M5 to M8
-  stacks take the 1.6 um height of the M8 strap. No other rule beyond a stock block's was found.
+  x = 148.26 and 153.66 um and y = 27.76 um: the M5 straps' pitch under an M8 strap. They are read as the M6
+  pads of the M5 to M8 stacks, which take the 1.6 um height of the M8 strap. No other rule beyond a stock block's was found in
+  those windows; the other 307 were not run.
 - slack: setup -4.5 ps on ``u_window/select_valid`` (the window's needs-fill to select logic, about 28 levels);
   hold -2.1 ps at FF on 18 ``axi_rdata`` to ``beat_data`` port paths, inside the ECO's 5 ps margin before
   extraction; hold in the shift mode from ``scan_in`` to each chain's first flop (-64.0 ps at SS), which no

@@ -46,7 +46,7 @@ Figures come from the second full pass unless the source says otherwise; "sign-o
 | Rule audit | zero | trunk wire below M6: 956 um on 428 `clk` trunk nets, 9.6 um on 3 `pclk` nets; padding and bands: zero | own rule audit |
 | Scan shift through 16 chains | every chain | pass, 17,155 scan flops | own scan shift |
 | Four-state reset simulation | no control output unknown | pass | own four-state check |
-| Power on the workload, TT | reported | 103.5 mW (75.5 mW in the SRAMs, by the specification's figures) | sign-off, power |
+| Power on the workload, TT | reported | 103.5 mW, 75.5 mW of it in the SRAMs (estimate from their Liberty and the specification's per-bank figures) | sign-off, power |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
 
@@ -61,17 +61,18 @@ Sign-off passes design, bench, coverage, mutants, gatesim, size, equiv, structur
 routing, lvs, power, corners, parasitics, clocks, sdc, constrained, exceptions and goals.
 
 Open (each in `signoff/pending`, with the diagnosis in `runs/full_pass2.rst`):
-- Power grid: the M5 to M8 stacked vias removed from the reserved bands leave their M6 and M7 pads, cut off from
-  the grid (grid), so IR drop is not computed (ir); and the M6 pads of those stacks are taller than M6.W.2
-  allows (drc). Both belong to the floorplan's grid script.
+- Power grid: where the floorplan removes the M5 to M8 stacked vias from the reserved bands, M6 shapes stay,
+  cut off from the grid (grid), so IR drop is not computed (ir); and M6 shapes at the M5 to M8 stacks under the
+  M8 straps are taller than M6.W.2 allows (drc). Both are read as the stacks' pads, in the floorplan's grid
+  script.
 - Timing: one setup endpoint at -4.5 ps in the window, 18 hold endpoints at -2.1 ps from `axi_rdata`, and hold
   in the shift mode from the `scan_in` ports, which the flow never times with a budget (slack). The `scan_in`
   ports also lack input buffers, and the `scan_en` tree to the cloned clock gates misses Liberty's slew limit
   (electrical).
-- The final netlist matches the RTL only in part: synthesis renamed or merged 748 registers, and 4,257 registers
-  behind them cannot be paired (rtl). No point was proved different, and the bench passes on both netlists.
-- Rule audit: the detailed router leaves short stretches of trunk nets below M6 at their pins (956 um on 428
-  `clk` trunk nets), though the trunk's guides lie on M6 and M7 only.
+- The final netlist matches the RTL only in part: 748 RTL registers have no partner in the netlist, and 4,257
+  registers behind them cannot be paired (rtl). No point was proved different, and the bench passes on both netlists.
+- Rule audit: the routed trunk has wire below M6 beyond the pin-access stubs that the audit lists apart (956 um
+  on 428 `clk` trunk nets), though its global-route guides lie on M6 and M7 only. The cause is not yet traced.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
