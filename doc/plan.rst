@@ -424,14 +424,16 @@ exit, one cycle held in the aligner for the neighbour, the output register and t
 keep one line a cycle in the bench's all-hit stream, and five leave bubbles, so we use six. The output queue
 holds one beat per credit, so every line issued has a place when ``ip_ready`` falls.
 
-Core size. The core is sized from the first synthesis at 52% utilization, counted as (cell area + macro area)
-/ core area, with a 1.5:1 aspect. The macros take 8 x 16.72 x 42.00 + 4 x 6.08 x 11.20 = 5,890 um2. With about
-8,800 um2 of cells the core is (5,890 + 8,800) / 0.52 = 28,250 um2, near 206 x 137 um. The floorplan script
-computes the core from the synthesized area, and the run record gives the figure.
+Outline. The outline is a contract with the SoC and is fixed at 235.98 x 158.76 um (37,464 um2). It was derived
+once, at RTL freeze, from the frozen netlist at 52% starting utilization, counted as (cell area + macro area) /
+core area, with a 1.5:1 aspect. The macros take 8 x 16.72 x 42.00 + 4 x 6.08 x 11.20 = 5,890 um2 and the
+synthesized cells 12,709 um2, so the core is (5,890 + 12,709) / 0.52 = 35,768 um2, which in whole rows and sites
+at 1.5:1 is 231.66 x 154.44 um. A margin of 2.16 um on every side gives the die. The floorplan script takes the
+outline as this figure and reports the starting utilization against it.
 
 Reserved bands. Eight M7 bands, each 1/32 of the die width ``W`` wide and centred at ``(k + 0.5) W / 8``, take
 8 / 32 of the M7 tracks, the quarter that the SoC reserves. Between two bands lies 3W/32 of free M7 (about
-19 um at the nominal size), and the lines ``x = j W / 8`` run halfway between bands.
+22.1 um), and the lines ``x = j W / 8`` run halfway between bands.
 
 Insertion and skew. The specification caps ``clk`` insertion at 350 ps and skew at 80 ps at the slow corner.
 Two sinks whose paths part at the tree root differ under 5% OCV by up to 2 x 5% of their divergent delay, about
@@ -521,8 +523,8 @@ Floorplan
 
 The floorplan follows the data flow: fills come down from the north edge into the data banks, lines leave the
 banks east to the interpolator, and descriptors and progress enter from the west. Coordinates below are for the
-nominal 206 x 137 um core, x east and y north. The floorplan script derives them from the core that it computes,
-anchoring each region to the edge named in the table.
+fixed outline, x east and y north from the die's origin. The floorplan script derives them from the outline and
+the bands, anchoring each region to the edge or band named in the table.
 
 .. list-table::
    :header-rows: 1
@@ -532,25 +534,25 @@ anchoring each region to the edge named in the table.
      - y (um)
      - Anchor
    * - North strip: read-data skid buffer, fill registers
-     - 0 to 206
-     - 122 to 137
+     - 2 to 234
+     - 142 to 157
      - north edge, 15 um tall
    * - Miss engine, in the strip under the ``axi_ar`` pins
-     - 40 to 85
-     - 122 to 137
+     - 46 to 103
+     - 142 to 157
      - north edge
    * - Data banks, 2 x 2 array of facing pairs
-     - 88 to 180
-     - 30 to 122
-     - below the strip, west of the aligner strip
+     - 103 to 196
+     - 48 to 142
+     - below the strip, the west column's channel ending west of the band at ``9W / 16``
    * - Aligner slices
-     - 180 to 206
-     - 30 to 122
+     - 196 to 234
+     - 48 to 142
      - east edge, beside their pairs
    * - Tag banks, 2 x 2 cluster
-     - 50 to 66
-     - 60 to 85
-     - between splitter and window
+     - 50 to 68
+     - 71 to 96
+     - one halo west of the band at ``5W / 16``
 
 The window sits in the centre between the tag cluster and the data array. The footprint unit and splitter lie
 along the west edge beside the ``pu_`` pins, with the progress table beside the ``prog_`` pins, and the
@@ -563,9 +565,10 @@ registers and APB bridge in the south-west. Their extents come from placement.
   column, one per track across each column's width. Beat data goes to banks 0, 1, 4 and 5 from the low half and
   2, 3, 6 and 7 from the high half, so each half of the bus only feeds its own column. Fill data is registered in
   the strip and runs straight down the channels on vertical layers.
-- Each channel must lie clear of the reserved bands so that its vertical fill wiring keeps M7. At the nominal
-  size the band centred at ``9W / 16`` covers about the east micron of the west column's channel, so the array
-  is placed to clear it.
+- Each channel must lie clear of the reserved bands so that its vertical fill wiring keeps M7 and its rows can
+  be fed from straps outside the bands. The array is placed so that the west column's channel ends 0.5 um west
+  of the band centred at ``9W / 16``. The east column's channel then lies between the bands at ``11W / 16`` and
+  ``13W / 16``, and those two bands cross banks 2, 3, 6 and 7, whose M4 supply pins carry the supply under them.
 - ``ip_data`` pins on the east edge are ordered to match the slices. Read data of the west column crosses the
   east column on M6 over the macros and is registered at the channel exit.
 - The tag banks face a shared channel. Every macro has a halo for pin access and power straps.
@@ -615,6 +618,17 @@ Power grid
 - M8 horizontal and M9 vertical straps, with the block's supply pins on M9.
 - M5 joins M8 by stacked vias placed outside the reserved bands.
 - M6 and M7 carry no straps, to leave them to the clock trunk and the wide buses.
+
+As built (``flow/scripts/floorplan.tcl``):
+
+- M5 straps, 0.12 um wide in pairs at a 5.4 um pitch, stand in each gap between bands, centred in it. Every
+  strap that joins M8 lies at least 0.3 um outside a band, so no stacked via or its pads reach into one.
+- Each band has one strap pair over its centre, fed only through the M1 and M2 rails. It is drawn as a copy of
+  the nearest full-height pair west of the band with its rail vias, and left out over macro halos.
+- Each bank has a grid of its own, with straps at a 2.7 um pitch over its free width, so that no bank strap in a
+  band joins M8 either. The M4 supply pins run across the bank under the band.
+- A stack from M5 to M8 has six rows of cuts at an 80 nm pitch, which keeps its M6 and M7 pads 454 nm tall
+  under the 1.6 um M8 strap (M6 allows 640 nm) and the V6 and V7 cuts 45 nm apart.
 
 Static IR drop must stay within 3% on each rail. The limit assumes 5 mW per data bank and 2 mW per tag bank,
 48 mW for the twelve macros, and sign-off adds the logic power of the final netlist on the workload run's

@@ -65,6 +65,11 @@ if {[catch {
   set core_width [microns [$core dx]]
   set core_height [microns [$core dy]]
 
+  # OUTLINE
+  # The SoC's contract: 235.98 x 158.76 um.
+  report [expr {abs($die_width - 235.98) < 0.001 && abs($die_height - 158.76) < 0.001}] outline \
+    [format "die %.3f x %.3f um, contract 235.980 x 158.760 um" $die_width $die_height]
+
   # UTILIZATION AT START
   # Cells and macros of the synthesized netlist over the core area.
   set start_area 0.0

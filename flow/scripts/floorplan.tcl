@@ -19,9 +19,14 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-# CORE SIZE
-# The core comes from the synthesized netlist at 52% of (cell area + macro area) and 1.5:1,
-# in whole rows and sites.
+# OUTLINE
+# The outline is fixed by the SoC (Logbook-RFS plan, Floorplan): 235.98 x 158.76 um, with a
+# core of whole rows and sites 2.16 um inside it. The starting utilization is reported against it.
+set die_width 235.98
+set die_height 158.76
+set margin 2.16
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,14 +38,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set aspect 1.5
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect) / 0.27) * 0.27}]
-set core_width [expr {round($core_height * $aspect / 0.054) * 0.054}]
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -92,10 +89,13 @@ set pair_channel 9.0
 set column_gap 8.0
 set row_gap 8.0
 set north_strip 15.0
-set east_strip [expr {0.125 * $core_width}]
 set pair_width [expr {2 * $bank_width + $pair_channel}]
 set array_width [expr {2 * $pair_width + $column_gap}]
-set array_left [expr {$core_right - $east_strip - $array_width}]
+
+# The west column's channel ends 0.5 um short of the band centred at 9W / 16. The east column's
+# channel then lies between the bands at 11W / 16 and 13W / 16, so both channels keep M7 and
+# their rows can be fed from straps outside the bands.
+set array_left [expr {9 * $die_width / 16 - $die_width / 64 - 0.5 - $bank_width - $pair_channel}]
 set array_top [expr {$core_top - $north_strip}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_x [expr {$array_left + ($pair % 2) * ($pair_width + $column_gap)}]
@@ -277,28 +277,192 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 straps that join M8 stand only between the reserved bands, so that no stacked via is
+# drawn in a band. Each gap gets its own set of straps, centred in it.
+set band_width [expr {$die_width / 32}]
+set band_clearance 0.3
+set strap_set_width 0.312
+
+proc free_spans {left right} {
+  global die_width band_width band_clearance
+  set spans {}
+  for {set k 0} {$k <= 8} {incr k} {
+    set gap_left [expr {$k == 0 ? $left : max($left, ($k - 0.5) * $die_width / 8 + $band_width / 2 + $band_clearance)}]
+    set gap_right [expr {$k == 8 ? $right : min($right, ($k + 0.5) * $die_width / 8 - $band_width / 2 - $band_clearance)}]
+    if {$gap_right > $gap_left} {
+      lappend spans [list $gap_left $gap_right]
+    }
+  }
+  return $spans
+}
+
+proc add_strap_sets {grid left right pitch} {
+  global strap_set_width
+  foreach span [free_spans $left $right] {
+    lassign $span gap_left gap_right
+    set room [expr {$gap_right - $gap_left - $strap_set_width}]
+    if {$room < 0} continue
+    set count [expr {int(floor($room / $pitch)) + 1}]
+    set first [expr {$gap_left + ($room - ($count - 1) * $pitch) / 2}]
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+      -offset [expr {$first - $left}] -number_of_straps $count
+  }
+}
+
+add_strap_sets core $core_left $core_right 5.4
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Stacked V5 to V7 vias at the default cut pitch break V6 spacing in the deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+
+# Six rows of cuts keep the M6 and M7 pads of a stack under a 1.6 um M8 strap at 454 nm, within
+# the 640 nm that M6 allows; the 80 nm cut pitch keeps V6 and V7 spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The banks' supply pins are M4 stripes across their width, crossed here by M5 straps.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_32x46} \
-  -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08}
+# The banks' supply pins are M4 stripes across their width, crossed here by M5 straps. Each bank
+# has a grid of its own, so that its straps, too, stop short of a band that crosses it.
+foreach inst [concat $data_banks $tag_banks] {
+  set grid [string map {/ _ . _ [ _ ] _ \\ ""} [$inst getName]]
+  set box [$inst getBBox]
+  # Instance names are matched as regular expressions.
+  set pattern "^[regsub -all {[][\\.*+?^$(){}|]} [$inst getName] {\\&}]\$"
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
+    -halo [list $halo $halo $halo $halo]
+  add_strap_sets $grid [microns [$box xMin]] [microns [$box xMax]] 2.7
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
+}
 pdngen -skip_trim
+
+# M5 STRAPS IN THE BANDS
+# Each band gets one strap pair over its centre, fed only through the rails. It is a copy of the
+# nearest full-height pair west of the band with its rail vias, moved by a multiple of 0.432 um
+# so that the copy keeps the site, M3 and M5 grids. Stacks to M8 are not copied, and nothing is
+# copied over a macro or its halo, where the bank grid has straps of its own.
+proc full_height_strap {net x_max y_min y_max} {
+  set found NULL
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+      if {[$shape xMax] > $x_max || [$shape yMin] > $y_min || [$shape yMax] < $y_max} continue
+      if {$found eq "NULL" || [$shape xMax] > [$found xMax]} {
+        set found $shape
+      }
+    }
+  }
+  return $found
+}
+
+proc rail_shapes {net strap} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {$x < [$strap xMin] || $x > [$strap xMax]} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M3 M4 M5}} {
+        lappend shapes $shape
+      }
+    }
+  }
+  return $shapes
+}
+
+set macro_boxes {}
+foreach inst [concat $data_banks $tag_banks] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - [to_dbu $halo]}] [expr {[$box yMin] - [to_dbu $halo]}] \
+    [expr {[$box xMax] + [to_dbu $halo]}] [expr {[$box yMax] + [to_dbu $halo]}]]
+}
+
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set band_wires [dict create VDD [odb::dbSWire_create $vdd ROUTED] VSS [odb::dbSWire_create $vss ROUTED]]
+set copied 0
+for {set k 0} {$k < 8} {incr k} {
+  set centre [to_dbu [expr {($k + 0.5) * $die_width / 8}]]
+  set band_left [expr {$centre - [to_dbu [expr {$band_width / 2}]]}]
+  set y_min [to_dbu [expr {$core_bottom + 1}]]
+  set y_max [to_dbu [expr {$core_top - 1}]]
+  set power_strap [full_height_strap $vdd $band_left $y_min $y_max]
+  if {$power_strap eq "NULL"} {
+    error "no full-height VDD strap west of band $k"
+  }
+  set ground_strap NULL
+  foreach swire [$vss getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+      if {abs([$shape xMin] - [$power_strap xMin]) < [to_dbu 0.5]} {
+        set ground_strap $shape
+      }
+    }
+  }
+  if {$ground_strap eq "NULL"} {
+    error "no VSS strap beside the VDD strap at [microns [$power_strap xMin]] um"
+  }
+  set shift [expr {round(($centre - [$power_strap xMin]) / 432.0) * 432}]
+
+  # Rows under a macro halo at the copy's place are left out.
+  set blocked {}
+  foreach box $macro_boxes {
+    set copy_left [expr {min([$power_strap xMin], [$ground_strap xMin]) + $shift}]
+    set copy_right [expr {max([$power_strap xMax], [$ground_strap xMax]) + $shift}]
+    if {[lindex $box 2] > $copy_left && [lindex $box 0] < $copy_right} {
+      lappend blocked [list [lindex $box 1] [lindex $box 3]]
+    }
+  }
+
+  foreach {name strap} [list VDD $power_strap VSS $ground_strap] {
+    set swire [dict get $band_wires $name]
+    foreach shape [rail_shapes [$block findNet $name] $strap] {
+      set type [$shape getWireShapeType]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set inside 0
+        foreach span $blocked {
+          if {$y > [lindex $span 0] && $y < [lindex $span 1]} { set inside 1 }
+        }
+        if {$inside} continue
+        odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
+        incr copied
+        continue
+      }
+      set pieces [list [list [$shape yMin] [$shape yMax]]]
+      foreach span $blocked {
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece bottom top
+          if {[lindex $span 0] > $bottom} { lappend cut [list $bottom [expr {min($top, [lindex $span 0])}]] }
+          if {[lindex $span 1] < $top} { lappend cut [list [expr {max($bottom, [lindex $span 1])}] $top] }
+        }
+        set pieces $cut
+      }
+      foreach piece $pieces {
+        lassign $piece bottom top
+        if {$top - $bottom < [to_dbu 0.5]} continue
+        odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] $bottom \
+          [expr {[$shape xMax] + $shift}] $top $type
+        incr copied
+      }
+    }
+  }
+}
+puts "supply shapes copied into the bands: $copied"
 
 # RESERVED M7 BANDS
 # Eight bands of M7 are kept for the SoC's video buses, a quarter of the tracks. They are
 # obstructions for every net, supplies included.
 set m7 [$tech findLayer M7]
-set band_width [expr {$die_width / 32}]
 set bands {}
 for {set k 0} {$k < 8} {incr k} {
   set centre [expr {($k + 0.5) * $die_width / 8}]
@@ -308,27 +472,25 @@ for {set k 0} {$k < 8} {incr k} {
   lappend bands [list $band_left $band_right]
 }
 
-# The M5 to M8 stacks are built first and then taken out of the bands: pdngen keeps its stacks
-# out of an obstruction but then drops the whole M5 strap there, leaving those rails unfed.
-# The M5 straps in a band stay and are fed through the rails from their neighbours.
-set removed 0
+# No supply shape above M5 may reach into a band.
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia]} continue
-      set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
-      if {[[$via getTopLayer] getName] ni {M6 M7 M8}} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M6 M7}} continue
       foreach band $bands {
         if {[$shape xMax] > [lindex $band 0] && [$shape xMin] < [lindex $band 1]} {
-          odb::dbSBox_destroy $shape
-          incr removed
-          break
+          error "[$net getName] $layer shape in a reserved band at [microns [$shape xMin]] um"
         }
       }
     }
   }
 }
-puts "supply vias removed from the reserved bands: $removed"
 
 # FIGURES
 set placed_macros [llength [concat $data_banks $tag_banks]]

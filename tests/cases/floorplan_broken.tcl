@@ -1,6 +1,6 @@
-# A copy of the placed database with three floorplan faults that the floorplan check must report:
-# data bank 0 turned to face away from its channel, pu_valid moved to the east edge, and the
-# first reserved M7 band removed.
+# A copy of the placed database with four floorplan faults that the floorplan check must report:
+# data bank 0 turned to face away from its channel, pu_valid moved to the east edge, the first
+# reserved M7 band removed, and the die made one site row taller than the contract.
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 
@@ -27,5 +27,8 @@ foreach obstruction [$block getObstructions] {
   if {$first eq "" || [[$obstruction getBBox] xMin] < [[$first getBBox] xMin]} { set first $obstruction }
 }
 odb::dbObstruction_destroy $first
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
 
 write_db $::env(OUTPUT)
