@@ -75,8 +75,14 @@ if {[catch {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "read from $::env(CLOCK_SPEF)"
   } elseif {$routed} {
+    # Timing sees what extract_parasitics finds only once it is read back as SPEF. Without that,
+    # the clock wires of the second full pass read no delay (insertion 197.0 ps at SS, not 298.5).
+    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted from the routed wires with the platform's rules"
+    set spef [file rootname $::env(CLOCK_REPORT)].spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted from the routed wires with the platform's rules, read back from $spef"
   } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement (not routed)"
@@ -84,6 +90,17 @@ if {[catch {
 
   # Timing is brought up to date here: reading arrivals from a graph not yet built crashes.
   report_worst_slack -max
+
+  # A routed design is timed only with every driver annotated.
+  if {$routed} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      error "no count of unannotated drivers in: $annotation"
+    }
+    if {$unannotated > 0} { error "$unannotated drivers without parasitics" }
+  }
   say "Clock report of [$block getName], corner $corner, mode $mode"
   say "Database: [file normalize $::env(CLOCK_DB)]"
   say "Constraints: [file normalize $::env(CLOCK_SDC)]"
