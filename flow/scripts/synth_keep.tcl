@@ -5,17 +5,15 @@ foreach module $::env(SYNTH_KEEP_PATTERNS) {
   setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
 
-# REGISTERS KEPT AS WRITTEN
-yosys proc
-
+# REGISTERS NAMED AS IN THE RTL
 # The front end reads the window's unpacked arrays (way, needs_fill, requested) as memories.
-# They are mapped to one register per entry here, because the memory passes later widen each
-# into a single 512-bit word and every bit would lose its entry index.
+# They are mapped to a register per entry here, because the memory passes would widen each into
+# one word and rename every bit (requested[23][13] as requested[0][100]).
+yosys proc
 memory_collect
 memory_map
-
-# Registers with the same next state (fill_index and fill_write_index) would be merged, and
-# counters recoded as one-hot state machines, so registers no longer pair with the RTL's.
 opt_clean
+
+# Recoded state machines have no partner in the RTL for the equivalence proof (fetch_turn went
+# from five flops to 24 one-hot), so every register keeps its encoding.
 setattr -set fsm_encoding {"none"} w:*
-setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff}
