@@ -41,8 +41,11 @@ Merged registers. Synthesis had merged registers that take the same next state, 
 ``fill_write_index`` into ``fill_index``, some bits of ``check_word``, ``last_word``, ``check_request`` and
 ``result_index`` in the tag store, and some bits of ``read_index`` and ``read_info`` in the window. The sign
 bit 19 of ``corner_left`` and ``corner_top`` is a copy of bit 18, and wreduce removed it
-(``Removed top 1 bits (of 20) from FF cell rfs_footprint$rfs.u_footprint.$driver$corner_left``). These made up
-most of the 748 ``only in the RTL`` points.
+(``Removed top 1 bits (of 20) from FF cell rfs_footprint$rfs.u_footprint.$driver$corner_left``).
+
+Of the 748 ``only in the RTL`` points, the window arrays and ``fetch_turn`` made up 697 and the merged and
+removed bits 44. The last seven, ``check_same_set`` and ``hit_lines`` of the tag store, exist in both netlists
+(``hit_lines`` under the name of the net at the top level in the RTL) and were left unpaired.
 
 We take everything else to have followed from those registers. The 4,224 ``unmatched`` registers (line
 state, pins, slots and set turns of the tag store, and the window's ready, select and issue registers), the
@@ -132,7 +135,7 @@ Open points and unchecked items
   ``[36]`` and ``[47]``, the top bit of the chroma row and column clamps. Each is always 0, because the clamp
   limit is half the picture size and stays below 4096. The second full pass did not list them. Its folder
   shows a further, optimised reading of the RTL that these runs did not make.
-- The checks ran on the floorplan database. The final netlist after placement, clock tree, routing and ECO
-  was not checked. That needs the next full pass.
+- The checks ran on the floorplan database of this netlist. The final netlist after placement, clock tree,
+  routing and ECO was not checked. That needs the next full pass.
 - Timing, placement and the testbench were not run on the new netlist. The window's logic is mapped
   differently now, so its paths must be timed again.
