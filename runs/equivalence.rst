@@ -112,10 +112,10 @@ that differs from the project's only in the netlist and database paths.
      - 2,032 s
      - 311 s
      - 338 s
-   * - synthesized cells
+   * - synthesized cells, SRAM macros aside
      - 97,671
-     - 97,607
-     - 96,749
+     - 97,595
+     - 96,737
    * - flip-flops
      - 17,317
      - 17,362
