@@ -13,6 +13,9 @@ SYNTH_RESULTS := $(WORK_HOME)/results/asap7/rfs/base
 VERILOG_FILES ?= $(addprefix $(DESIGN_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_ROOT)/design.json))
 export VERILOG_FILES
 FUNC_SDC := $(FLOW_DIR)/rfs_func.sdc
+# Placement, the tree, routing and the ECO time the functional constraints with the test ports
+# free, so that the shift mode's ports and trees are repaired as well.
+FLOW_SDC := $(FLOW_DIR)/rfs_flow.sdc $(FUNC_SDC)
 SHARED_SCRIPTS := $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/settings.tcl
 
 # The platform's own list is replaced, so it is repeated here with DFFHQx4 added.
@@ -59,13 +62,13 @@ floorplan: synth
 
 # PLACEMENT
 PLACE_INPUTS := $(FLOORPLAN_DB) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
-                $(SHARED_SCRIPTS) $(FUNC_SDC)
+                $(SHARED_SCRIPTS) $(FLOW_SDC)
 PLACE_ODB := $(STAGES)/3_place.odb
 
 .PHONY: place
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PLACE_ODB),$(FLOW_HOME) $(NUM_CORES),\
-	  INPUT=$(FLOORPLAN_DB) SDC_FILE=$(FUNC_SDC) OUTPUT=$(PLACE_ODB) \
+	  INPUT=$(FLOORPLAN_DB) SDC_FILE=$(firstword $(FLOW_SDC)) OUTPUT=$(PLACE_ODB) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
 
 # REPORTS ON THE PLACED DESIGN
@@ -88,10 +91,12 @@ BACK_SCRIPTS := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/settings.tcl
 FINAL := $(WORK_HOME)/final
 VIEWS := $(WORK_HOME)/views
 REPORTS := $(WORK_HOME)/reports/back
-BACK_ENV := SDC_FILE=$(FUNC_SDC) REPORTS=$(REPORTS) FINAL=$(FINAL) VIEWS=$(VIEWS)
+BACK_ENV := SDC_FILE=$(firstword $(FLOW_SDC)) REPORTS=$(REPORTS) FINAL=$(FINAL) VIEWS=$(VIEWS)
+FINISH_ENV := SDC_FILE=$(FUNC_SDC) REPORTS=$(REPORTS) FINAL=$(FINAL) VIEWS=$(VIEWS)
 
 # CLOCK TREE
-CTS_INPUTS := $(PLACE_ODB) $(FLOW_DIR)/scripts/cts.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+CTS_INPUTS := $(PLACE_ODB) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/scan_restitch.tcl $(BACK_SCRIPTS) \
+              $(FLOW_SDC)
 CTS_ODB := $(STAGES)/4_cts.odb
 
 .PHONY: cts
@@ -101,7 +106,7 @@ cts: place
 	  $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 
 # ROUTING
-ROUTE_INPUTS := $(CTS_ODB) $(FLOW_DIR)/scripts/route.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+ROUTE_INPUTS := $(CTS_ODB) $(FLOW_DIR)/scripts/route.tcl $(BACK_SCRIPTS) $(FLOW_SDC)
 ROUTE_ODB := $(STAGES)/5_route.odb
 
 .PHONY: route
@@ -111,31 +116,40 @@ route: cts
 	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-ECO_INPUTS := $(ROUTE_ODB) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
-              $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(FUNC_SDC)
+# Two rounds, each judged on parasitics extracted from the database it starts from: extraction,
+# repair and legalization in one session, then the detailed route in sessions of its own. A round
+# with nothing to repair copies its input.
+ECO_SCRIPTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
+               $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(FLOW_SDC)
 ECO_ODB := $(STAGES)/6_eco.odb
-ECO_ENV := ECO_PLACED=$(STAGES)/6_eco_placed.odb ECO_PINS=$(REPORTS)/eco_pins.txt OUTPUT=$(ECO_ODB)
+ECO2_ODB := $(STAGES)/6_eco2.odb
 
-# Extraction, repair and legalization in one session; then the detailed route in its own, unless
-# nothing missed and the routed database was copied.
-.PHONY: eco
-eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),\
-	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/route.spef \
+# $(1): round, $(2): input database, $(3): output database
+define eco_round
+	  mkdir -p $(REPORTS) && export ECO_ROUND=$(1) && INPUT=$(2) SPEF=$(REPORTS)/eco$(1)_start.spef \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
-	  INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/route.spef $(ECO_ENV) $(BACK_ENV) \
+	  INPUT=$(2) SPEF=$(REPORTS)/eco$(1)_start.spef ECO_PLACED=$(STAGES)/6_eco$(1)_placed.odb \
+	    ECO_PINS=$(REPORTS)/eco$(1)_pins.txt OUTPUT=$(3) $(BACK_ENV) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl && \
-	  { test -f $(ECO_ODB) || $(ECO_ENV) $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh \
-	    $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; })
+	  { test -f $(3) || ECO_PLACED=$(STAGES)/6_eco$(1)_placed.odb ECO_PINS=$(REPORTS)/eco$(1)_pins.txt \
+	    OUTPUT=$(3) $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; }
+endef
+
+.PHONY: eco eco2
+eco: route
+	$(call stage,eco,$(ROUTE_ODB) $(ECO_SCRIPTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,1,$(ROUTE_ODB),$(ECO_ODB)))
+
+eco2: eco
+	$(call stage,eco2,$(ECO_ODB) $(ECO_SCRIPTS),$(ECO2_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,2,$(ECO_ODB),$(ECO2_ODB)))
 
 # FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT
-FINISH_INPUTS := $(ECO_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+FINISH_INPUTS := $(ECO2_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
 FINAL_ODB := $(FINAL)/rfs.odb
 
 .PHONY: finish
-finish: eco
+finish: eco2
 	$(call stage,finish,$(FINISH_INPUTS),$(FINAL_ODB),$(FLOW_HOME),\
-	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO_ODB) $(BACK_ENV) \
+	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO2_ODB) $(FINISH_ENV) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 # GDS

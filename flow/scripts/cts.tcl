@@ -152,20 +152,47 @@ foreach cluster [split_sinks $free_flops] {
   add_leaf_buffer $leaf_master $cluster clock_leaf_$index
   incr index
 }
+# An SRAM's buffer goes to its clock pin, not to the macro's centre, which legalization would
+# leave a long wire away from the pin.
 set macro_index 0
 foreach sink $macro_pins {
-  add_leaf_buffer $macro_master [list $sink] clock_macro_$macro_index
+  set pin_box [[lindex $sink 0] getBBox]
+  set pin_sink [lreplace $sink 1 2 [$pin_box xMin] [$pin_box yMin]]
+  add_leaf_buffer $macro_master [list $pin_sink] clock_macro_$macro_index
   incr macro_index
 }
 puts "leaf buffers: $index for [llength $free_flops] flops, $macro_index for SRAM clock pins"
 
 # ENABLE TREES
-# A cloned gate loads its enable and scan_en once more, so both trees are buffered again, with
-# case analysis lifted from the test ports as in placement.
+# The clones spread each gate's enable and scan_en over its clusters. The scan_en tree that
+# placement built for the unsplit gates is taken out down to the port buffer and built again
+# for the clones' places; in the second full pass, extending it left clone SE pins at 374 ps of
+# slew at SS against Liberty's 320.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set tree_buffers {}
+set frontier {}
+foreach iterm [$scan_en_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} { lappend frontier [[$inst findITerm Y] getNet] }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend tree_buffers [$inst getName]
+    lappend frontier [[$inst findITerm Y] getNet]
+  }
+}
+puts "scan_en tree: [llength $tree_buffers] buffers taken out"
+# remove_buffers with no names strips every buffer in the design.
+if {[llength $tree_buffers]} {
+  remove_buffers {*}$tree_buffers
+}
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 legalize_clear {clk pclk}
 check_placement -verbose
@@ -205,6 +232,8 @@ report_clock_latency -clocks clk -scenes slow -digits 1
 set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
 puts "leaf balance: $delay_buffers delay buffers"
 
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+
 # Trunk cells leave the reserved M7 bands before legalization.
 legalize_clear {clk pclk}
 check_placement -verbose
@@ -227,13 +256,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # HOLD REPAIR
-# Case analysis is lifted from the test ports so that the scan shift paths, whose hold is judged
-# in the shift mode, are repaired here too. The margin covers the step to extracted parasitics.
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports {scan_in[*]}]
+# The flow's constraints leave the test ports free, so scan hops and the scan_in ports are
+# repaired here too. The margin covers the step to extracted parasitics.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # LEGALIZATION
 legalize_clear {clk pclk}

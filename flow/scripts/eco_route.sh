@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Detailed route of the ECO in up to five sessions (eco_route.tcl). Each session that stops on a
-# pin without access point adds the pin to the list, and the next one clears a wider area around
-# every listed pin: 1, 2, 3, 4 and 5 um.
+# pin without access point adds the pin to the list, and the next one destroys the wires of the
+# nets around every listed pin: within 2 um in the second session, and 1 um more in each after.
 set -uo pipefail
-: "${ECO_PLACED:?}" "${ECO_PINS:?}" "${OUTPUT:?}" "${REPORTS:?}"
+: "${ECO_PLACED:?}" "${ECO_PINS:?}" "${OUTPUT:?}" "${REPORTS:?}" "${ECO_ROUND:?}"
 rm -f "$ECO_PINS"
 touch "$ECO_PINS"
 for attempt in 1 2 3 4 5; do
-  export ECO_RADIUS=$attempt ECO_LOG=$REPORTS/eco_route_$attempt.log
+  export ECO_RADIUS=$attempt ECO_LOG=$REPORTS/eco${ECO_ROUND}_route_$attempt.log
   echo "ECO route: session $attempt"
   env "$@" > "$ECO_LOG" 2>&1
   status=$?

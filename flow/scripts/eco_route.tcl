@@ -66,7 +66,7 @@ if {[llength $pins]} {
 }
 
 set_routing_layers -signal M2-M7 -clock M2-M7
-if {[catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $::env(REPORTS)/eco$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   puts "ECO route: detailed routing stopped: $message"
   exit 3
 }
@@ -77,12 +77,10 @@ write_db $::env(OUTPUT)
 # Extracted after the database is written, since extraction drops the router's patches.
 define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(REPORTS)/eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(REPORTS)/eco.spef }
+write_spef $::env(REPORTS)/eco$::env(ECO_ROUND).spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(REPORTS)/eco$::env(ECO_ROUND).spef }
 report_worst_slack -max -digits 1
 report_tns -digits 1
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports {scan_in[*]}]
 report_checks -path_delay min -scenes slow -format slack_only -digits 1
 report_checks -path_delay min -scenes fast -format slack_only -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1

@@ -62,13 +62,11 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-# Case analysis holds scan_en and test_mode in this mode, and repair passes over constant nets,
-# so they are freed while their trees (every scan flop and clock gate) are buffered.
+# The flow's constraints leave the test ports free, so the scan ports get buffers and the scan_en
+# and test_mode trees (every scan flop and clock gate) are repaired with the rest.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LEGALIZATION
 pad_masters

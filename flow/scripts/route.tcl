@@ -58,17 +58,9 @@ timing_summary "at global route"
 # REPAIR AT GLOBAL ROUTE
 # Repair works on the signal nets only; cells that it adds or moves are legalized and their nets
 # routed again incrementally.
-# The scan enable and test mode trees are repaired too: after the tree, the cloned gates' SE pins
-# read 380 ps of slew at SS against Liberty's 320, with the test ports held by case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp -max_passes 3
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports {scan_in[*]}]
 global_route -start_incremental
 legalize_clear {clk pclk}
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
