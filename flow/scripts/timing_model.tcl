@@ -1,13 +1,12 @@
-# One corner a session: with both loaded, the fast view takes the slow clock-to-output.
-source $::env(FLOW_DIR)/scripts/load_corner.tcl
+source $::env(FLOW_DIR)/scripts/views_corner.tcl
 read_db $::env(FINAL)/rfs.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/scripts/settings.tcl
-read_spef $::env(VIEWS)/rfs.spef
+read_spef $::env(SPEF)
+read_sdc $::env(MODEL_SDC)
 
-# The model would count the clock ports' driving cell into every arc, and the parent's tree
-# drives them, so they are given an ideal drive here.
-set_drive 0 [get_ports {clk pclk}]
+# CLOCK INSERTION AT THE CORNER
+# Latency from the clk and pclk pins to every register and SRAM clock pin, for balancing the
+# parser's and interpolator's clocks against this block.
+report_clock_latency -clocks {clk pclk} -digits 1 > $::env(VIEWS)/clock_latency_$::env(CORNER).rpt
 
+# TIMING MODEL
 write_timing_model -library_name rfs_$::env(CORNER) -cell_name rfs $::env(VIEWS)/rfs_$::env(CORNER).lib
