@@ -156,16 +156,90 @@ gds: finish
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # HAND-OFF VIEWS
-# Liberty is written one corner a session; the SDC copies go beside the netlist and parasitics.
-VIEWS_INPUTS := $(FINAL_ODB) $(VIEWS)/rfs.spef $(FLOW_DIR)/scripts/timing_model.tcl \
-                $(FLOW_DIR)/scripts/load_corner.tcl $(FUNC_SDC) $(FLOW_DIR)/rfs_shift.sdc
+# The finish stage writes the netlist without fill and taps and the parasitics; every other view
+# is written here from the final database, each group a stage of its own, and then each view is
+# read back in a fresh session. The kit's extraction rules hold one RC corner, so the one SPEF
+# serves all three Liberty corners.
+VIEWS_THREADS := 2
+VIEWS_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+VIEWS_ENV := FINAL=$(FINAL) VIEWS=$(VIEWS) SPEF=$(VIEWS)/rfs.spef
+VIEWS_CORNERS := SS TT FF
+SHIFT_SDC := $(FLOW_DIR)/rfs_shift.sdc
+READBACK := $(VIEWS)/readback
+VIEWS_SCRIPTS := $(FLOW_DIR)/scripts
+
+# Mode constraints, written back out of a session after the tree, so that they stand alone.
+VIEWS_SDC_INPUTS := $(FINAL_ODB) $(VIEWS)/rfs.spef $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
+                    $(VIEWS_SCRIPTS)/views_sdc.tcl $(VIEWS_SCRIPTS)/views_corner.tcl
+
+.PHONY: views-sdc
+views-sdc: finish
+	$(call stage,views_sdc,$(VIEWS_SDC_INPUTS),$(VIEWS)/rfs_func_model.sdc,$(FLOW_HOME),\
+	  CORNER=SS MODE_SDC=$(FUNC_SDC) $(VIEWS_ENV) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_sdc.tcl && \
+	  CORNER=SS MODE_SDC=$(SHIFT_SDC) $(VIEWS_ENV) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_sdc.tcl)
+
+# Timing models of the functional mode, one corner a session.
+VIEWS_LIBERTY_INPUTS := $(FINAL_ODB) $(VIEWS)/rfs.spef $(VIEWS)/rfs_func_model.sdc \
+                        $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_SCRIPTS)/views_corner.tcl
+
+.PHONY: views-liberty
+views-liberty: views-sdc
+	$(call stage,views_liberty,$(VIEWS_LIBERTY_INPUTS),$(VIEWS)/rfs_FF.lib,$(FLOW_HOME) $(VIEWS_CORNERS),\
+	  for corner in $(VIEWS_CORNERS); do \
+	    CORNER=$$corner MODEL_SDC=$(VIEWS)/rfs_func_model.sdc $(VIEWS_ENV) \
+	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl || exit 1; \
+	  done)
+
+# Abstract and the netlist with fill and taps. The finish stage also writes an abstract of whole
+# layers to the same path; if that one stands there, the stamp is dropped so that this stage
+# writes the abstract again.
+VIEWS_ABSTRACT_INPUTS := $(FINAL_ODB) $(VIEWS_SCRIPTS)/views_abstract.tcl $(VIEWS_SCRIPTS)/load.tcl
+
+.PHONY: views-abstract
+views-abstract: finish
+	@grep -q '^# Abstract of rfs' $(VIEWS)/rfs.lef 2>/dev/null || rm -f $(STAMPS)/views_abstract
+	$(call stage,views_abstract,$(VIEWS_ABSTRACT_INPUTS),$(VIEWS)/rfs_physical.v,$(FLOW_HOME),\
+	  $(VIEWS_ENV) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_abstract.tcl)
+
+# Rule-audit report of the final database. Its violations are the report's content and do not
+# stop the views; a report that lacks a result is caught by the read-back.
+AUDIT_SCRIPT := $(DESIGN_ROOT)/scripts/rule_audit.tcl
+
+.PHONY: views-audit
+views-audit: finish
+	$(call stage,views_audit,$(FINAL_ODB) $(AUDIT_SCRIPT),$(VIEWS)/rule_audit.rpt,$(FLOW_HOME),\
+	  AUDIT_DB=$(FINAL_ODB) AUDIT_REPORT=$(VIEWS)/rule_audit.rpt $(VIEWS_OPENROAD) $(AUDIT_SCRIPT); \
+	  test $$? -le 1 && test -s $(VIEWS)/rule_audit.rpt)
+
+# READ-BACK
+# Each view is read in a fresh session: the abstract alone on the technology LEF, the timing
+# models, both netlists linked on their own, each mode's constraints on the netlist with the
+# parasitics, and the GDS in KLayout. The figures go to readback.rpt; a view that cannot be read
+# or disagrees with the database fails the target.
+VIEWS_FILES := $(addprefix $(VIEWS)/,rfs.lef rfs.v rfs_physical.v rfs.spef rfs_func.sdc rfs_shift.sdc \
+               rule_audit.rpt $(foreach corner,$(VIEWS_CORNERS),rfs_$(corner).lib))
+READBACK_INPUTS := $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_FILES) $(wildcard $(VIEWS_SCRIPTS)/views_readback*) \
+                   $(DESIGN_ROOT)/signoff/rfs.toml $(DESIGN_ROOT)/signoff/rfs.limits.toml
+READBACK_ENV := $(VIEWS_ENV) READBACK=$(READBACK) CORNER=SS NETLIST=$(VIEWS)/rfs.v
 
 .PHONY: views
-views: finish
-	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS)/rfs_fast.lib,$(FLOW_HOME),\
-	  CORNER=slow $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/timing_model.tcl && \
-	  CORNER=fast $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/timing_model.tcl && \
-	  cp $(FUNC_SDC) $(FLOW_DIR)/rfs_shift.sdc $(VIEWS)/)
+views: gds views-sdc views-liberty views-abstract views-audit
+	$(call stage,views_readback,$(READBACK_INPUTS),$(VIEWS)/readback.rpt,$(FLOW_HOME),\
+	  rm -rf $(READBACK) && mkdir -p $(READBACK) && \
+	  $(VIEWS_ENV) READBACK=$(READBACK) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_lef.tcl && \
+	  $(VIEWS_ENV) READBACK=$(READBACK) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_database.tcl && \
+	  $(VIEWS_ENV) READBACK=$(READBACK) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_liberty.tcl && \
+	  $(READBACK_ENV) READBACK_FILE=$(READBACK)/netlist.txt \
+	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_netlist.tcl && \
+	  $(READBACK_ENV) READBACK_FILE=$(READBACK)/netlist_physical.txt NETLIST=$(VIEWS)/rfs_physical.v \
+	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_netlist.tcl && \
+	  $(READBACK_ENV) READBACK_FILE=$(READBACK)/netlist_func.txt MODE_SDC=$(VIEWS)/rfs_func.sdc \
+	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_netlist.tcl && \
+	  $(READBACK_ENV) READBACK_FILE=$(READBACK)/netlist_shift.txt MODE_SDC=$(VIEWS)/rfs_shift.sdc \
+	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_readback_netlist.tcl && \
+	  $(VIEWS_ENV) READBACK=$(READBACK) DESIGN_ROOT=$(DESIGN_ROOT) GDS=$(FINAL_GDS) \
+	    $${PYTHON_EXE:-python3} $(VIEWS_SCRIPTS)/views_readback.py)
+	@cat $(VIEWS)/readback.rpt
 
 # LAYOUT PICTURE OF THE ROUTED DESIGN
 .PHONY: layout-routed

@@ -367,10 +367,20 @@ for corner in CORNERS:
         continue
 
     # Budgets are held against the model at SS, where setup is judged. The SDC counts port
-    # delays from the clock at the registers, which the model does not carry, so the middle
-    # of its clock-tree insertion stands in for it.
+    # delays from the clock at one register, which the model does not carry; the model session
+    # reports that register's early and late arrival, and their middle stands in for it.
+    reference = {}
+    with open(os.path.join(VIEWS, "clock_latency_SS.rpt")) as file:
+        for line in file:
+            match = re.match(r"^port delays of (\w+) count from (\S+), arrival (-?[0-9.]+) to (-?[0-9.]+) ps$", line)
+            if match:
+                reference[match.group(1)] = (float(match.group(3)) + float(match.group(4))) / 2
+    if sorted(reference) != ["clk", "pclk"]:
+        fail(f"clock_latency_SS.rpt names the port delays' reference register for {sorted(reference)}, expected clk and pclk")
+        continue
     say("  port budgets at SS, margins in ps (inputs: setup and hold; outputs: clock-to-output at "
-        f"{load:g} fF, then setup and hold), clock at the middle of the model's insertion")
+        f"{load:g} fF, then setup and hold), with the clock at the reference register: "
+        f"clk {reference['clk']:.1f} ps, pclk {reference['pclk']:.1f} ps")
     for budget in limits["timing"]["port"]:
         if "func" not in budget.get("modes", []):
             continue
@@ -382,7 +392,7 @@ for corner in CORNERS:
                 if clock not in periods:
                     continue
                 period, hold_uncertainty, setup_uncertainty = periods[clock]
-                middle = (tree.get((clock, "min"), 0.0) + tree.get((clock, "max"), 0.0)) / 2
+                middle = reference[clock]
                 if kind == "setup_rising" and "input_ns" in budget:
                     constraint = max(values(timing, "rise_constraint")[0] + values(timing, "fall_constraint")[0])
                     margin = period - setup_uncertainty + middle - budget["input_ns"][1] * 1000 - constraint
@@ -526,8 +536,9 @@ say("RULE AUDIT (rule_audit.rpt)")
 results = []
 with open(os.path.join(VIEWS, "rule_audit.rpt")) as file:
     results = [line.strip() for line in file if re.match(r"^(PASS|FAIL) ", line)]
-if len(results) != 3:
-    fail(f"rule_audit.rpt holds {len(results)} result lines, expected 3")
+checked = sorted(line.split()[1].rstrip(":") for line in results)
+if checked != ["padding", "reserved_bands", "trunk_layers"]:
+    fail(f"rule_audit.rpt holds the results {checked}, expected padding, reserved_bands and trunk_layers")
 for line in results:
     say(f"  {line}")
 say()
