@@ -1,212 +1,329 @@
 Logbook-RFS integration notes
 =============================
 
-Logbook-RFS is the scaled-reference fetch scheduler of one decoder pipe, and the SoC carries two of them. Each
-instance sits between the pipe's syntax parser and its interpolation filters, with an AXI read port to the memory
-fabric and an APB port for software. It is delivered as one flat hard block on ASAP7. The ports, registers and
-their behaviour are given in the Logbook-RFS interface, and the inside of the block in the Logbook-RFS plan.
-These notes cover what chip integration must provide and what it receives.
+Logbook-RFS is delivered as one flat hard block, ``rfs``, on ASAP7. The SoC places it twice, one instance per
+decoder pipe, each between that pipe's syntax parser and its interpolation filters, with an AXI read port to the
+memory fabric and an APB port for software. The ports, registers and their behaviour are specified in the
+Logbook-RFS interface, and the inside of the block in the Logbook-RFS plan. These notes give what the SoC needs
+to place, connect, clock, reset and time the block.
 
-Clocks
-------
+Every measured figure is in the table under Figures, with the run that gave it. ``make views`` writes the
+hand-off views from the final database and reads each one back into ``build/rfs/views/readback.rpt``, which
+holds the figures of that table. After a new full pass, the same target gives the figures that replace them.
 
-.. list-table::
+Outline and pins
+----------------
+
+The block is a rectangle of 235.98 x 158.76 um. Signal pins sit on the die edge, 24 nm wide and 84 nm deep, or
+192 nm deep for ``clk``, ``axi_rdata`` and ``ip_data``. Pins on the west and east edges are on M4 and pins on the
+north and south edges on M5. No signal pin is on M6 or above.
+
+.. list-table:: Pin map (floorplan script, as placed in the second full pass)
    :header-rows: 1
 
-   * - Clock
-     - Source
-     - Functional
-     - Scan shift
-   * - ``clk``
-     - memory-fabric clock, one eighth of the 6,400 MT/s LPDDR5 rate, shared with the fabric
-     - 800 MHz
-     - 100 MHz
-   * - ``pclk``
-     - APB clock, asynchronous to ``clk``
-     - 100 MHz
-     - 100 MHz
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+     - Closest pitch (um)
+   * - Descriptor, ``pu_*``
+     - west
+     - M4
+     - 130
+     - y 56.220 to 156.444
+     - 0.192
+   * - Progress, ``prog_*``
+     - west
+     - M4
+     - 14
+     - y 53.532 to 56.028
+     - 0.192
+   * - Interpolator, ``ip_*``
+     - east
+     - M4
+     - 554
+     - y 39.516 to 141.276
+     - 0.144
+   * - AXI read, ``axi_*``
+     - north
+     - M5
+     - 326
+     - x 98.652 to 204.492
+     - 0.144
+   * - APB, ``apb_*``, ``pclk``, ``presetn``
+     - south
+     - M5
+     - 81
+     - x 2.268 to 94.812
+     - 0.192
+   * - Clock, reset, test
+     - south
+     - M5
+     - 36
+     - x 117.852 to 136.092
+     - 0.144
 
-The parser, the interpolator and the AXI port of the fabric must run on the same ``clk`` as the block, because
-every link except APB is synchronous to it. Both clocks must run whenever either reset is asserted, since every
-flop in the block resets synchronously.
+The two wide buses are placed by script in bit order. ``axi_rdata[0]`` to ``[255]`` run west to east from
+x 112.044 to 204.492 um, the low half over the west column of data banks and the high half over the east
+column. ``ip_data[0]`` to ``[511]`` run north to south from y 141.276 to 47.580 um, slices 0 and 1 facing the
+north row of data banks and slices 2 and 3 the south row, with ``ip_info``, ``ip_valid`` and ``ip_ready`` south
+of them. ``clk`` is at the middle of the south edge (x 117.996 um). The other pins are placed by the pin placer
+within their interface's span and are not in bit order.
 
-Resets
-------
-
-``rst_n`` resets the ``clk`` domain and ``presetn`` the APB bridge's ``pclk`` half. Both are active low and may
-be driven asynchronously, because each is synchronized on both edges inside the block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-     - Reset together with it
-   * - ``rst_n``
-     - 4 ``pclk`` cycles plus 8 ``clk`` cycles
-     - the pipe's parser and interpolator, and the fabric's side of the AXI port
-   * - ``presetn``
-     - 4 ``pclk`` cycles
-     - the APB interconnect's side of the port
-
-- AXI resets both ends of an interface together. Reads outstanding at ``rst_n`` are abandoned by the block, so
-  the fabric must drop them too. A read beat with an ID that has no outstanding read is ignored.
-- Descriptors and beats in flight at ``rst_n`` are lost, which is why the parser and interpolator are reset with
-  the block.
-- ``presetn`` alone leaves the registers and the whole ``clk`` domain as they are. An APB access cut by it may
-  or may not have taken effect, so software repeats it.
-- From the second edge of its clock after a reset falls, the block accepts no transfer on the ports behind it.
-  APB accesses while the ``clk`` domain is in reset complete at once with ``apb_pslverr``.
-
-Software after ``rst_n``
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``rst_n`` clears every register and the progress table, and reconstruction never sends progress again for a
-finished picture. Before the parser resumes, software takes these steps:
-
-1. Write ``CONFIG`` and, for every slot in use, ``SLOT_Y_BASE``, ``SLOT_CB_BASE``, ``SLOT_CR_BASE``,
-   ``SLOT_PITCH`` and ``SLOT_SIZE``.
-2. Write ``SLOT_PROGRESS`` for every live slot with its completed CTU rows and generation.
-3. Read ``SLOT_PROGRESS`` back and give the parser the generation that it shows for each slot.
-
-A progress strobe that reaches a slot before its restore write sets ``UPDATED``, and the block then keeps the
-strobe's count and ignores the write. The read-back in step 3 shows which of the two the slot holds.
-
-Port timing
------------
-
-The budgets below are the specification's external delays, at the slow corner with 5% OCV and a setup
-uncertainty of 35 ps (8 ps for hold). Minimum external delays are 0. Every input is driven by a
-``BUFx4_ASAP7_75t_L`` and every output loaded with 5 fF. The block uses the rest of the period.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - External input delay
-     - External output delay
-     - Left to the block (functional)
-   * - ``pu_*``
-     - ``clk``
-     - 560 ps
-     - 560 ps
-     - 690 ps
-   * - ``prog_*``
-     - ``clk``
-     - 500 ps
-     -
-     - 750 ps
-   * - ``ip_*``
-     - ``clk``
-     - 440 ps
-     - 440 ps
-     - 810 ps
-   * - ``axi_*``
-     - ``clk``
-     - 625 ps
-     - 625 ps
-     - 625 ps
-   * - ``apb_*``
-     - ``pclk``
-     - 4 ns
-     - 4 ns
-     - 6 ns
-   * - ``scan_*`` (shift only)
-     - ``clk``, ``pclk``
-     - 4 ns
-     - 4 ns
-     - 6 ns
-
-The same budgets apply in the shift mode on the 10 ns clock. ``pu_ready``, ``ip_valid``, ``axi_arvalid`` and
-``axi_rready`` leave from a register through one AND gate with the reset synchronizer, and ``ip_ready`` and
-``axi_rvalid`` enter skid buffers, so no port drives or is driven by a wide enable. ``axi_arlen`` (1),
-``axi_arsize`` (5) and ``axi_arburst`` (INCR) are constant.
-
-Pins and edges
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Interface
-     - Ports
-   * - north
-     - AXI read
-     - ``axi_ar*`` over the west part, ``axi_rdata[127:0]`` over the west data column, ``axi_rdata[255:128]``
-       over the east data column, with the other ``axi_r*`` ports
-   * - west
-     - descriptor, progress
-     - ``pu_valid``, ``pu_ready``, ``pu_data[127:0]``, ``prog_valid``, ``prog_slot[3:0]``, ``prog_rows[8:0]``
-   * - east
-     - interpolator
-     - ``ip_valid``, ``ip_ready``, ``ip_data[511:0]`` (ordered by sample row), ``ip_info[39:0]``
-   * - south
-     - APB, clock, reset, test
-     - ``pclk``, ``presetn``, ``apb_*``, ``clk`` (middle of the edge), ``rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
-
-Signals use M1 to M7 only. The pin layers and coordinates are in the LEF abstract.
-
-Scan
-----
-
-The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 is
-on ``pclk``. ``scan_en`` shifts every chain and enables every clock gate, and it is timed on both clocks.
-``test_mode`` must be 1 during scan, and each ``scan_out`` is its chain tail ANDed with ``test_mode``. In
-functional operation the SoC ties or drives ``scan_en``, ``test_mode`` and ``scan_in`` to 0. Both clocks shift
-at 100 MHz. The reset synchronizer flops are not on the chains. Chain lengths are given with the hand-off.
-
-Power
------
-
-The block's supply pins, ``VDD`` and ``VSS``, are its vertical M9 straps. The SoC connects
-its grid to them from above. M8 carries the block's horizontal straps, and neither M8 nor M9 carries signals. M6 and M7
-carry no supply straps, only stacked vias outside the reserved bands.
-
-The block holds its static IR drop within 3% on each rail from its M9 pins, at 5 mW per data bank and 2 mW per
-tag bank and the logic power of the workload run. The drop of the SoC grid up to those pins adds to it, so the
-SoC must budget its own share on top. The measured drop and power are in the run records.
+The exact rectangle of every pin is in the abstract. The read-back checks that each pin of the abstract sits at
+the database's layer and place and on the edge that this table gives.
 
 Reserved M7 bands
 -----------------
 
 A quarter of the M7 tracks over the block is left to the SoC's video buses. There are eight full-height bands,
-each 1/32 of the block width ``W`` wide and centred at ``x = (k + 0.5) W / 8`` for ``k`` = 0 to 7. The block
-places no wire in them, supply included, and the rule audit reports zero block wire there. The bands are
-left open on M7 in the LEF abstract, so that the SoC router can use them over the block.
+each ``W / 32`` wide (7.374 um) and centred at ``x = (k + 0.5) W / 8`` for ``k`` = 0 to 7, with ``W`` the
+block width. The block draws no shape in them on M7, supply included, and the rule audit counts that.
 
-Clock insertion
----------------
+In the abstract M1 to M6 and M8 are obstructed over the whole block. M7 is obstructed in nine pieces between
+and beside the bands, so each band is open on M7 from the south edge to the north edge and the SoC router can
+cross the block there. The M7 tracks in the bands are given under Figures. A bus that crosses in a band must
+stay on M7 over the block, since M6 and M8 below and above it are obstructed.
 
-The block's ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at the slow corner, measured
-from the ``clk`` pin to every sink, the SRAM clock pins included. The SoC balances the parser's and the
-interpolator's clock to the measured insertion so that the port budgets above hold. The figures at each corner
-and mode are given in the run records.
+Supply and IR drop
+------------------
 
-Hand-off views
---------------
+``VDD`` and ``VSS`` are the block's M9 straps, eleven of each, 1.6 um wide, from y 2.151 to 156.609 um, at a
+pitch of 21.6 um and in pairs 2 um apart (``VSS`` at x 6.16 + 21.6 k um, ``VDD`` 2 um east of it). They are the
+only M9 shapes of the block, so the abstract carries no M9 obstruction and the SoC may run its own M9 between
+them. The SoC connects its grid to the straps from above. M8 carries the block's own horizontal straps and is
+obstructed.
 
-The Makefile builds these views from the final routed database:
+The block's limit is 3% static drop on each rail, measured from its M9 pins, at 5 mW per data bank, 2 mW per tag
+bank and the logic power of the workload run. The drop of the SoC grid up to the pins adds to it, so the SoC
+budget for the block's supply is its own total less this 3%. The block's drop has not yet been computed (see
+Figures).
+
+Clocks
+------
+
+``clk`` runs at 800 MHz in functional operation and 100 MHz in scan shift, and ``pclk`` at 100 MHz, asynchronous
+to ``clk``. The parser, the interpolator and the fabric's AXI port run on the same ``clk`` as the block, because
+every link except APB is synchronous to it. Both clocks must run whenever either reset is asserted, since the
+block's flops reset synchronously.
+
+The port budgets below count from the clock as it arrives at the block's registers, not at its ``clk`` pin:
+each port delay names one register near the mean arrival. The SoC therefore balances the parser's and the
+interpolator's clocks to that register's arrival, which lies inside the block's insertion delay. The timing
+models give the insertion as the minimum and maximum clock-tree path at each corner, and the model session
+reports the register's arrival (both under Figures). The SRAM clock pins are sinks of the same tree. The
+models' setup, hold and clock-to-output values count from the ``clk`` pin and already include the insertion.
+
+Port timing
+-----------
+
+The budgets are the specification's external delays, at the slow corner with 5% OCV, a setup uncertainty of
+35 ps and a hold uncertainty of 8 ps. Minimum external delays are 0. The block is timed with each input driven
+by a ``BUFx4_ASAP7_75t_L`` and each output loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - layout of the block
-   * - LEF
-     - abstract with pins, M9 supply pins, obstructions and the reserved bands
-   * - Liberty
-     - timing model of the routed block at the slow and fast corners, in both modes
-   * - Netlist
-     - final Verilog netlist, scan stitched
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes, arranged by clock and interface
+   * - Interface
+     - Clock
+     - External input delay
+     - External output delay
+   * - Descriptor, ``pu_*``
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - Progress, ``prog_*``
+     - ``clk``
+     - 500 ps
+     -
+   * - Interpolator, ``ip_*``
+     - ``clk``
+     - 440 ps
+     - 440 ps
+   * - AXI read, ``axi_*``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - APB, ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - Scan, ``scan_*`` (shift mode only)
+     - ``clk``, ``pclk``
+     - 4 ns
+     - 4 ns
 
-The rule-audit report and the sign-off report go with them. The SRAM macros are fakeram abstracts, so every
-timing and power figure around them is an estimate until the SoC's memories replace them.
+``pu_ready``, ``ip_valid``, ``axi_arvalid`` and ``axi_rready`` leave from a register through one AND gate with
+the reset synchronizer, and ``ip_ready`` and ``axi_rvalid`` enter skid buffers. ``axi_arlen`` (1),
+``axi_arsize`` (5), ``axi_arburst`` (INCR) and ``axi_araddr[5:0]`` (0) are constant, and ``pu_data[127:123]``,
+``axi_rresp[0]``, ``axi_rlast`` and ``apb_penable`` are not read, so the timing models give them no arc.
+``rst_n`` and ``presetn`` enter through reset synchronizers and carry only a setup constraint in the models.
+
+Resets and restore
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+     - Reset with it
+   * - ``rst_n``
+     - the whole ``clk`` domain: registers, progress table, cache, window, miss slots, output queue
+     - 4 ``pclk`` cycles plus 8 ``clk`` cycles
+     - the pipe's parser and interpolator, and the fabric's side of the AXI port
+   * - ``presetn``
+     - the APB bridge's ``pclk`` half only
+     - 4 ``pclk`` cycles
+     - the APB interconnect's side of the port
+
+Both resets may be asserted asynchronously, with both clocks running. Reads outstanding at ``rst_n`` are
+abandoned, so the fabric drops them too, and a read beat whose ID has no outstanding read is ignored. An APB
+access while the ``clk`` domain is in reset completes with ``apb_pslverr``, reads 0 and writes nothing.
+``presetn`` alone leaves the registers and the ``clk`` domain as they are.
+
+``rst_n`` clears the progress table, and reconstruction never sends progress again for a finished picture. So
+after ``rst_n`` ends, and before the parser resumes, software restores the block over APB:
+
+1. Write ``CONFIG`` and, for every slot in use, ``SLOT_Y_BASE``, ``SLOT_CB_BASE``, ``SLOT_CR_BASE``,
+   ``SLOT_PITCH`` and ``SLOT_SIZE``.
+2. Write ``SLOT_PROGRESS`` of every live slot with its completed CTU rows and its generation, before that
+   slot's next restart.
+3. Read ``SLOT_PROGRESS`` back and give the parser the generation that it shows for each slot.
+
+A progress strobe that reaches a slot before or in the cycle of its restore write sets ``UPDATED``, and the
+block keeps the strobe's count and ignores the write's, so a restore never overwrites a newer count. The
+read-back in step 3 shows which count the slot holds. An access that completes with ``apb_pslverr`` because
+the ``clk`` domain was still in reset is repeated.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on
+``pclk``. ``scan_en`` shifts every chain and enables every clock gate, and ``test_mode`` is 1 during scan. In
+functional operation the SoC holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0, and every ``scan_out`` is
+then 0.
+
+Two instances
+-------------
+
+The two instances share nothing: no port, clock gate, reset, register, memory or supply pin is common to both.
+Each has its own ``clk`` and ``pclk`` pins, resets, AXI and APB ports and scan chains, and each is restored on
+its own after its ``rst_n``. Both take the same views. The SoC decides whether the two run on one ``clk`` net
+and one APB bus segment.
+
+Hand-off views
+--------------
+
+``make views`` writes these from the final database into ``build/rfs/views``. None is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/rfs/final/rfs.gds``
+     - layout with fill, the SRAMs as empty cells to be replaced by the SoC's memories
+   * - ``rfs.lef``
+     - abstract: pins, M9 supply pins, M1 to M8 obstructed except the eight M7 bands
+   * - ``rfs.v``
+     - final netlist without fill and taps, scan stitched
+   * - ``rfs_physical.v``
+     - final netlist with every fill and tap cell and the ``VDD`` and ``VSS`` connections
+   * - ``rfs_func.sdc``, ``rfs_shift.sdc``
+     - each mode's constraints as timed after the clock tree
+   * - ``rfs_SS.lib``, ``rfs_TT.lib``, ``rfs_FF.lib``
+     - timing models of the functional mode, one corner each
+   * - ``rfs.spef``
+     - parasitics of the final layout, one file for all corners
+   * - ``rule_audit.rpt``
+     - rule audit of the final database: trunk layers, padding, reserved bands
+   * - ``readback.rpt``
+     - what each view held when read back
+
+The constraints are written out of a timing session, not copied from the sources. In them the clocks are
+propagated, and each port delay names the register clock pin nearest the mean clock arrival as its reference,
+so the file stands alone with the netlist and needs none of the flow's own scripts. The timing models are written
+with no driving cell on ``clk`` and ``pclk``, since the SoC's clock tree drives those pins. The ASAP7 extraction
+rules hold one RC corner, so one SPEF serves SS, TT and FF.
+
+Estimates
+---------
+
+The SRAMs are fakeram macros whose Liberty has one typical corner, used at SS, TT and FF with twice the
+standard cells' OCV derate. Every figure that passes through an SRAM is therefore an estimate: the insertion
+delay at the SRAM clock pins (the maximum of each corner's clock-tree path), paths from and to the SRAMs inside
+the block, the SRAM power and the IR-drop assumption built on it. The ports' own paths start and end at flops
+and do not pass through an SRAM.
+
+Figures
+-------
+
+Figures are from the second full pass (``runs/full_pass2.rst``). The views rows come from ``make views`` run on
+that pass's final database (``build/rfs/views/readback.rpt``); the sign-off rows come from its sign-off run. To
+refresh the table after a new full pass, run ``make views`` and copy the figures from ``readback.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Die
+     - 235.98 x 158.76 um
+     - second full pass, views
+   * - Pins
+     - 1,141 signal pins, 11 ``VDD`` and 11 ``VSS`` M9 straps
+     - second full pass, views
+   * - M7 tracks in the bands
+     - 918 of 3,687 (24.9%), 114 or 115 a band; 909 keep the M7 spacing to the band edges
+     - second full pass, views
+   * - ``clk`` insertion at the pin, SS
+     - 197.9 to 259.6 ps
+     - second full pass, views (``rfs_SS.lib``)
+   * - ``clk`` insertion at the pin, TT
+     - 151.6 to 206.6 ps
+     - second full pass, views (``rfs_TT.lib``)
+   * - ``clk`` insertion at the pin, FF
+     - 123.7 to 177.2 ps
+     - second full pass, views (``rfs_FF.lib``)
+   * - ``clk`` latency with 5% OCV, SS / TT / FF
+     - 188.0 to 272.6 / 144.0 to 217.0 / 117.5 to 186.1 ps
+     - second full pass, views (``clock_latency_*.rpt``)
+   * - ``clk`` at the register that port delays count from, early to late, SS / TT / FF
+     - 205.4 to 243.2 / 157.9 to 186.0 / 131.3 to 153.7 ps
+     - second full pass, views (``clock_latency_*.rpt``)
+   * - ``pclk`` insertion at the pin, SS / TT / FF
+     - 44.8 to 56.4 / 33.9 to 43.3 / 27.8 to 36.3 ps
+     - second full pass, views
+   * - Port margin at SS, worst of each interface
+     - ``pu`` +60.3 ps, ``prog`` +58.1 ps, ``ip`` +104.6 ps, ``axi`` +54.6 ps, ``apb`` +47.0 ps, each on
+       input hold; worst setup margin +278.6 ps (``axi_rready``)
+     - second full pass, views (``rfs_SS.lib`` against the budgets)
+   * - Worst slack, functional, SS
+     - setup -4.5 ps, hold +17.1 ps
+     - second full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_func.sdc``)
+   * - Worst slack, shift, SS
+     - setup +839.6 ps, hold -64.0 ps
+     - second full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_shift.sdc``)
+   * - Static IR drop
+     - not computed: the supply nets are not in one piece
+     - second full pass, sign-off
+   * - Power on the workload, TT
+     - 103.5 mW, 75.5 mW of it in the SRAMs (estimate)
+     - second full pass, sign-off
+   * - Rule audit
+     - trunk wire below M6 956.39 um on 428 ``clk`` nets and 9.62 um on 3 ``pclk`` nets; padding 0; band shapes 0
+     - second full pass, views (``rule_audit.rpt``)
+
+The port margins hold each budget against the SS model, with the clock taken at the middle of the early and late
+arrival at the register that the port delays count from, since the model does not carry that register. The
+setup slack of -4.5 ps is inside the block, and the shift hold slack is on the ``scan_in`` ports; both are open
+items of the second full pass.
+
+The project's own clock report of the same run gives 153.6 to 197.0 ps at SS. It extracts the parasitics in its
+own session. Read that way, with the same constraints, the net from the ``clk`` pin carried 2.3 fF against
+12.4 fF with the run's SPEF, and the latency at the clock pin of data bank 1 was 174.6 ps against 298.5 ps. The
+insertion to balance to is the one in the timing models, which are read with the SPEF.
