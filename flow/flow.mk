@@ -204,14 +204,11 @@ views-liberty: views-sdc
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl || exit 1; \
 	  done)
 
-# Abstract and the netlist with fill and taps. The finish stage also writes an abstract of whole
-# layers to the same path; if that one stands there, the stamp is dropped so that this stage
-# writes the abstract again.
+# Abstract and the netlist with fill and taps.
 VIEWS_ABSTRACT_INPUTS := $(FINAL_ODB) $(VIEWS_SCRIPTS)/views_abstract.tcl $(VIEWS_SCRIPTS)/load.tcl
 
 .PHONY: views-abstract
 views-abstract: finish
-	@grep -q '^# Abstract of rfs' $(VIEWS)/rfs.lef 2>/dev/null || rm -f $(STAMPS)/views_abstract
 	$(call stage,views_abstract,$(VIEWS_ABSTRACT_INPUTS),$(VIEWS)/rfs_physical.v,$(FLOW_HOME),\
 	  $(VIEWS_ENV) $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/views_abstract.tcl)
 

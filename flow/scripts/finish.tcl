@@ -35,12 +35,10 @@ define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/asap7/rcx_p
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(VIEWS)/rfs.spef
 
-# ABSTRACT
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/rfs.lef
-
 # TIMING AT THE FINAL LAYOUT
 foreach corner {slow fast} { read_spef -corner $corner $::env(VIEWS)/rfs.spef }
-report_clock_latency -clocks clk -digits 1
+report_clock_latency -clocks clk -scenes slow -digits 1
+report_clock_latency -clocks clk -scenes fast -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay min -scenes slow -format slack_only -digits 1
