@@ -4,11 +4,14 @@
 source [file join [file dirname [info script]] rfs_func.sdc]
 
 # TEST PORTS
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+# test_mode only opens the scan_out gates, so it is held on, as in the shift mode, and the chain
+# tails are timed to their ports.
+set_case_analysis 1 [get_ports test_mode]
 
 # Shift runs clk at 10 ns with 4 ns of port budget. At the functional period the same share,
 # 500 ps, is used for setup; hold keeps the shift mode's minimum of 0, which is what binds.
-set clk_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$clk_outside -max 500 $clk_test_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_test_inputs
 set clk_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
