@@ -91,15 +91,41 @@ if {[catch {
   # Timing is brought up to date here: reading arrivals from a graph not yet built crashes.
   report_worst_slack -max
 
-  # A routed design is timed only with every driver annotated.
+  # A routed design is timed only with every driver annotated that has a load. Drivers of nets
+  # without one (dummy loads of the tree, unread inputs) have no wire to annotate.
   if {$routed} {
     sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-      error "no count of unannotated drivers in: $annotation"
+    report_parasitic_annotation -report_unannotated
+    set annotation [split [sta::redirect_string_end] \n]
+    set start [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
+    if {$start < 0} { error "no count of unannotated drivers in the annotation report" }
+    regexp {^Found (\d+)} [lindex $annotation $start] -> count
+    set names [lrange $annotation [expr {$start + 1}] [expr {$start + $count}]]
+    set loaded 0
+    foreach name $names {
+      set name [string trim $name]
+      set term [$block findITerm $name]
+      if {$term ne "NULL"} {
+        set net [$term getNet]
+      } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
+        set net [$port getNet]
+      } else {
+        error "unannotated driver $name is neither a pin nor a port"
+      }
+      if {$net eq "NULL"} continue
+      set loads 0
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads > 0} {
+        incr loaded
+        puts "unannotated driver with loads: $name"
+      }
     }
-    if {$unannotated > 0} { error "$unannotated drivers without parasitics" }
+    if {$loaded > 0} { error "$loaded drivers with loads have no parasitics" }
   }
   say "Clock report of [$block getName], corner $corner, mode $mode"
   say "Database: [file normalize $::env(CLOCK_DB)]"

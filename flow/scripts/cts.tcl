@@ -191,6 +191,42 @@ puts "scan_en tree: [llength $tree_buffers] buffers taken out"
 if {[llength $tree_buffers]} {
   remove_buffers {*}$tree_buffers
 }
+
+# The new tree is built by clusters, level by level, each buffer at its cluster's centre: repair
+# alone strings buffers along the net, and on the second pass's placement it made a chain of 17
+# BUFx24 from the port to the last SE pin (2.3 ns at SS).
+set root_net ""
+foreach iterm [$scan_en_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} { set root_net [[$inst findITerm Y] getNet] }
+}
+if {$root_net eq ""} { error "scan_en has no port buffer" }
+set saved_limits [list $leaf_load $leaf_limit]
+set enable_sinks [sinks_of $root_net]
+set level 0
+foreach {master load limit} {BUFx4f_ASAP7_75t_L 40.0 48 BUFx8_ASAP7_75t_L 50.0 16 BUFx12f_ASAP7_75t_L 60.0 8} {
+  if {[llength $enable_sinks] <= 8} break
+  incr level
+  set leaf_load $load
+  set leaf_limit $limit
+  set next_sinks {}
+  set index 0
+  foreach cluster [split_sinks $enable_sinks] {
+    set name "scan_enable_${level}_$index"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    move_sinks $cluster $net
+    place_at $buffer [centroid $cluster]
+    set input [$buffer findITerm A]
+    lappend next_sinks [list $input {*}[location_of $buffer] [pin_capacitance $input]]
+    incr index
+  }
+  puts "scan_en tree level $level: $index $master"
+  set enable_sinks $next_sinks
+}
+lassign $saved_limits leaf_load leaf_limit
 estimate_parasitics -placement
 repair_design
 
@@ -228,8 +264,10 @@ report_clock_latency -clocks clk -scenes slow -digits 1
 # The first tree spread its sink arrivals over about 115 ps at the slow corner against the 80 ps
 # limit: leaves behind a clock gate, behind a lightly loaded gate or on a heavy last-level net
 # differ by up to 60 ps (clock tree record). Early leaves get a BUFx2 ahead of them, in up to four
-# rounds, until every leaf lies within 40 ps of the latest.
-set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
+# rounds, until every leaf lies within 30 ps of the latest. Balanced to 40 ps here, the second
+# full pass read 87.5 ps of skew on its extracted parasitics, the latest sinks being SRAM clock
+# pins 30 ps of wire from their buffers.
+set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 30.0 4]
 puts "leaf balance: $delay_buffers delay buffers"
 
 source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
