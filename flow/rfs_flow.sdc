@@ -18,6 +18,13 @@ set clk_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 set_output_delay {*}$clk_outside -max 500 $clk_test_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_test_outputs
 
+# scan_en changes only between shift and capture, with clk at the shift mode's 10 ns, and is held
+# in the functional mode. Its paths get the eight functional periods of one shift period for
+# setup, and hold stays on the launch edge; otherwise every stage would size the whole scan_en
+# tree, 17,000 SE pins from one port, for one 1.25 ns cycle that never occurs.
+set_multicycle_path 8 -setup -from [get_ports scan_en]
+set_multicycle_path 7 -hold -from [get_ports scan_en]
+
 # Chain 15 shifts on pclk, whose period is the same in both modes.
 set_input_delay {*}$pclk_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[15]}]
