@@ -59,6 +59,34 @@ timing_summary "at global route"
 # Repair works on the signal nets only; cells that it adds or moves are legalized and their nets
 # routed again incrementally.
 repair_design
+
+# The scan_en tree is repaired once more, to 50 ps under the limit, with every other net held. Its
+# last nets drive tens of SE pins over 150 to 300 um of M2 to M4, where slew is nearly all wire
+# resistance: the second full pass extracted them at up to 1.84 times the global-route estimate
+# (427 ps against Liberty's 320), and repair had taken them only to the limit.
+set enable_tree [dict create]
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set enable_tree [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $enable_tree [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "scan_en tree: [dict size $enable_tree] nets repaired again, [llength $held] nets held"
+repair_design -slew_margin 50
+foreach net $held { $net setDoNotTouch 0 }
+
 repair_timing -setup -skip_last_gasp -max_passes 3
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental

@@ -1,0 +1,94 @@
+Power grid without stacks in the bands
+======================================
+
+The second full pass failed grid, ir and drc on the power grid. Sign-off's grid check found 94 M6
+shapes of each supply net cut off from the rest, one under each M8 strap inside the band centred at
+``W / 16``, so the drop was not computed. Its DRC reported ``M6.W.2`` (M6 at most 640 nm tall) 157 times
+in the 77 windows it ran, at the M5 strap pitch under the M8 straps.
+
+Cause
+-----
+
+Both came from the stacked vias from M5 to M8. pdngen drew a stack at every crossing of an M5 strap
+with an M8 strap, and the floorplan script then deleted the vias of those inside the bands. The M6
+pads that pdngen draws beside each stack as wires of their own stayed behind, cut off. Every stack
+also took the full 1.6 um height of its M8 strap on M6. Read back from the floorplan database:
+
+.. code-block:: text
+
+   via M5-M6: 359   via M5-M6 inband: 94
+   M6 box heights (dbu): w1574 359 1574 359 1552 359
+
+Attempts
+--------
+
+- Band obstructions on M7 before pdngen, so that it would leave the bands alone. pdngen keeps its stacks
+  out, then tries to feed the straps in the bands another way and stops with ``[ERROR PDN-0179] Unable to
+  repair all channels``. Obstructions on M6 and on M8 stop it the same way.
+- A second pdngen call for the straps in the bands. It draws the core grid again, so every rail is doubled.
+- The grid as built now (``flow/scripts/floorplan.tcl``):
+
+  - The core's M5 straps are drawn as one set for each gap between bands, centred in it, at least 0.3 um
+    clear of the band. Only those join M8, so no stack is drawn in a band.
+  - Each band gets one strap pair over its centre, fed only through the rails. It is a copy of the nearest
+    full-height pair west of the band with its rail vias, moved by a multiple of 0.432 um, and left out
+    over macro halos.
+  - Each bank has a macro grid of its own whose straps stop short of a band that crosses it.
+  - Stacks have six rows of cuts at an 80 nm pitch (``add_pdn_connect -max_rows 6``), so their M6 and M7
+    pads are 454 nm tall.
+  - The script stops if any supply shape on M6 or M7 lies in a band.
+
+The first full-size floorplan of the new grid stopped on that last test, on a stack at x = 132.9 um in the
+band at ``9W / 16``. The west column's data channel lay wholly under that band, so its rows could only be
+fed from a strap in the band, and pdngen's channel repair drew one with its stack. The plan asks for the
+channels to lie clear of the bands. The data array now starts 9 um further west, so that the west
+channel ends 0.5 um short of that band and the east channel lies between the next two. The bands at
+``11W / 16`` and ``13W / 16`` now cross banks 2, 3, 6 and 7, whose M4 supply pins carry the supply under
+them.
+
+Result
+------
+
+Checked on the floorplan of the second pass's netlist (not yet on a routed design): ``check_power_grid``
+reports every shape of VDD and VSS connected, and ``signoff run --only grid,drc`` on a scratch
+configuration pointing at that floorplan and its GDS gave:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 110 s
+   FAIL  drc          2 of 3 items passed, 992 s
+           fail gds/cells: 97671 cells differ between the GDS and the database ...
+           note: the deck ran on 77 of the die's 384 windows; --seed draws others
+           note: 13674 markers lie in 6 rules that stock blocks break too, and are not judged
+
+The ``gds/cells`` miss is the floorplan's: its cells are not placed yet, so they are not in its GDS. The
+rules item passed. The markers not judged were ``V4.M5.AUX.2`` (8,772), ``V2.M3.AUX.2`` (3,562),
+``V5.M6.AUX.2`` and ``V7.M8.AUX.2`` (660 each), ``M9.S.8`` (11) and ``M8.S.8`` (9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second full pass
+     - New grid (floorplan)
+   * - Stacked vias in the bands, per net
+     - 94 deleted after pdngen, pads left
+     - 0 drawn
+   * - M6 shapes cut off, per net
+     - 94
+     - 0
+   * - M6 pad height of a stack
+     - 1.574 um
+     - 0.454 um
+   * - ``M6.W.2`` markers (77 windows)
+     - 157
+     - 0
+   * - M5 straps in the bands
+     - fed by rails, pads of removed stacks beside them
+     - one pair a band, fed by rails only
+   * - sign-off grid
+     - fail
+     - pass (7 of 7)
+
+Static IR drop is first computed in the third full pass, on the routed design; its record gives the drop
+on each rail and on the straps in the bands. The 307 windows that the deck did not draw were not checked.
