@@ -169,12 +169,14 @@ puts "leaf buffers: $index for [llength $free_flops] flops, $macro_index for SRA
 # for the clones' places; in the second full pass, extending it left clone SE pins at 374 ps of
 # slew at SS against Liberty's 320.
 set scan_en_net [[$block findBTerm scan_en] getNet]
-set tree_buffers {}
-set frontier {}
+set port_buffer ""
 foreach iterm [$scan_en_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} { lappend frontier [[$inst findITerm Y] getNet] }
+  if {[string match BUF* [[$inst getMaster] getName]] && [string match input* [$inst getName]]} { set port_buffer $inst }
 }
+if {$port_buffer eq ""} { error "scan_en has no port buffer" }
+set tree_buffers {}
+set frontier [list $scan_en_net]
 while {[llength $frontier]} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
@@ -182,7 +184,7 @@ while {[llength $frontier]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    lappend tree_buffers [$inst getName]
+    if {$inst ne $port_buffer} { lappend tree_buffers [$inst getName] }
     lappend frontier [[$inst findITerm Y] getNet]
   }
 }
@@ -192,15 +194,17 @@ if {[llength $tree_buffers]} {
   remove_buffers {*}$tree_buffers
 }
 
-# The new tree is built by clusters, level by level, each buffer at its cluster's centre: repair
-# alone strings buffers along the net, and on the second pass's placement it made a chain of 17
-# BUFx24 from the port to the last SE pin (2.3 ns at SS).
-set root_net ""
+# Every SE pin now hangs on the port net or on its buffer's output, which becomes the root. The new
+# tree is built by clusters, level by level, each buffer at its cluster's centre: repair alone
+# strings buffers along the net, and on the second pass's placement it made a chain of 17 BUFx24
+# from the port to the last SE pin (2.3 ns at SS).
+set root_net [[$port_buffer findITerm Y] getNet]
 foreach iterm [$scan_en_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} { set root_net [[$inst findITerm Y] getNet] }
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
 }
-if {$root_net eq ""} { error "scan_en has no port buffer" }
 set saved_limits [list $leaf_load $leaf_limit]
 set enable_sinks [sinks_of $root_net]
 set level 0
