@@ -169,12 +169,6 @@ puts "leaf buffers: $index for [llength $free_flops] flops, $macro_index for SRA
 # for the clones' places; in the second full pass, extending it left clone SE pins at 374 ps of
 # slew at SS against Liberty's 320.
 set scan_en_net [[$block findBTerm scan_en] getNet]
-set port_buffer ""
-foreach iterm [$scan_en_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]] && [string match input* [$inst getName]]} { set port_buffer $inst }
-}
-if {$port_buffer eq ""} { error "scan_en has no port buffer" }
 set tree_buffers {}
 set frontier [list $scan_en_net]
 while {[llength $frontier]} {
@@ -184,7 +178,7 @@ while {[llength $frontier]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {$inst ne $port_buffer} { lappend tree_buffers [$inst getName] }
+    lappend tree_buffers [$inst getName]
     lappend frontier [[$inst findITerm Y] getNet]
   }
 }
@@ -194,17 +188,21 @@ if {[llength $tree_buffers]} {
   remove_buffers {*}$tree_buffers
 }
 
-# Every SE pin now hangs on the port net or on its buffer's output, which becomes the root. The new
-# tree is built by clusters, level by level, each buffer at its cluster's centre: repair alone
-# strings buffers along the net, and on the second pass's placement it made a chain of 17 BUFx24
-# from the port to the last SE pin (2.3 ns at SS).
-set root_net [[$port_buffer findITerm Y] getNet]
-foreach iterm [$scan_en_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
+# Every SE pin now hangs on the port net. A new port buffer at the pin drives the root of a tree
+# built by clusters, level by level, each buffer at its cluster's centre: repair alone strings
+# buffers along the net, and on the second pass's placement it made a chain of 17 BUFx24 from the
+# port to the last SE pin (2.3 ns at SS).
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_enable_port]
+set root_net [odb::dbNet_create $block scan_enable_root]
+set enable_loads [lmap iterm [$scan_en_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+[$port_buffer findITerm A] connect $scan_en_net
+[$port_buffer findITerm Y] connect $root_net
+foreach iterm $enable_loads {
+  $iterm disconnect
+  $iterm connect $root_net
 }
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+place_at $port_buffer [list [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]]
 set saved_limits [list $leaf_load $leaf_limit]
 set enable_sinks [sinks_of $root_net]
 set level 0
