@@ -648,6 +648,11 @@ without padding, and block wire in the reserved bands. Each must be zero, and th
 missing or cannot be read. The audit is accepted once it has been seen to fail on a database with each kind of
 fault planted. Its report is part of the hand-off.
 
+Pin access. A trunk pin sits on a cell's M1 or M2 shape, so every trunk net must leave M6 at its pins. The
+audit reads such access as a segment below M6 that lies wholly within 0.5 um of a cell or port on the same net,
+the room of a via stack and its landing pads with one track of jog, and lists those segments apart. Any other
+trunk wire below M6 counts against the rule. The allowance is not widened to make a run pass.
+
 Threshold voltages
 ------------------
 
