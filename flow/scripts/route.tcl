@@ -77,13 +77,19 @@ while {[llength $pending]} {
     }
   }
 }
+# The clock gates' enable nets are spread the same way by the cloned gates, so they join it.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm ENA] getNet]
+  if {$net ne "NULL"} { dict set enable_tree [$net getName] 1 }
+}
 set held {}
 foreach net [$block getNets] {
   if {[dict exists $enable_tree [$net getName]] || [$net isDoNotTouch]} continue
   $net setDoNotTouch 1
   lappend held $net
 }
-puts "scan_en tree: [dict size $enable_tree] nets repaired again, [llength $held] nets held"
+puts "scan_en tree and gate enables: [dict size $enable_tree] nets repaired again, [llength $held] nets held"
 repair_design -slew_margin 50
 foreach net $held { $net setDoNotTouch 0 }
 
