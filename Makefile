@@ -11,12 +11,16 @@ include flow/flow.mk
 include model/murphi/model.mk
 
 # FUNCTION
+TEST_CORES ?= $(shell nproc)
+
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # PLACED DESIGN CHECKS
+EARLY_CORES ?= $(shell nproc)
+
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_CORES) --early $(PLACE_ODB) --out build/signoff/early
 
 check-floorplan: place
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -33,12 +37,26 @@ layout-picture: place
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/rfs/placed.def runs/layout_placed.png $(PICTURE_LEFS)
 
 # CONTINUOUS INTEGRATION
+# The function checks read only the sources, so they run beside the flow to placement on the
+# cores that the flow's NUM_CORES leaves. The two placed-design checks then run side by side.
+# A target that cannot run because place failed counts as failed.
+CI_CORES ?= $(shell nproc)
+CI_TEST_CORES = $(shell echo $$(( $(CI_CORES) - $(NUM_CORES) > 2 ? $(CI_CORES) - $(NUM_CORES) : 2 )))
+
 ci:
-	@passed=0; failed=0; \
-	for target in test place early check-floorplan; do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
-	done; \
+	@mkdir -p build/ci; \
+	passed=0; failed=0; \
+	count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
+	$(MAKE) --no-print-directory test TEST_CORES=$(CI_TEST_CORES) > build/ci/test.log 2>&1 & test_job=$$!; \
+	$(MAKE) --no-print-directory place; place_status=$$?; count place $$place_status; \
+	if [ $$place_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory early EARLY_CORES=$(NUM_CORES) > build/ci/early.log 2>&1 & early_job=$$!; \
+	  $(MAKE) --no-print-directory check-floorplan; count check-floorplan $$?; \
+	  wait $$early_job; early_status=$$?; cat build/ci/early.log; count early $$early_status; \
+	else \
+	  failed=$$((failed + 2)); echo "ci: early and check-floorplan not run, since place failed"; \
+	fi; \
+	wait $$test_job; test_status=$$?; cat build/ci/test.log; count test $$test_status; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
