@@ -1,0 +1,174 @@
+CI time
+=======
+
+CI (``.ci/run``, which calls ``make ci``) runs the function checks (``make test``: ``signoff run --only
+lock,design,bench,coverage,mutants``), the flow through placement, ``signoff run --early`` on the placed
+database and the floorplan and scan check. On the CI host (15 cores) it took 31 to 36 minutes, against an aim
+of 20. The four targets ran one after another, although the function checks read only the sources and share
+nothing with the flow.
+
+All figures below were measured on this machine on three cores (``taskset -c 12-14``), with the flow at
+``NUM_CORES`` 8 as committed. The host's figures are estimates from them.
+
+Where the time goes
+-------------------
+
+The CI rehearsal before the change (``env -i PATH=$PATH CI=true HOME= bash .ci/run`` on a clean clone of
+4b52214, three cores) took 2,177 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Wall time
+     - What dominates
+   * - ``make test`` (``-j 3``)
+     - 953 s
+     - mutants 952 s, bench 523 s and coverage 531 s side by side
+   * - synthesis
+     - 219 s
+     - Yosys and ABC, one thread
+   * - floorplan
+     - 11 s
+     -
+   * - place
+     - 809 s
+     - the first timing-driven pass of global placement
+   * - ``make early`` (``-j 3``)
+     - 172 s
+     - six STA runs of 21 to 32 s, then two audits of 58 and 85 s
+   * - ``make check-floorplan``
+     - 11 s
+     -
+
+The function checks are bound by one chain, not by cores: a separate ``-j 3`` run in the worktree used 1,638 s
+of CPU in 1,000 s (163%), and its logs give the steps below. The bench's runs take 0.25 to 1.24 s each
+(12.9k cycles for the sustained workload), so their length is not what costs. The cost is building the
+bench. Verilator turns the testbench's main ``initial`` block, with every test task it calls, into one
+coroutine of 147,000 lines (one 10 MB C++ file of 150,000 lines), which one compiler process takes about 3.5
+minutes to build at ``-O1``. The command builds it three times, for the bench, for line coverage and for the
+mutated design. The mutant chain also has Yosys writing
+the mutated design (190 s), and then the mutant runs and proofs (about 270 s).
+
+Placement is bound by one thread. To see where, we ran a copy of the stage's script with a timestamp after
+each step, on the second full pass's floorplan database at ``-threads 3`` (932 s in all), and timed the lines
+of ``global_placement`` as they were printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+   * - read, utilization, padding
+     - 8
+   * - initial placement, Nesterov to overflow 0.63
+     - 24
+   * - timing-driven pass 1: ``repair_design`` (311 buffers)
+     - 25
+   * - timing-driven pass 1: buffer removal and rebuffering (7,148 removed, 2,230 inserted)
+     - 641
+   * - routability passes (four global routes), Nesterov to overflow 0.19
+     - 50
+   * - timing-driven pass 2 (518 buffers; 2,748 removed, 4,153 inserted)
+     - 88
+   * - Nesterov to overflow 0.10
+     - 4
+   * - scan stitching, port buffers, ``repair_design``
+     - 48
+   * - legalization, timing report and repair, second legalization
+     - 44
+
+The rebuffering in the first pass ran at 100% of one core throughout. It takes apart the synthesis buffer
+trees (the netlist carries 6,882 buffers) over 91,277 pins. The second pass, on a netlist already rebuffered,
+takes 39 s for the same pin count. Every placement in this record came out the same as the second full pass's
+at eight threads: the same congestion in all four routability passes, iteration 768, and ``worst slack max
+6.15`` and ``4.53``. More threads do not shorten the stage.
+
+Change
+------
+
+``make ci`` now starts ``make test`` in the background on ``CI_CORES - NUM_CORES`` cores (7 of 15 on the host,
+at least 2), and runs the flow to placement in the foreground at ``NUM_CORES``. When place passes,
+``make early`` (at ``NUM_CORES``) and ``make check-floorplan`` run side by side. The logs of the background
+targets are printed when they end. When place fails, early and check-floorplan are counted as failed and not
+run, since they have no database to read. No check was dropped or changed: the same four targets run, with
+the same signoff groups, and the bench, coverage and mutant settings are untouched. ``make test`` and
+``make early`` alone still use every core (``TEST_CORES`` and ``EARLY_CORES`` default to ``nproc``).
+
+The failure paths were run with a stand-in for the sub-make that fails chosen targets: test alone, place
+(early and check-floorplan then reported as not run), and early with check-floorplan. Each gave the expected
+count and a non-zero exit.
+
+Before and after
+----------------
+
+CI rehearsals on clean clones, three cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rehearsal
+     - Function checks
+     - Synthesis, floorplan, place
+     - Early and floorplan check
+     - Total
+   * - before (4b52214, one after another)
+     - 953 s at ``-j 3``
+     - 219 + 11 + 809 s
+     - 172 + 11 s
+     - 2,177 s (36.3 min)
+   * - after (fc29d74, side by side)
+     - 1,314 s at ``-j 2``, beside the flow
+     - 275 + 24 + 1,032 s
+     - 154 s, together
+     - 1,486 s (24.8 min)
+
+Both ended ``4 passed, 0 failed``, with the same figures: lines and branches 100%, mutants 29 of 30 (survivor
+7) and control mutants 100%, and the same placement. In the after rehearsal the function checks ran on two of
+the three cores and ended 18 s before place did, so on three cores they were close to the critical path, and
+synthesis and place took 56 s and 223 s longer than in the before rehearsal, where they ran alone. On the
+host they get seven cores and need less than the 953 s that they took on three.
+
+On the host we expect the flow half to set the time: synthesis 4 to 5 minutes, floorplan under one, place
+13.5 to 17.8 minutes (the first figure from the before rehearsal; the second from the second full pass,
+beside other work), early and the floorplan check about 3 minutes. That is about 20 to 26 minutes, down from
+31 to 36, and still over the aim.
+
+Still over the aim
+------------------
+
+The rest is place's first rebuffering, which this change leaves alone (the flow is outside it). On the same
+floorplan database we ran the timed copy of the stage's script with ``remove_buffers`` before global
+placement (``RSZ-0026 Removed 6882 buffers``, 6 s). At three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Stage time
+     - Timing-driven pass 1
+     - Legalized HPWL
+     - Worst slack, TNS after the stage's repair
+   * - as committed
+     - 932 s
+     - 672 s
+     - 562,734 um
+     - +4.53 ps, 0
+   * - synthesis buffers removed first
+     - 320 s
+     - 81 s
+     - 535,693 um
+     - -1.89 ps, -8.06 ps
+
+That would bring the flow half to about 13 minutes on the host and leave the function checks as the longer
+half. It costs 6.4 ps of placed slack, which the stage's ``repair_timing -skip_last_gasp`` did not win back,
+so it is a flow decision and is not made here. That database was not carried past placement.
+
+Not done, and why:
+
+- The sustained workload and the other bench runs keep their length. They take about 1 s each, and the
+  workload's figures (1000 lines per kcycle, 12.9k cycles) and its power activity stay as they were.
+- Splitting the testbench's main ``initial`` block so that Verilator emits several smaller functions would
+  shorten each of the three bench builds. That changes testbench code, not only run lengths or settings, and
+  was not tried.
+- The host's own figures were not measured; the 15-core case above is reasoned from the three-core runs.
