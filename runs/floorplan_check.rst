@@ -45,3 +45,22 @@ reported all three, and what the turned bank does to its neighbours, and exited 
 
 A database that does not exist gave ``FAIL unreadable: CHECK_DB: cannot read /nonexistent.odb``
 and exit 2.
+
+Outline
+-------
+
+Since the outline became the SoC's contract, the check also holds the die to 235.98 x 158.76 um, and the
+failing case makes the die one row (0.27 um) taller. On the third full pass's placement (``2137340``) every
+item passed, the new one as ``PASS outline: die 235.980 x 158.760 um, contract 235.980 x 158.760 um``, with
+the starting utilization at 51.8% (96,749 instances, 18,515 um2 in 35,778 um2). The failing case gave
+eight misses and exit 1, among them:
+
+.. code-block:: text
+
+   FAIL outline: die 235.980 x 159.030 um, contract 235.980 x 158.760 um
+   FAIL macro_halo: u_data_store/g_bank\[0\].u_data_ram.u_ram: 172 rows within the 2.16 um halo
+   FAIL pin_sides: 1141 signal pins checked, 327 off their edge ...
+   FAIL m7_bands: 7 bands of 7.374 um {7 M7 obstructions} ...
+   floorplan check: 8 misses
+
+The taller die also leaves the north edge's pins off it, which the pin check reports with the rest.
