@@ -116,40 +116,45 @@ route: cts
 	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Two rounds, each judged on parasitics extracted from the database it starts from: extraction,
+# Three rounds, each judged on parasitics extracted from the database it starts from: extraction,
 # repair and legalization in one session, then the detailed route in sessions of its own. A round
-# with nothing to repair copies its input.
+# with nothing to repair copies its input. The first two repair setup, hold and slew (eco.tcl); the
+# third sizes up the drivers of nets still over the slew limit (eco_drive.tcl).
 ECO_SCRIPTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
                $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(FLOW_SDC)
 ECO_ODB := $(STAGES)/6_eco.odb
 ECO2_ODB := $(STAGES)/6_eco2.odb
+ECO3_ODB := $(STAGES)/6_eco3.odb
 
-# $(1): round, $(2): input database, $(3): output database
+# $(1): round, $(2): input database, $(3): output database, $(4): repair script
 define eco_round
 	  mkdir -p $(REPORTS) && export ECO_ROUND=$(1) && INPUT=$(2) SPEF=$(REPORTS)/eco$(1)_start.spef \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
 	  INPUT=$(2) SPEF=$(REPORTS)/eco$(1)_start.spef ECO_PLACED=$(STAGES)/6_eco$(1)_placed.odb \
 	    ECO_PINS=$(REPORTS)/eco$(1)_pins.txt OUTPUT=$(3) $(BACK_ENV) \
-	  $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl && \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/$(4) && \
 	  { test -f $(3) || ECO_PLACED=$(STAGES)/6_eco$(1)_placed.odb ECO_PINS=$(REPORTS)/eco$(1)_pins.txt \
 	    OUTPUT=$(3) $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; }
 endef
 
-.PHONY: eco eco2
+.PHONY: eco eco2 eco3
 eco: route
-	$(call stage,eco,$(ROUTE_ODB) $(ECO_SCRIPTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,1,$(ROUTE_ODB),$(ECO_ODB)))
+	$(call stage,eco,$(ROUTE_ODB) $(ECO_SCRIPTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,1,$(ROUTE_ODB),$(ECO_ODB),eco.tcl))
 
 eco2: eco
-	$(call stage,eco2,$(ECO_ODB) $(ECO_SCRIPTS),$(ECO2_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,2,$(ECO_ODB),$(ECO2_ODB)))
+	$(call stage,eco2,$(ECO_ODB) $(ECO_SCRIPTS),$(ECO2_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,2,$(ECO_ODB),$(ECO2_ODB),eco.tcl))
+
+eco3: eco2
+	$(call stage,eco3,$(ECO2_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_drive.tcl,$(ECO3_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,3,$(ECO2_ODB),$(ECO3_ODB),eco_drive.tcl))
 
 # FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT
-FINISH_INPUTS := $(ECO2_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+FINISH_INPUTS := $(ECO3_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
 FINAL_ODB := $(FINAL)/rfs.odb
 
 .PHONY: finish
-finish: eco2
+finish: eco3
 	$(call stage,finish,$(FINISH_INPUTS),$(FINAL_ODB),$(FLOW_HOME),\
-	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO2_ODB) $(FINISH_ENV) \
+	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO3_ODB) $(FINISH_ENV) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 # GDS
