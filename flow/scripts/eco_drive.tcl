@@ -1,8 +1,9 @@
 # DRIVE SIZING ON THE ROUTED DATABASE
 # The last ECO round. repair_design has no wire model on a database read with SPEF (EST-0027), so
 # in the third full pass it left 17 pins at up to 328 ps of slew where the wire's resistance sets
-# it. Here the drivers of such nets are sized up, one step at a time, on the extracted wire; the
-# resized cells are legalized around the locked rest and their nets routed again.
+# it. Here the drivers of such nets are sized up, one step at a time, on the extracted wire, or
+# split once at the largest drive; the changed cells are legalized around the locked rest and
+# their nets routed again.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -49,8 +50,51 @@ global_route -start_incremental
 # SIZING
 # A driver moves to the next drive of its own function and threshold voltage; the limits of
 # repair (no x1p or xp cells) hold here too.
+# A buffer already at its largest drive has its loads halved instead: the half farther from it
+# moves to a copy of the buffer on the same input, placed at that half's centre.
+set split_nets {}
+proc split_loads {driver} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 4 || [lsearch -exact $::split_nets $net] >= 0} return
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set box [$driver getBBox]
+  set position [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  set low_centre [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2}]
+  set high_centre [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2}]
+  set far [expr {abs($high_centre - $position) >= abs($low_centre - $position) ? $high : $low}]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  lappend ::split_nets $net
+  puts "ECO: [llength $far] of [llength $loads] loads of [$net getName] moved to [$copy getName]"
+}
+
 set resized {}
-for {set step 1} {$step <= 3 && [llength $violators]} {incr step} {
+for {set step 1} {$step <= 6 && [llength $violators]} {incr step} {
   set drivers {}
   foreach name $violators {
     set pin [sta::find_pin $name]
@@ -69,7 +113,10 @@ for {set step 1} {$step <= 3 && [llength $violators]} {incr step} {
       if {$candidate_drive <= $drive} continue
       if {$next eq "" || $candidate_drive < [lindex $next 1]} { set next [list $candidate_name $candidate_drive] }
     }
-    if {$next eq ""} continue
+    if {$next eq ""} {
+      if {[string match BUF* $master]} { split_loads [sta::sta_to_db_inst [get_cells $cell]] }
+      continue
+    }
     replace_cell [get_cells $cell] [lindex $next 0]
     puts "ECO: $cell $master to [lindex $next 0]"
     dict set resized $cell 1
@@ -105,7 +152,13 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "ECO: [dict size $resized] cells resized, $changed nets routed again"
+foreach net $split_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "ECO: [dict size $resized] cells resized, [llength $split_nets] nets split, $changed nets routed again"
 global_route -end_incremental
 foreach net $trunk { $net clearSpecial }
 write_db $::env(ECO_PLACED)
