@@ -18,7 +18,7 @@ The block is a rectangle of 235.98 x 158.76 um. Signal pins sit on the die edge,
 192 nm deep for ``clk``, ``axi_rdata`` and ``ip_data``. Pins on the west and east edges are on M4 and pins on the
 north and south edges on M5. No signal pin is on M6 or above.
 
-.. list-table:: Pin map (floorplan script, as placed in the second full pass)
+.. list-table:: Pin map (floorplan script, as placed in the third full pass)
    :header-rows: 1
 
    * - Interface
@@ -49,8 +49,8 @@ north and south edges on M5. No signal pin is on M6 or above.
      - north
      - M5
      - 326
-     - x 98.652 to 204.492
-     - 0.144
+     - x 89.436 to 195.420
+     - 0.192
    * - APB, ``apb_*``, ``pclk``, ``presetn``
      - south
      - M5
@@ -65,7 +65,7 @@ north and south edges on M5. No signal pin is on M6 or above.
      - 0.144
 
 The two wide buses are placed by script in bit order. ``axi_rdata[0]`` to ``[255]`` run west to east from
-x 112.044 to 204.492 um, the low half over the west column of data banks and the high half over the east
+x 102.972 to 195.420 um, the low half over the west column of data banks and the high half over the east
 column. ``ip_data[0]`` to ``[511]`` run north to south from y 141.276 to 47.580 um, slices 0 and 1 facing the
 north row of data banks and slices 2 and 3 the south row, with ``ip_info``, ``ip_valid`` and ``ip_ready`` south
 of them. ``clk`` is at the middle of the south edge (x 117.996 um). The other pins are placed by the pin placer
@@ -97,8 +97,12 @@ obstructed.
 
 The block's limit is 3% static drop on each rail, measured from its M9 pins, at 5 mW per data bank, 2 mW per tag
 bank and the logic power of the workload run. The drop of the SoC grid up to the pins adds to it, so the SoC
-budget for the block's supply is its own total less this 3%. The block's drop has not yet been computed (see
-Figures).
+budget for the block's supply is its own total less this 3%.
+
+The block misses that limit. The third full pass's sign-off computed the static drop for the first time, with
+each net fed over its 11 M9 pin straps: 3.66% (25.6 mV) on ``VDD``, worst at tag bank 1
+(``u_tag_store/g_bank[1]``, 64.8, 89.7 um), and 3.64% (25.5 mV) on ``VSS``, worst at tag bank 3. This is an
+open miss. Until it is closed, the block takes 3.66% of the SoC's supply budget, not 3%.
 
 Clocks
 ------
@@ -261,9 +265,11 @@ and do not pass through an SRAM.
 Figures
 -------
 
-Figures are from the second full pass (``runs/full_pass2.rst``). The views rows come from ``make views`` run on
-that pass's final database (``build/rfs/views/readback.rpt``); the sign-off rows come from its sign-off run. To
-refresh the table after a new full pass, run ``make views`` and copy the figures from ``readback.rpt``.
+Figures are from the third full pass (``runs/full_pass3.rst``). The views rows come from ``make views`` run on
+that pass's final database (``build/rfs/views/readback.rpt``), after the third ECO round had halved the loads of
+one buffer onto a copy. The sign-off rows come from its sign-off run, which read the database from before that
+copy, one buffer and one net fewer. To refresh the table after a new full pass, run ``make views`` and copy
+the figures from ``readback.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -273,57 +279,59 @@ refresh the table after a new full pass, run ``make views`` and copy the figures
      - Source
    * - Die
      - 235.98 x 158.76 um
-     - second full pass, views
+     - third full pass, views
    * - Pins
      - 1,141 signal pins, 11 ``VDD`` and 11 ``VSS`` M9 straps
-     - second full pass, views
+     - third full pass, views
    * - M7 tracks in the bands
      - 918 of 3,687 (24.9%), 114 or 115 a band; 909 keep the M7 spacing to the band edges
-     - second full pass, views
+     - third full pass, views
    * - ``clk`` insertion at the pin, SS
-     - 197.9 to 259.6 ps
-     - second full pass, views (``rfs_SS.lib``)
+     - 194.8 to 259.4 ps
+     - third full pass, views (``rfs_SS.lib``)
    * - ``clk`` insertion at the pin, TT
-     - 151.6 to 206.6 ps
-     - second full pass, views (``rfs_TT.lib``)
+     - 148.5 to 195.4 ps
+     - third full pass, views (``rfs_TT.lib``)
    * - ``clk`` insertion at the pin, FF
-     - 123.7 to 177.2 ps
-     - second full pass, views (``rfs_FF.lib``)
+     - 121.3 to 161.8 ps
+     - third full pass, views (``rfs_FF.lib``)
    * - ``clk`` latency with 5% OCV, SS / TT / FF
-     - 188.0 to 272.6 / 144.0 to 217.0 / 117.5 to 186.1 ps
-     - second full pass, views (``clock_latency_*.rpt``)
+     - 185.0 to 272.4 / 141.1 to 205.2 / 115.2 to 169.9 ps
+     - third full pass, views (``clock_latency_*.rpt``)
    * - ``clk`` at the register that port delays count from, early to late, SS / TT / FF
-     - 205.4 to 243.2 / 157.9 to 186.0 / 131.3 to 153.7 ps
-     - second full pass, views (``clock_latency_*.rpt``)
+     - 202.2 to 239.7 / 152.2 to 178.9 / 123.8 to 144.8 ps
+     - third full pass, views (``clock_latency_*.rpt``)
    * - ``pclk`` insertion at the pin, SS / TT / FF
-     - 44.8 to 56.4 / 33.9 to 43.3 / 27.8 to 36.3 ps
-     - second full pass, views
+     - 60.8 to 71.2 / 46.2 to 53.6 / 38.0 to 44.1 ps
+     - third full pass, views
    * - Port margin at SS, worst of each interface
-     - ``pu`` +60.3 ps, ``prog`` +58.1 ps, ``ip`` +104.6 ps, ``axi`` +54.6 ps, ``apb`` +47.0 ps, each on
-       input hold; worst setup margin +278.6 ps (``axi_rready``)
-     - second full pass, views (``rfs_SS.lib`` against the budgets)
+     - ``pu`` +107.6 ps, ``prog`` +86.6 ps, ``ip`` +106.2 ps, ``axi`` +64.5 ps, ``apb`` +54.8 ps, each on
+       input hold; worst setup margin +245.4 ps (``axi_rready``)
+     - third full pass, views (``rfs_SS.lib`` against the budgets)
    * - Worst slack, functional, SS
-     - setup -4.5 ps, hold +17.1 ps
-     - second full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_func.sdc``)
+     - setup +8.5 ps, hold +26.8 ps
+     - third full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_func.sdc``)
    * - Worst slack, shift, SS
-     - setup +839.6 ps, hold -64.0 ps
-     - second full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_shift.sdc``)
-   * - Static IR drop
-     - not computed: the supply nets are not in one piece
-     - second full pass, sign-off
+     - setup +998.3 ps, hold +25.0 ps
+     - third full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_shift.sdc``)
+   * - Static IR drop, from the 11 M9 straps of each net
+     - ``VDD`` 3.66% (25.6 mV) at tag bank 1, ``VSS`` 3.64% (25.5 mV) at tag bank 3, against the specification's
+       3%: an open miss (estimate)
+     - third full pass, sign-off
    * - Power on the workload, TT
-     - 103.5 mW, 75.5 mW of it in the SRAMs (estimate)
-     - second full pass, sign-off
+     - 102.3 mW, 75.5 mW of it in the SRAMs (estimate)
+     - third full pass, sign-off
    * - Rule audit
-     - trunk wire below M6 956.39 um on 428 ``clk`` nets and 9.62 um on 3 ``pclk`` nets; padding 0; band shapes 0
-     - second full pass, views (``rule_audit.rpt``)
+     - trunk wire below M6 739.41 um on 331 ``clk`` nets and 7.26 um on 7 ``pclk`` nets; padding 0; band shapes 0
+     - third full pass, views (``rule_audit.rpt``)
 
 The port margins hold each budget against the SS model, with the clock taken at the middle of the early and late
-arrival at the register that the port delays count from, since the model does not carry that register. The
-setup slack of -4.5 ps is inside the block, and the shift hold slack is on the ``scan_in`` ports; both are open
-items of the second full pass.
+arrival at the register that the port delays count from, since the model does not carry that register. Both
+modes meet setup and hold at SS on the third full pass.
 
-The project's own clock report of the same run gives 153.6 to 197.0 ps at SS. It extracts the parasitics in its
-own session. Read that way, with the same constraints, the net from the ``clk`` pin carried 2.3 fF against
-12.4 fF with the run's SPEF, and the latency at the clock pin of data bank 1 was 174.6 ps against 298.5 ps. The
-insertion to balance to is the one in the timing models, which are read with the SPEF.
+The project's own clock report gives 243.3 to 296.3 ps at SS on the third pass's database from before the
+buffer copy. It extracts the parasitics in its own session and reads them back, and it keeps the driving cell
+of ``clk`` from the source constraints, which the timing models leave out. Its maximum lies 23.9 ps above the
+late latency of the views at the same register. That is about what the driving cell added to the SS model on
+the second pass, but we have not confirmed that it is the whole difference. The insertion to balance to is the
+one in the timing models, which are read with the SPEF and without a driving cell on ``clk``.

@@ -1,11 +1,12 @@
-Hand-off views of the second full pass
-======================================
+Hand-off views of the third full pass
+=====================================
 
-``make views`` (``flow/flow.mk``) was run on a copy of the second full pass's final database, parasitics and
-netlist (``runs/full_pass2.rst``), with the earlier stages taken as built (``make -f flow/flow.mk -o finish -o gds
-views``). Every session ran on two threads, one at a time. From the finish stage's outputs alone, all views and
-the read-back took 567 s. A second run after a change to the model script reran only the Liberty and read-back
-stages, in 413 s, and printed ``inputs unchanged`` for the others.
+``make views`` (``flow/flow.mk``) was run in the third full pass's own build folder on its final database,
+parasitics and netlist (``runs/full_pass3.rst``), after the third ECO round had halved the loads of one buffer
+onto a copy, as ``make -f flow/flow.mk gds views``. Every session ran on two threads, one at a time. From the
+finish stage's stamp to the read-back's, the GDS, all views and the read-back took 639 s. On the second full
+pass, a second run after a change to the model script reran only the Liberty and read-back stages, in 413 s,
+and printed ``inputs unchanged`` for the others. That rerun was not repeated on the third pass.
 
 How each view is made
 ---------------------
@@ -48,27 +49,27 @@ SPEF against the database's routed nets, and the GDS in KLayout. From ``build/rf
    * - ``rfs_SS.lib``, ``rfs_TT.lib``, ``rfs_FF.lib``
      - read by the timing tool; 1,080 of 1,141 ports with an arc or constraint, the other 61 being 19 constant
        outputs, 8 unread inputs and 34 test ports held in the functional mode; ``clk`` clock-tree path
-       197.9 to 259.6, 151.6 to 206.6 and 123.7 to 177.2 ps
+       194.8 to 259.4, 148.5 to 195.4 and 121.3 to 161.8 ps
    * - Port budgets against ``rfs_SS.lib``
-     - every interface within its budget; least margin +47.0 ps (input hold, ``apb_pwrite``), least setup
-       margin +278.6 ps (``axi_rready``)
+     - every interface within its budget; least margin +54.8 ps (input hold, ``apb_pwrite``), least setup
+       margin +245.4 ps (``axi_rready``)
    * - ``rfs.v``
-     - 114,285 instances, 115,208 nets, 1,141 ports, no fill or taps, as the database less its 417,883 fill
+     - 107,013 instances, 107,951 nets, 1,141 ports, no fill or taps, as the database less its 440,133 fill
        and tap cells
    * - ``rfs_physical.v``
-     - 532,168 instances, 115,210 nets with ``VDD`` and ``VSS``, 1,143 ports, as the database
+     - 547,146 instances, 107,953 nets with ``VDD`` and ``VSS``, 1,143 ports, as the database
    * - ``rfs_func.sdc``, ``rfs_shift.sdc``
-     - 2 clocks, both propagated; on ``rfs.v`` with ``rfs.spef`` at SS, worst setup and hold slack -4.5 and
-       +17.1 ps (functional), +839.6 and -64.0 ps (shift); the functional setup and the shift hold are the
-       sign-off's figures
+     - 2 clocks, both propagated; on ``rfs.v`` with ``rfs.spef`` at SS, worst setup and hold slack +8.5 and
+       +26.8 ps (functional), +998.3 and +25.0 ps (shift); the sign-off read +8.5 and +26.4 ps and +998.3
+       and +24.6 ps at SS on the database from before the buffer copy
    * - ``rfs.spef``
-     - design ``rfs``, 115,190 D_NETs, one for each of the 115,190 routed nets; on the netlist, 256 drivers
-       without parasitics (238 clock-tree dummy loads, 8 unread inputs, 10 other cell outputs)
+     - design ``rfs``, 107,935 D_NETs, one for each of the 107,935 routed nets; on the netlist, 239 drivers
+       without parasitics (223 clock-tree dummy loads, 8 unread inputs, 8 other cell outputs)
    * - ``rfs.gds``
-     - top cell ``rfs``, 0 0 to 235.980 158.760 um, 114,273 logic cells, 12 SRAMs (empty cells), 411,755 fill
-       and 6,128 tap cells
+     - top cell ``rfs``, 0 0 to 235.980 158.760 um, 107,001 logic cells, 12 SRAMs (empty cells), 434,135 fill
+       and 5,998 tap cells
    * - ``rule_audit.rpt``
-     - FAIL trunk layers (956.39 um below M6 on 428 ``clk`` nets), PASS padding, PASS reserved bands
+     - FAIL trunk layers (739.41 um below M6 on 331 ``clk`` nets), PASS padding, PASS reserved bands
 
 .. code-block:: text
 
@@ -76,14 +77,15 @@ SPEF against the database's routed nets, and the GDS in KLayout. From ``build/rf
      band 0: 11.062 to 18.436 um, full height, 115 tracks inside, 114 clear
    ...
    SS: read by the timing tool (rfs, 1161 pins); 1080 of 1141 ports with an arc or constraint; without: 19 constant output, 34 held by the functional mode, 8 unread input
-     clock tree at the pin, rising: clk 197.9 to 259.6 ps, pclk 44.8 to 56.4 ps
+     clock tree at the pin, rising: clk 194.8 to 259.4 ps, pclk 60.8 to 71.2 ps
    ...
    readback: 0 failed
 
-The read-back was seen to fail on bad inputs. With the finish stage's whole-layer abstract in place of
-``rfs.lef`` it printed ``FAIL M9 carries 1 obstructions`` and ``FAIL 0 M7 openings, expected the eight reserved
-bands``. With the timing groups of ``prog_valid`` cut from ``rfs_SS.lib`` it printed ``FAIL rfs_SS.lib: 1
-ports with neither arc nor constraint, first prog_valid``. Both exited 1.
+The read-back was seen to fail on bad inputs on the second full pass's views. These cases were not run again
+on the third. With the finish stage's whole-layer abstract in place of ``rfs.lef`` it printed ``FAIL M9 carries
+1 obstructions`` and ``FAIL 0 M7 openings, expected the eight reserved bands``. With the timing groups of
+``prog_valid`` cut from ``rfs_SS.lib`` it printed ``FAIL rfs_SS.lib: 1 ports with neither arc nor constraint,
+first prog_valid``. Both exited 1.
 
 Before and after
 ----------------
@@ -92,8 +94,8 @@ Before and after
    :header-rows: 1
 
    * - Item
-     - Before (second full pass)
-     - After
+     - Before (finish stage's views, second full pass)
+     - After (views stage)
    * - Abstract, M7
      - obstructed over the whole block
      - open in the eight bands
@@ -102,7 +104,7 @@ Before and after
      - pins only
    * - ``clk`` clock-tree path in the SS model
      - 222.1 to 284.3 ps, driving cell counted in
-     - 197.9 to 259.6 ps
+     - 197.9 to 259.6 ps on the second full pass, 194.8 to 259.4 ps on the third
    * - Liberty corners
      - slow and fast
      - SS, TT and FF
@@ -116,17 +118,23 @@ Before and after
 Findings and what was not checked
 ---------------------------------
 
-- The project's own clock report gives 153.6 to 197.0 ps of ``clk`` insertion at SS for this run. Its session
-  extracts parasitics itself; in a session built the same way we read 2.3 fF on the net from the ``clk`` pin
-  and 174.6 ps at the clock pin of data bank 1, against 12.4 fF and 298.5 ps with the run's SPEF and the same
-  constraints. With several corners loaded the flow reads the same 298.5 ps as one corner does, so the gap
-  noted in the README does not come from the corners. We did not trace why the extraction in that session
-  leaves the wire out; the clock report is not ours to change.
-- Read with the SPEF and 5% OCV at SS, ``clk`` latency runs from 188.0 to 272.6 ps (``report_clock_latency``),
-  a spread of 84.6 ps from the early to the late derate. The own clock report takes skew over late arrivals
-  only, and no session of this run read that figure with the SPEF.
-- The finish stage still writes a whole-layer abstract to the same path. The views stage writes over it and
-  drops its own stamp whenever it finds that file in place.
+- The project's own clock report gives 243.3 to 296.3 ps of ``clk`` insertion at SS and 53.0 ps of skew on the
+  third pass's database from before the buffer copy. It now reads its own extraction back as a SPEF, since
+  timing sees the extracted wire only then. On the second full pass it did not, and gave 153.6 to 197.0 ps.
+  In a session built that way we read 2.3 fF on the net from the ``clk`` pin and 174.6 ps at the clock pin of
+  data bank 1, against 12.4 fF and 298.5 ps with that pass's SPEF and the same constraints. With several
+  corners loaded the flow read the same 298.5 ps as one corner does, so the gap noted in the README did not
+  come from the corners.
+- Read with the SPEF and 5% OCV at SS, ``clk`` latency runs from 185.0 to 272.4 ps (``report_clock_latency``),
+  a spread of 87.4 ps from the early to the late derate. The own clock report takes skew over late arrivals
+  only, and from its own extraction rather than the views' SPEF.
+- The clock report's 296.3 ps lies 23.9 ps above the late latency that the views read at the same register
+  (``u_csr/g_slot[3].height_m1[11]``). The report reads the source constraints, which keep the
+  ``BUFx4_ASAP7_75t_L`` driving cell on ``clk`` that the views' sessions remove, and on the second pass that
+  cell added 24.2 to 24.7 ps to the SS model's clock-tree path. We did not run a session to confirm that the
+  driving cell is the whole difference.
+- The finish stage no longer writes a whole-layer abstract. On the second pass it wrote one to the same path,
+  and the views stage wrote over it.
 - One SPEF serves all three corners, since the kit's extraction rules hold one RC corner.
 - Port margins take the clock at the middle of the early and late arrival of the register that the port delays
   count from; they are an estimate beside the sign-off's slack check, not a replacement for it.
