@@ -47,3 +47,79 @@ Stages
    * - ECO, second round
      - repair_design found the one net and changed nothing (no wire model on SPEF); 1 hold buffer; figures as
        after the first round
+   * - ECO, third round (drive sizing)
+     - 39 pins over 300 ps at its start; ``u_csr/place5059`` from BUFx10 to BUFx24 in three steps, two other
+       drivers one step up; 26 pins still over 300 ps, and after the route 9 pins of ``u_csr/net5059`` over
+       the 320 ps limit (324.3 ps at FF)
+   * - Fill, GDS, views
+     - 434,149 fillers; views read back with no failure
+
+Sign-off of the pass
+--------------------
+
+The run of ``signoff run signoff/rfs.toml --record`` ended ``SIGNOFF FAIL rfs (not signed off): 22 passed;
+failed: rtl, grid, drc, slack, electrical; open: ir``. Of the failures, rtl, grid, drc and slack failed only
+because the pending list still held their second-pass rows, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 9 items passed, 1314 s
+           fail pending/registers: nothing fails under the pending row rfs:rtl:registers: remove the row
+           note: not a full proof: 4 of 53668 compare points rest on 20000 random cycles
+   FAIL  drc          3 of 4 items passed, 1313 s
+           fail pending/rule/M6.W.2: nothing fails under the pending row rfs:drc:rule/M6.W.2: remove the row
+           note: 29044 markers lie in 17 rules that stock blocks break too, and are not judged
+   FAIL  electrical   11 of 14 items passed, 579 s
+           fail slew/func/FF: 9 pins over; worst u_csr/_11398_/B2 0.3243 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed, 1048 s
+           fail drop/VDD: 3.6641 % (at most 3), 25.6 mV at u_tag_store/g_bank[1].u_tag_ram.u_ram (64.816, 89.664)
+           fail drop/VSS: 3.641 % (at most 3), 25.5 mV at u_tag_store/g_bank[3].u_tag_ram.u_ram (64.816, 76.704)
+
+Slack at sign-off: setup +8.5 ps at SS, hold +26.4 ps (SS) and +12.0 ps (FF) in the functional mode, and
++24.6, +18.4 and +12.0 ps of hold at SS, TT and FF in the shift mode. Power on the workload 102.3 mW at TT.
+
+Own checks (started from ``flow/flow.mk``, which lacks the top Makefile's shell and floorplan target, so the
+SLVT and floorplan targets stopped in make; both were run again in the repeat below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift through 16 chains
+     - pass, 17,134 scan flops
+   * - Four-state reset simulation
+     - pass
+   * - Rule audit
+     - fail: trunk wire below M6 739.41 um on 331 ``clk`` nets and 7.26 um on 7 ``pclk`` nets; padding 0 of
+       33,133; 0 M7 shapes in the bands
+   * - Clock report, SS / FF
+     - insertion 243.3 to 296.3 ps, skew 53.0 ps / 144.4 to 179.2 ps, skew 34.8 ps (both modes)
+   * - SLVT share
+     - 10.97% (11,740 of 107,000)
+
+The drive round again
+---------------------
+
+The 9 slew pins hung on one net, whose driver the round had already taken to BUFx24. The round was given a
+split of such a buffer's far loads onto a copy (``7f63ce2``) and run again on a copy of the build from the
+second ECO round on, with the stages before it unchanged by their content stamps:
+
+.. code-block:: text
+
+   ECO: u_csr/place5059 BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   ECO: 32 of 63 loads of u_csr/net5059 moved to u_csr/place5059_split
+   ECO: after sizing step 4, 0 pins over 300 ps of slew
+
+The views were written again and read back with no failure. ``signoff run signoff/rfs.toml --record``, run
+at ``470932b`` with the pending list holding only the IR drop, ended ``SIGNOFF OPEN rfs (not signed off): 27
+passed; open: ir``: slack, electrical, rtl, grid and drc all pass. Setup +8.5 ps at SS; hold +26.8 ps (SS) and
++12.0 ps (FF) in the functional mode and +25.0 ps (SS) and +11.4 ps (FF) in the shift mode; IR drop 3.66% on VDD
+and 3.64% on VSS, as before. ``make own-checks`` from the top Makefile: scan shift, four-state reset, clock
+report, SLVT share (10.97%) and floorplan check (0 misses) pass; the rule audit fails on trunk wire below M6
+(739.41 um on 331 ``clk`` nets, 7.26 um on 7 ``pclk`` nets).
+
+The run of ``signoff run --release`` on the same build is recorded in ``runs/release_1_0.rst``.
+
+Not done in this pass: the trunk fixes of ``runs/trunk_audit.rst``, and a grid with more cuts or straps for
+the IR drop, which needs a new floorplan and a full pass.

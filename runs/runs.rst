@@ -166,3 +166,27 @@ estimates.
      - 153.6 to 197.0 (own report, SS)
      - 43.4 (own report, SS)
      - full_pass2.rst
+   * - full-pass-3
+     - 2137340 to 1bd6903, stage by stage (``make -f flow/flow.mk signoff`` from an empty build folder)
+     - sign-off, SIGNOFF FAIL (22 passed; rtl, grid, drc and slack only on pending rows that no longer fail)
+     - +8.5 (sign-off)
+     - 0 (sign-off)
+     - func +12.0 at FF, shift +12.0 at FF (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes
+     - 15,255
+     - 243.3 to 296.3 (own report, SS)
+     - 53.0 (own report, SS)
+     - full_pass3.rst
+   * - full-pass-3, drive round again
+     - 7f63ce2 (copy of full-pass-3's build from the second ECO round on); sign-off at 470932b
+     - sign-off, SIGNOFF OPEN (27 passed, ir open)
+     - +8.5 (sign-off)
+     - 0 (sign-off)
+     - func +12.0 at FF, shift +11.4 at FF (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes
+     - 15,255
+     - 243.3 to 296.3 (own report, SS)
+     - 53.0 (own report, SS)
+     - full_pass3.rst

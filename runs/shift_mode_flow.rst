@@ -56,11 +56,11 @@ Result
    * - Hold, shift, SS / TT / FF
      - -64.0 / -52.9 / -43.7 ps
      - +24.6 / +18.4 / +12.0 ps
-     - @@HOLDSHIFT@@
+     - +25.0 / +18.4 / +11.4 ps
    * - Pins over the slew limit, FF
      - 224, worst 407 ps
      - 9, worst 324.3 ps (one net of ``u_csr``)
-     - @@SLEWB@@
+     - 0
    * - ``scan_in`` ports without a buffer
      - 16
      - 0

@@ -9,70 +9,71 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. `make signoff` has run every stage from an empty build folder to GDS and
-hand-off views, then the sign-off command and the project's own checks (second full pass, `runs/full_pass2.rst`,
-built from commit b9c1cb3). The sign-off command ends in SIGNOFF FAIL: 21 checks pass, and rtl, grid, ir,
-drc, slack and electrical fail. Every failing item stands in `signoff/pending` with its figure and cause. The
-picture above is the routed layout of the second full pass (`make layout-routed`).
+The design is **not signed off**. The third full pass (`runs/full_pass3.rst`) built every stage from an
+empty build folder to GDS and hand-off views at commit 7f63ce2 (the stages up to the second ECO round were built stage by stage from 2137340 on, as
+its record says) and ran the sign-off command and the project's own checks on it. Sign-off, run at 470932b,
+which changes only the pending list and the records, ends in SIGNOFF OPEN: 27 checks pass, and the only misses
+left are static IR drop, at 3.66% against 3%, and, among the own checks, trunk wire below M6 in the rule audit.
+Each stands in `signoff/pending` with its figure and cause. The picture above is the routed layout of that pass
+(`make layout-routed`).
 
 ## Targets and measured results
 
-Figures come from the second full pass unless the source says otherwise; "sign-off" is its run of
-`signoff run signoff/rfs.toml --record` (check lines in `runs/signoff_full_pass2.txt`, figures in
-`runs/signoff.csv`).
+Figures come from the third full pass; "sign-off" is its run of `signoff run signoff/rfs.toml --record`
+(check lines in `runs/signoff_full_pass3.txt`, figures in `runs/signoff.csv`), "own" the project's checks in
+`make own-checks` on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | sign-off, goals |
 | First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | sign-off, goals |
 | Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 items pass | sign-off, bench and gatesim |
-| Line and branch coverage | 90% | 100% (991 lines), 100% (355 branches) | sign-off, coverage |
+| Line and branch coverage | 90% | 100%, 100% | sign-off, coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | sign-off, mutants |
-| Cells | about 50,000 | 97,671 synthesized (90,785 without buffers and ties) | sign-off, size |
-| Setup, SS, func | met | -4.5 ps on 1 endpoint | sign-off, slack |
-| Hold, func, SS / FF | met | met / -2.1 ps on 18 endpoints | sign-off, slack |
-| Hold, shift, SS / TT / FF | met | -64.0 / -52.9 / -43.7 ps, scan-in port paths | sign-off, slack |
-| Slew | Liberty's | 133 to 224 pins over, scan enable tree, worst 407 ps | sign-off, electrical |
-| `clk` insertion delay at SS | at most 350 ps | 153.6 to 197.0 ps | own clock report |
-| `clk` skew at SS | at most 80 ps | 43.4 ps (sign-off's `clock_skew_ns` reads the same) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps | 56.4 ps | sign-off, clocks |
-| Port register skew | within 62.5 ps of the mean | 24.5 ps | sign-off, clocks |
-| SLVT share | at most 25% of instances | 9.22% (10,533 of 114,273 logic instances) | own SLVT check |
-| Utilization and aspect at start | 52%, 1.5:1 | 52.0%, 1.500:1 | own floorplan check |
-| Static IR drop | 3% per rail | not computed: the grid is not in one piece | sign-off, ir |
-| DRC | no class beyond a stock block's | M6.W.2, 157 markers in the 77 windows run | sign-off, drc |
+| Cells | about 50,000 (ceiling 100,000) | 96,737 synthesized (89,909 without buffers and ties) | sign-off, size |
+| Outline | 235.98 x 158.76 um, at most 37,470 um2 | 235.98 x 158.76 um, 37,464 um2 | sign-off, placement and goals |
+| Final netlist against the RTL | proved | pass; 4 of 53,668 points rest on random runs | sign-off, rtl |
+| Setup, SS, func | met | +8.5 ps (TT +202.3, FF +306.8) | sign-off, slack |
+| Hold, func and shift, SS / FF | met | func +26.8 / +12.0 ps, shift +25.0 / +11.4 ps | sign-off, slack |
+| Slew, capacitance, port buffers | Liberty's | met in both modes at every corner | sign-off, electrical |
+| `clk` insertion delay at SS | at most 350 ps | 243.3 to 296.3 ps | own clock report |
+| `clk` skew at SS | at most 80 ps | 53.0 ps (sign-off's `clock_skew_ns`: 47.4 ps) | own clock report; sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps | 42.3 ps | sign-off, clocks |
+| Port register skew | within 62.5 ps of the mean | 17.2 ps | sign-off, clocks |
+| SLVT share | at most 25% of instances | 10.97% (11,740 of 107,001 logic instances) | own SLVT check |
+| Utilization and aspect at start | 52%, 1.5:1 | 51.8%, 1.500:1 | own floorplan check |
+| Static IR drop | 3% per rail | 3.66% VDD, 3.64% VSS, at the tag banks (**miss**) | sign-off, ir |
+| DRC | no class beyond a stock block's | none in the 77 windows the deck ran | sign-off, drc |
 | LVS (metal traced to cell pins) | clean | clean | sign-off, lvs |
-| Final netlist against RTL | proved | 4,257 registers unpaired, none proved different | sign-off, rtl |
-| Rule audit | zero | trunk wire below M6: 956 um on 428 `clk` trunk nets, 9.6 um on 3 `pclk` nets; padding and bands: zero | own rule audit |
-| Scan shift through 16 chains | every chain | pass, 17,155 scan flops | own scan shift |
+| Power grid | connected, fed from the M9 pins | pass | sign-off, grid |
+| Rule audit | zero | trunk wire below M6: 739.4 um on 331 `clk` nets, 7.3 um on 7 `pclk` nets (**miss**); padding and bands: zero | own rule audit |
+| Scan shift through 16 chains | every chain | pass, 17,134 scan flops | own scan shift |
 | Four-state reset simulation | no control output unknown | pass | own four-state check |
-| Power on the workload, TT | reported | 103.5 mW, 75.5 mW of it in the SRAMs (estimate from their Liberty and the specification's per-bank figures) | sign-off, power |
+| Power on the workload, TT | reported | 102.3 mW, 75.5 mW of it in the SRAMs (estimate) | sign-off, power |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), two
-Murphi models of the protocol (`make model`, outside CI), the full RTL of every unit, the self-checking top-level
-bench with its Python reference model, constraints for both modes, and every flow stage: synthesis, floorplan,
-power grid, scan stitching (16 chains), placement, clock tree with leaf gates and leaf balancing, routing with the
-trunk on M6 and M7, a scripted ECO on the routed database, fill, GDS, netlist, SPEF, abstract LEF and Liberty.
-Sign-off passes design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros,
-routing, lvs, power, corners, parasitics, clocks, sdc, constrained, exceptions and goals.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration notes (`doc/integration.rst`),
+the review table (`doc/design_review.rst`), two Murphi models of the protocol (`make model`, outside CI), the
+full RTL of every unit, the self-checking top-level bench with its Python reference model, constraints for both
+modes and the flow's own set (`flow/rfs_flow.sdc`), and every flow stage: synthesis that keeps the RTL's register
+names, floorplan on the fixed outline, power grid, scan stitching (16 chains, restitched by leaf after the tree),
+placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built by clusters, routing with the
+trunk on M6 and M7, three scripted ECO rounds on the routed database, fill, GDS, and the hand-off views with
+their read-back (`make views`). Sign-off passes every check that applies except the ones below.
 
-Open (each in `signoff/pending`, with the diagnosis in `runs/full_pass2.rst`):
-- Power grid: where the floorplan removes the M5 to M8 stacked vias from the reserved bands, M6 shapes stay,
-  cut off from the grid (grid), so IR drop is not computed (ir); and M6 shapes at the M5 to M8 stacks under the
-  M8 straps are taller than M6.W.2 allows (drc). Both are read as the stacks' pads, in the floorplan's grid
-  script.
-- Timing: one setup endpoint at -4.5 ps in the window, 18 hold endpoints at -2.1 ps from `axi_rdata`, and hold
-  in the shift mode from the `scan_in` ports, which the flow never times with a budget (slack). The `scan_in`
-  ports also lack input buffers, and the `scan_en` tree to the cloned clock gates misses Liberty's slew limit
-  (electrical).
-- The final netlist matches the RTL only in part: 748 RTL registers have no partner in the netlist, and 4,257
-  registers behind them cannot be paired (rtl). No point was proved different, and the bench passes on both netlists.
-- Rule audit: the routed trunk has wire below M6 beyond the pin-access stubs that the audit lists apart (956 um
-  on 428 `clk` trunk nets), though its global-route guides lie on M6 and M7 only. The cause is not yet traced.
+Open (each in `signoff/pending`):
+- Static IR drop is 3.66% on VDD and 3.64% on VSS against 3%, worst at the tag banks. The stacks from M5 to M8
+  were cut to six rows of cuts so that their pads meet M6.W.2, and one M8 strap of each net crosses a tag bank.
+  Denser M8 straps or more stacks a crossing need a new floorplan and a full pass (`runs/power_grid.rst`).
+- Rule audit: trunk wire below M6, 739.4 um on 331 `clk` trunk nets. Read by cause in `runs/trunk_audit.rst`
+  (neighbouring trunk pins joined on M2 to M5, escapes at guide ends); the fixes are not yet in a pass.
+- CI takes about 25 minutes on three cores, with the function checks beside the flow to placement
+  (`runs/ci_time.rst`). The longest step is the first timing-driven pass of global placement; removing the
+  synthesis buffers ahead of it took placement from 932 to 320 s in a trial, at -1.9 ps of placed slack, and is
+  not in the flow.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
@@ -80,9 +81,18 @@ Open (each in `signoff/pending`, with the diagnosis in `runs/full_pass2.rst`):
   0 and the mutant changes no port. This rests on that argument; no formal proof was run.
 - The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
   is named in the check with its qualifier.
-- The flow reads `clk` latency with both corners loaded in one session, up to 325 ps at SS in the first full pass,
-  while the own clock report, one corner a session as sign-off reads it, gives at most 214 ps on the same
-  database. The leaf balancing works on the flow's reading. This was seen and not yet explained.
+- Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's
+  random runs, not on a proof (`runs/equivalence.rst`).
+
+## Release 1.0
+
+Release 1.0 is the final database of the third full pass, built at 7f63ce2, with its sign-off runs at 470932b
+(`runs/release_1_0.rst`). `signoff run --record` ends in SIGNOFF OPEN (27 passed, IR drop open), and
+`signoff run --release` on the same build ends in SIGNOFF FAIL, as it must while anything is open: ir, and record,
+since the release run compared its figures with the second pass's record, which the record run replaced while
+both ran. **`rfs` is not signed off.** Known limits: static IR drop at 3.66% against 3%, trunk wire below M6 in
+the rule audit, SRAM figures that rest on typical-only abstracts, DRC on 77 of 384 windows, and an abstract that
+no SoC run has used yet. The views are built by `make views` and are not committed.
 
 ## RTL freeze
 
@@ -108,6 +118,8 @@ Other targets:
 | `make check-floorplan` | utilization, aspect, macro keep-outs and orientation, pin sides, chains, layers, bands |
 | `make model` | the two Murphi models with rumur |
 | `make signoff` | every stage to GDS and views, then `signoff run --record` and the own checks (about three hours on eight threads) |
+| `make views` | the hand-off views from the final database, each read back (`runs/views.rst`) |
+| `make layout-routed` | the routed layout picture |
 | `make own-checks` | scan shift, four-state reset, rule audit, clock report, SLVT share and floorplan check on the final database |
 | `make ci` | everything CI runs |
 
