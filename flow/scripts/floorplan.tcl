@@ -282,7 +282,6 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # drawn in a band. Each gap gets its own set of straps, centred in it.
 set band_width [expr {$die_width / 32}]
 set band_clearance 0.3
-set strap_set_width 0.312
 
 proc free_spans {left right} {
   global die_width band_width band_clearance
@@ -297,23 +296,25 @@ proc free_spans {left right} {
   return $spans
 }
 
-proc add_strap_sets {grid left right pitch} {
-  global strap_set_width
+proc add_strap_sets {grid left right pitch width spacing} {
+  set strap_set_width [expr {2 * $width + $spacing}]
   foreach span [free_spans $left $right] {
     lassign $span gap_left gap_right
     set room [expr {$gap_right - $gap_left - $strap_set_width}]
     if {$room < 0} continue
     set count [expr {int(floor($room / $pitch)) + 1}]
     set first [expr {$gap_left + ($room - ($count - 1) * $pitch) / 2}]
-    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+    add_pdn_stripe -grid $grid -layer M5 -width $width -spacing $spacing -pitch $pitch \
       -offset [expr {$first - $left}] -number_of_straps $count
   }
 }
 
-add_strap_sets core $core_left $core_right 5.4
+add_strap_sets core $core_left $core_right 5.4 0.12 0.072
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# M8 and M9 at 10.8 um give every tag bank a stack of each net from two M8 straps and halve the
+# M8 run to the nearest M9 strap; at 21.6 um the tag banks dropped 3.66% (third full pass).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -323,7 +324,9 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The banks' supply pins are M4 stripes across their width, crossed here by M5 straps. Each bank
-# has a grid of its own, so that its straps, too, stop short of a band that crosses it.
+# has a grid of its own, so that its straps, too, stop short of a band that crosses it. The straps
+# are 408 nm wide, the widest that M5 allows, which puts five columns of cuts in each stack; at
+# 120 nm the straps and their single-column stacks took most of a tag bank's drop.
 foreach inst [concat $data_banks $tag_banks] {
   set grid [string map {/ _ . _ [ _ ] _ \\ ""} [$inst getName]]
   set box [$inst getBBox]
@@ -331,7 +334,7 @@ foreach inst [concat $data_banks $tag_banks] {
   set pattern "^[regsub -all {[][\\.*+?^$(){}|]} [$inst getName] {\\&}]\$"
   define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
     -halo [list $halo $halo $halo $halo]
-  add_strap_sets $grid [microns [$box xMin]] [microns [$box xMax]] 2.7
+  add_strap_sets $grid [microns [$box xMin]] [microns [$box xMax]] 2.7 0.408 0.2
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 }
