@@ -52,6 +52,10 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.9, $cell_area / $row_area + 0.10)}]
 puts [format "row utilization %.1f%%, placement density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
+# Synthesis buffers are removed first. The first timing-driven pass otherwise spends about ten
+# minutes on one thread taking their trees apart, and rebuffers from scratch in any case.
+remove_buffers
+
 pad_masters
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
