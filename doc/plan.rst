@@ -626,14 +626,18 @@ As built (``flow/scripts/floorplan.tcl``):
 - Each band has one strap pair over its centre, fed only through the M1 and M2 rails. It is drawn as a copy of
   the nearest full-height pair west of the band with its rail vias, and left out over macro halos.
 - Each bank has a grid of its own, with straps at a 2.7 um pitch over its free width, so that no bank strap in a
-  band joins M8 either. The M4 supply pins run across the bank under the band.
+  band joins M8 either. The M4 supply pins run across the bank under the band. Bank straps are 0.408 um wide,
+  the widest M5 allows, so that each of their stacks has five columns of cuts.
+- M8 and M9 straps are 1.6 um wide at a 10.8 um pitch.
 - A stack from M5 to M8 has six rows of cuts at an 80 nm pitch, which keeps its M6 and M7 pads 454 nm tall
-  under the 1.6 um M8 strap (M6 allows 640 nm) and the V6 and V7 cuts 45 nm apart.
+  under the 1.6 um M8 strap (M6 allows 640 nm) and the V6 and V7 cuts 45 nm apart. A bank strap's stack is
+  408 nm wide (M7 allows 640 nm).
 
-Static IR drop must stay within 3% on each rail. The limit assumes 5 mW per data bank and 2 mW per tag bank,
-48 mW for the twelve macros, and sign-off adds the logic power of the final netlist on the workload run's
-activity. The strap pitch is set in the power-grid script, and the drop on each rail is recorded in the run
-record of each routed run.
+Static IR drop must stay within 3% on each rail. The limit assumes 5 mW per data bank and 2 mW per tag bank.
+Sign-off adds these figures to each bank's own Liberty power on the workload run's activity (about 2.3 mW), so
+it loads the grid with 7.3 mW per data bank and 4.3 mW per tag bank, and with the logic power of the final
+netlist. The drop on each rail is recorded in the run record of each routed run, and a new grid is first
+estimated with ``flow/scripts/grid_estimate.tcl`` under the last routed design's placement and power.
 
 Layer rules and the rule audit
 ------------------------------

@@ -53,8 +53,22 @@ set density [expr {min(0.9, $cell_area / $row_area + 0.10)}]
 puts [format "row utilization %.1f%%, placement density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
 # Synthesis buffers are removed first. The first timing-driven pass otherwise spends about ten
-# minutes on one thread taking their trees apart, and rebuffers from scratch in any case.
+# minutes on one thread taking their trees apart, and rebuffers from scratch in any case. Buffers
+# that drive an output port stay: without them, the tied outputs (scan_out, the fixed AXI fields
+# and the line address's low bits) would share one net, and scan stitching would take each chain's
+# tail gate for the previous port's driver.
+set port_drivers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend port_drivers [$iterm getInst]
+    }
+  }
+}
 remove_buffers
+foreach inst $port_drivers { $inst setDoNotTouch 0 }
 
 pad_masters
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1

@@ -95,6 +95,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
   # The synthesized tie on scan_out gives way to the chain's tail gate.
   set output [port_net "scan_out\[$chain\]"]
+  if {[llength [$output getBTerms]] != 1} { error "scan_out\[$chain\] shares its net with another port" }
   set driver [driver_of $output]
   if {$driver ne "NULL"} {
     set tie_buffer [$driver getInst]
