@@ -1,3 +1,104 @@
+# DETAILED ROUTE PASSES
+# Run by the route stage below, each in a session of its own.
+if {[info exists ::env(ROUTE_PASS)]} {
+  read_db $::env(INPUT)
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M2-M7
+
+  if {$::env(ROUTE_PASS) eq "trunk"} {
+    source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+    set trunk [trunk_nets {clk pclk}]
+    foreach net $trunk { $net setSpecial }
+    set others {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      $net setSpecial
+      lappend others $net
+    }
+    foreach net $trunk { $net clearSpecial }
+
+    # TRUNK
+    # The trunk is routed in detail alone, before the other nets, with M2 to M5 blocked everywhere
+    # except within 0.25 um of its cells and ports. Its pins are then reached by via stacks inside
+    # the 0.5 um pin access of the layer rules, and the router can no longer join two trunk pins or
+    # reach an offset M6 landing below M6. A bottom routing layer of M6 does not serve: the router
+    # then has no vias between M1 and M6 and finds no path to the pins.
+    # The router rejects guides on special nets, so the other nets' guides are held aside meanwhile.
+    set held_guides {}
+    foreach net $others {
+      set saved {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      if {![llength $saved]} continue
+      lappend held_guides $net $saved
+      $net clearGuides
+    }
+
+    set margin [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
+    set windows {}
+    foreach net $trunk {
+      set outlines [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+      foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] { lappend outlines [$pin getBBox] }
+      }
+      foreach box $outlines {
+        lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+
+    # Blocked area: in each horizontal strip between window edges, the gaps between the windows.
+    set die [$block getDieArea]
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+      foreach y [list [lindex $window 1] [lindex $window 3]] { lappend edges [expr {max([$die yMin], min([$die yMax], $y))}] }
+    }
+    set edges [lsort -integer -unique $edges]
+    set blocked {}
+    foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
+      set spans {}
+      foreach window $windows {
+        if {[lindex $window 1] <= $y1 && [lindex $window 3] >= $y2} { lappend spans [list [lindex $window 0] [lindex $window 2]] }
+      }
+      set x [$die xMin]
+      foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 0] > $x} { lappend blocked [list $x $y1 [lindex $span 0] $y2] }
+        set x [expr {max($x, [lindex $span 1])}]
+      }
+      if {$x < [$die xMax]} { lappend blocked [list $x $y1 [$die xMax] $y2] }
+    }
+    set obstructions {}
+    foreach layer {M2 M3 M4 M5} {
+      foreach box $blocked { lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box] }
+    }
+    puts "trunk pin windows: [llength $windows], [llength $obstructions] obstructions on M2 to M5"
+
+    detailed_route -output_drc $::env(REPORTS)/trunk_route_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "trunk routing violations: [detailed_route_num_drvs]"
+
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    foreach {net saved} $held_guides {
+      foreach entry $saved {
+        lassign $entry layer via x1 y1 x2 y2 congested jumper connected
+        set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+      }
+    }
+    foreach net $others { $net clearSpecial }
+  } else {
+    # The trunk's wires are kept, and the other nets are routed around them.
+    detailed_route -save_guide_updates -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "routing violations: [detailed_route_num_drvs]"
+    check_antennas
+  }
+  write_db $::env(OUTPUT)
+  exit
+}
+
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -116,16 +217,20 @@ foreach net $trunk { $net clearSpecial }
 set_routing_layers -signal M6-M7 -clock M6-M7
 global_route -allow_congestion -verbose
 puts "trunk guides by layer (um): [guide_lengths $trunk]"
+
 foreach net $others { $net clearSpecial }
-set_routing_layers -signal M2-M7 -clock M2-M7
+write_db [file rootname $::env(OUTPUT)]_trunk_guides.odb
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so there is nothing for repair_antennas to fix; the
 # check runs after detailed routing.
 
 # DETAILED ROUTE
-detailed_route -save_guide_updates -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
-puts "routing violations: [detailed_route_num_drvs]"
-check_antennas
-
-write_db $::env(OUTPUT)
+# The detailed router keeps the nets and special flags that it read in its first call of a
+# session, so the trunk pass and the full pass each run in a session of their own.
+set trunk_routed [file rootname $::env(OUTPUT)]_trunk.odb
+foreach {pass input output} [list trunk [file rootname $::env(OUTPUT)]_trunk_guides.odb $trunk_routed \
+                                  full $trunk_routed $::env(OUTPUT)] {
+  exec env ROUTE_PASS=$pass INPUT=$input OUTPUT=$output openroad -exit -no_init -threads [ord::thread_count] \
+    $::env(FLOW_DIR)/scripts/route.tcl >@ stdout 2>@ stderr
+}
