@@ -602,6 +602,8 @@ As built (``flow/scripts/cts.tcl``, second full pass):
 - The H-tree on the lines ``x = j W / 8`` is not drawn by script. The tree builder buffers the trunk from the
   ``clk`` pin to the leaf gates and leaf buffers (303 buffers, at least six levels), and routing gives the trunk
   nets a global pass of their own on M6 and M7.
+- The trunk is then routed in detail alone, with M2 to M5 blocked outside 0.25 um around its cells and ports,
+  and the other nets are routed around its wires.
 - Every clock gate is an ICGx2, cloned so that each copy drives one leaf cluster of at most 7 fF of pins and
   estimated wire, or 20 flops; flops without a gate get BUFx2 leaf buffers by the same rule, and each macro
   clock pin a BUFx12f of its own.

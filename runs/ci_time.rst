@@ -172,3 +172,15 @@ Not done, and why:
   shorten each of the three bench builds. That changes testbench code, not only run lengths or settings, and
   was not tried.
 - The host's own figures were not measured; the 15-core case above is reasoned from the three-core runs.
+
+Synthesis buffers removed before placement
+------------------------------------------
+
+The fourth full pass takes the synthesis buffers out ahead of global placement, as the trial above did. Its
+first attempt stopped in the tree stage with ``no tail gate on chain 0``: with the buffers gone, the tied
+outputs that synthesis had given a buffer each (the sixteen ``scan_out`` ports, ``axi_arlen``, ``axi_arsize``,
+``axi_arburst`` and the low bits of ``axi_araddr``) shared one net per constant, so scan stitching took each
+chain's new tail gate for the next port's tie driver and deleted it, and only ``scan_out_gate_15`` was left.
+The 35 buffers that drive an output port are now held by ``dont_touch`` while the others are removed
+(``RSZ-0026 Removed 6789 buffers``, against 6,824 before), and stitching stops if a ``scan_out`` port shares
+its net. The rerun placed with no shared port net and all sixteen tail gates.

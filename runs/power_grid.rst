@@ -92,3 +92,65 @@ rules item passed. The markers not judged were ``V4.M5.AUX.2`` (8,772), ``V2.M3.
 
 Static IR drop is first computed in the third full pass, on the routed design; its record gives the drop
 on each rail and on the straps in the bands. The 307 windows that the deck did not draw were not checked.
+
+Static IR drop, second attempt
+------------------------------
+
+The third full pass computed the drop for the first time: 3.66% on VDD (25.6 mV) and 3.64% on VSS (25.5 mV)
+against 3%, worst at the tag banks, with the data banks next (17.9 mV at bank 6).
+
+Sign-off loads each bank with its Liberty power on the workload (2.29 mW a tag bank, 2.30 mW a data bank)
+plus the limit's figure, so a tag bank draws 4.29 mW and a data bank 7.30 mW. The first attempt's grid fed a
+tag bank through three M5 straps 120 nm wide, each joined to M8 by one stack of a single column of six cuts,
+at the bank's far edge from its other row. The current ran the full 10 um of a thin strap and then through six
+cuts per via level.
+
+To judge grids before a full pass, ``flow/scripts/grid_estimate.tcl`` puts every cell of a routed database
+where it stands onto a new floorplan's grid and loads it with the power from the sign-off run's
+``power/instances.tsv``, plus the limit's figure for each bank. On the third pass's own floorplan it gave
+3.66% and 3.64%, sign-off's figures. Variants, each from the floorplan stage with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst place
+   * - third pass (bank straps 0.12 um, M8 and M9 at 21.6 um)
+     - 3.66%
+     - 3.64%
+     - tag banks 1 and 3
+   * - M8 and M9 at 10.8 um
+     - 2.97%
+     - 2.61%
+     - tag bank 1
+   * - the same, with core straps 0.216 um wide
+     - 2.97%
+     - 2.61%
+     - tag bank 1
+   * - bank straps 0.408 um (five-column stacks)
+     - 2.43%
+     - 2.50%
+     - tag banks 1 and 3
+   * - bank straps 0.408 um, M8 at 10.8 um
+     - 2.41%
+     - 1.95%
+     - tag bank 1
+   * - bank straps 0.408 um, M9 at 10.8 um
+     - 1.84%
+     - 1.96%
+     - logic at (125.9, 127.7), tag bank 3
+   * - bank straps 0.408 um, M8 and M9 at 10.8 um
+     - 1.55%
+     - 1.42%
+     - tag bank 1
+
+The core straps' width changed nothing, so the logic's grid was not the limit. The last row is the grid now
+built. M8 and M9 carry no signals, so their density costs no routing; the wider bank straps take M5 over the
+banks, where no cell stands, and their stacks are 408 nm wide on M6 and M7 (M7 allows 640 nm, and the widths
+avoid the multiples of 48 nm and 64 nm that M5.W.3 and M7.W.3 forbid). The new floorplan passed sign-off's
+grid check (7 of 7), and its DRC rules item on the sampled windows (77 of 384). The markers that it does not
+judge, as stock blocks break them too, rose with the cut count: ``V4.M5.AUX.2`` 11,656, ``V2.M3.AUX.2`` 3,562,
+``V5.M6.AUX.2`` and ``V7.M8.AUX.2`` 2,292 each, ``V6.M7.AUX.2`` 870 (new), ``M9.S.8`` 21 and ``M8.S.8`` 14.
+Its ``gds/cells`` item failed as before, since a floorplan's cells are not placed.

@@ -59,11 +59,11 @@ A second cause lies in how the two global routes are run. The signal nets are ro
 special, and the trunk with the signal nets set special, so each counts the M6 and M7 capacity that the
 other then uses.
 
-Fixes, not yet run
-------------------
+Fixes proposed after the third pass
+-----------------------------------
 
 The third full pass was started before this diagnosis could be turned into a tested change, so its trunk
-is routed as in the second pass. The fixes, in the order we expect them to pay:
+is routed as in the second pass. The fixes, in the order we expected them to pay:
 
 - Route the trunk alone first, after the last legalization, with its detailed route kept to M6 and above
   except for the pin stacks, and route the signal nets around its fixed wires. Whether the detailed router
@@ -76,3 +76,71 @@ is routed as in the second pass. The fixes, in the order we expect them to pay:
 
 The audit's reading of pin access (segments within 0.5 um of a pin on the net) is written in the plan's
 layer rules. It is not widened.
+
+Second attempt: the trunk routed alone in detail
+-------------------------------------------------
+
+The route stage now routes the trunk in detail before any other net. After the trunk's global route on M6
+and M7, a session of its own runs ``detailed_route`` with every other net special and its guides held aside,
+and with obstructions on M2 to M5 everywhere except within 0.25 um of the trunk's cells and ports. The full
+detailed route then runs in a second session on that database and keeps the trunk's wires. Two sessions are
+needed because a second ``detailed_route`` in one session keeps the first call's net list (``DRT-0218 Guide
+is not connected to design`` on the nets that had been special).
+
+Variants tried on the third pass's ``5_route_global.odb`` at four threads, with the trunk alone:
+
+- The stage's own options: 1,923 um of trunk wire on M2 to M5, pin access included, after the first
+  iteration, against 2,292 um in the third pass. Routing the trunk alone changes little by itself.
+- ``set_routing_layers`` M6 to M7 for the trunk pass (``-bottom_routing_layer`` is refused as deprecated,
+  ``DRT-0509``): the router has no via stack from the pins up to M6, reports ``DRT-0255`` on 145 pins and
+  passed 17 GB in its first iteration. Stopped.
+- Trimming the trunk's guides below M6 to each pin's gcell: nothing to trim, as every M1 to M5 guide of the
+  trunk is already one gcell.
+- Obstructions on M2 to M5 outside the trunk's cells, 0.25 um around: the trunk pass converged (409, 12, 2,
+  0 violations, 15 min, 13.2 GB) with 125.5 um below M6 on 108 nets, and after the full route 142.1 um on
+  114 nets and ``pclk`` none. This is the change now in the stage.
+- Obstructions outside each trunk pin's shapes, 0.15 um around: 750 um on M2 to M5 against 1,344 um, but
+  1,154 violations after the first iteration (202 of them M5 spacing), so the windows may be too tight for
+  pin access. Stopped for time.
+
+In the fourth full pass the trunk pass took 8.7 minutes at eight threads with no violation left, and the full
+route 30.6 minutes with none (peak 16.8 GB). The rule audit on ``5_route.odb``:
+
+.. code-block:: text
+
+   clk: 896 trunk nets, 3327 leaf nets
+     trunk wire by layer (um): M2 512.2, M3 751.1, M4 310.5, M5 174.0, M6 4834.0, M7 4594.2
+     trunk wire below M6: 253.53 um, pin access below M6: 1494.39 um
+   pclk: 6 trunk nets, 16 leaf nets
+     trunk wire below M6: 0.00 um, pin access below M6: 8.89 um
+   FAIL trunk_layers: clk trunk has 253.53 um below M6 on 170 nets
+
+On the trunk pass's own database it read 235.65 um on 165 nets, so the full route added 17.9 um where it
+took up trunk nets again without the obstructions. The rest lies inside the open windows. Rows are 0.27 um
+apart, so the windows of trunk cells in neighbouring rows overlap and chain, and through them the router
+still joins two pins of one net (about 40% of the length on the third pass's data) or passes more than 0.5 um
+from a cell inside a neighbour's window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` trunk below M6
+     - ``pclk`` trunk below M6
+   * - second full pass
+     - 956.4 um on 428 nets
+     - 9.6 um on 3 nets
+   * - third full pass (trunk's global route alone on M6 and M7)
+     - 739.4 um on 331 nets
+     - 7.3 um on 7 nets
+   * - trial on the third pass's data, trunk routed alone in detail
+     - 142.1 um on 114 nets
+     - 0
+   * - fourth full pass, the same
+     - 253.5 um on 170 nets
+     - 0
+
+What is left to try: windows per pin that do not chain, with their margin set from the pin-access failures
+of the 0.15 um trial; keeping the full route from taking up trunk nets (marking them fixed, or a check and
+repair pass after it); and keeping the trunk pins of one net apart in placement. The audit's 0.5 um reading
+of pin access is unchanged.
