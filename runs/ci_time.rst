@@ -184,3 +184,8 @@ chain's new tail gate for the next port's tie driver and deleted it, and only ``
 The 35 buffers that drive an output port are now held by ``dont_touch`` while the others are removed
 (``RSZ-0026 Removed 6789 buffers``, against 6,824 before), and stitching stops if a ``scan_out`` port shares
 its net. The rerun placed with no shared port net and all sixteen tail gates.
+
+A CI rehearsal on a clean clone of 99a08bc, with an empty ``HOME`` and on seven cores (``taskset -c 8-14``,
+beside the fourth pass's ECO rounds on the other eight), ended ``4 passed, 0 failed`` in 1,057 s (17.6 min):
+synthesis 4.4 minutes, floorplan 0.3 and place 6.7, against 13.5 to 17.8 minutes for place before. The
+function checks, beside the flow on two cores, were then the longer half.
