@@ -116,15 +116,17 @@ route: cts
 	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Three rounds, each judged on parasitics extracted from the database it starts from: extraction,
+# Four rounds, each judged on parasitics extracted from the database it starts from: extraction,
 # repair and legalization in one session, then the detailed route in sessions of its own. A round
 # with nothing to repair copies its input. The first two repair setup, hold and slew (eco.tcl); the
-# third sizes up the drivers of nets still over the slew limit (eco_drive.tcl).
+# third sizes up the drivers of nets still over the slew limit (eco_drive.tcl); the last repairs
+# setup to a margin set from sign-off's reading (eco_setup.tcl).
 ECO_SCRIPTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
                $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(FLOW_SDC)
 ECO_ODB := $(STAGES)/6_eco.odb
 ECO2_ODB := $(STAGES)/6_eco2.odb
 ECO3_ODB := $(STAGES)/6_eco3.odb
+ECO4_ODB := $(STAGES)/6_eco4.odb
 
 # $(1): round, $(2): input database, $(3): output database, $(4): repair script
 define eco_round
@@ -137,7 +139,7 @@ define eco_round
 	    OUTPUT=$(3) $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; }
 endef
 
-.PHONY: eco eco2 eco3
+.PHONY: eco eco2 eco3 eco4
 eco: route
 	$(call stage,eco,$(ROUTE_ODB) $(ECO_SCRIPTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,1,$(ROUTE_ODB),$(ECO_ODB),eco.tcl))
 
@@ -147,14 +149,17 @@ eco2: eco
 eco3: eco2
 	$(call stage,eco3,$(ECO2_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_drive.tcl,$(ECO3_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,3,$(ECO2_ODB),$(ECO3_ODB),eco_drive.tcl))
 
+eco4: eco3
+	$(call stage,eco4,$(ECO3_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_setup.tcl,$(ECO4_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,4,$(ECO3_ODB),$(ECO4_ODB),eco_setup.tcl))
+
 # FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT
-FINISH_INPUTS := $(ECO3_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
+FINISH_INPUTS := $(ECO4_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
 FINAL_ODB := $(FINAL)/rfs.odb
 
 .PHONY: finish
-finish: eco3
+finish: eco4
 	$(call stage,finish,$(FINISH_INPUTS),$(FINAL_ODB),$(FLOW_HOME),\
-	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO3_ODB) $(FINISH_ENV) \
+	  mkdir -p $(FINAL) $(VIEWS) && INPUT=$(ECO4_ODB) $(FINISH_ENV) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 # GDS

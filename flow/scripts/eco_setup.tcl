@@ -1,0 +1,93 @@
+# SETUP MARGIN ON THE ROUTED DATABASE
+# The last ECO round. In the fourth full pass sign-off read setup at SS 6.6 ps worse than the ECO's
+# own extraction on the same endpoint (pu_data[62] to u_footprint/corner_top[18]: -0.3 against
+# +6.3 ps), all of it in the data arrival of the input path. Setup is therefore repaired here to
+# 10 ps by the ECO's reading, and hold again at its usual margin; unchanged cells stay where they
+# are and keep their wires.
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/settings.tcl
+source $::env(FLOW_DIR)/scripts/padding.tcl
+source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+
+set block [ord::get_db_block]
+
+# The platform has one set of extraction rules, so the same parasitics serve both corners.
+foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
+
+set setup_margin 10.0
+
+proc misses {} {
+  set setup [sta::worst_slack -max]
+  set hold_slow [sta::worst_slack -min -scene slow]
+  set hold_fast [sta::worst_slack -min -scene fast]
+  set slews [sta::max_slew_violation_count]
+  puts [format "setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast), slew violations %d" \
+    $setup $hold_slow $hold_fast $slews]
+  return [expr {$setup < $::setup_margin || $hold_slow < 0 || $hold_fast < 0 || $slews > 0}]
+}
+
+proc worst_paths {} {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+worst_paths
+if {![misses]} {
+  puts "ECO: nothing to repair"
+  file copy -force $::env(INPUT) $::env(OUTPUT)
+  exit
+}
+file delete -force $::env(OUTPUT)
+
+# REPAIR
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# The trunk keeps its M6 and M7 wires: the incremental router leaves special nets alone.
+set trunk [trunk_nets {clk pclk}]
+foreach net $trunk { $net setSpecial }
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 3
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+
+# LEGALIZATION
+# Unchanged cells are locked around detailed placement, so only added and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+pad_masters
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets on added or resized cells lose their wires and are routed again.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets routed again"
+global_route -end_incremental
+foreach net $trunk { $net clearSpecial }
+
+# The placed and globally routed ECO database; eco_route.tcl routes it in sessions of its own.
+write_db $::env(ECO_PLACED)
