@@ -154,3 +154,31 @@ grid check (7 of 7), and its DRC rules item on the sampled windows (77 of 384). 
 judge, as stock blocks break them too, rose with the cut count: ``V4.M5.AUX.2`` 11,656, ``V2.M3.AUX.2`` 3,562,
 ``V5.M6.AUX.2`` and ``V7.M8.AUX.2`` 2,292 each, ``V6.M7.AUX.2`` 870 (new), ``M9.S.8`` 21 and ``M8.S.8`` 14.
 Its ``gds/cells`` item failed as before, since a floorplan's cells are not placed.
+
+In the fourth full pass, on the routed design, sign-off read:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1164 s
+           note: static, with ideal supplies: VDD over its 21 pin shapes on M9; VSS over its 22 pin shapes on M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Third pass
+     - Estimate on the new floorplan
+     - Fourth pass, sign-off
+   * - VDD
+     - 3.66% (25.6 mV), tag bank 1
+     - 1.55% (10.9 mV), tag bank 1
+     - 1.55% (10.9 mV), tag bank 1
+   * - VSS
+     - 3.64% (25.5 mV), tag bank 3
+     - 1.42% (9.9 mV), tag bank 1
+     - 1.42% (9.9 mV), tag bank 1
+
+The estimate used the third pass's placement and power, and the fourth pass's total power (103.1 mW against
+102.3 mW) and placement differ a little, so the agreement to the tenth of a millivolt is partly chance. The
+grid and drc checks passed on the routed design as well. Current density is not judged by sign-off and was not
+read here.

@@ -190,3 +190,27 @@ estimates.
      - 243.3 to 296.3 (own report, SS)
      - 53.0 (own report, SS)
      - full_pass3.rst
+   * - full-pass-4
+     - d551f16 to 84045bc, stage by stage (synthesis taken over by its content stamp)
+     - sign-off, SIGNOFF FAIL (27 passed; slack: one input path at -0.3 ps)
+     - -0.3 (sign-off)
+     - -0.3 (sign-off)
+     - func +12.0 at FF, shift +12.0 at FF (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes
+     - 15,351
+     - not read
+     - not read
+     - full_pass4.rst
+   * - full-pass-4, setup-margin round
+     - 9255839 (the same build, fourth ECO round and later stages)
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +7.4 (sign-off)
+     - 0 (sign-off)
+     - func +12.0 at FF, shift +12.0 at FF (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes
+     - 15,351
+     - 245.0 to 287.2 (own report, SS)
+     - 42.2 (own report, SS)
+     - full_pass4.rst

@@ -9,18 +9,20 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-The design is **not signed off**. The third full pass (`runs/full_pass3.rst`) built every stage from an
-empty build folder to GDS and hand-off views at commit 7f63ce2 (the stages up to the second ECO round were built stage by stage from 2137340 on, as
-its record says) and ran the sign-off command and the project's own checks on it. Sign-off, run at 470932b,
-which changes only the pending list and the records, ends in SIGNOFF OPEN: 27 checks pass, and the only misses
-left are static IR drop, at 3.66% against 3%, and, among the own checks, trunk wire below M6 in the rule audit.
-Each stands in `signoff/pending` with its figure and cause. The picture above is the routed layout of that pass
-(`make layout-routed`).
+`rfs` is **signed off by the sign-off command**: the fourth full pass (`runs/full_pass4.rst`) ran every stage
+to GDS and hand-off views, stage by stage from d551f16 to 9255839, and every stage's content stamp matches
+9255839 (synthesis was taken over from the third pass by its unchanged stamp). `signoff run signoff/rfs.toml
+--record`, run at 9255839, ended in
+**SIGNOFF PASS rfs: 28 passed** (`runs/signoff_full_pass4.txt`, figures in `runs/signoff.csv`). One of the
+project's own checks still fails: the rule audit finds 253.5 um of `clk` trunk wire below M6, against zero. It
+stands in `signoff/pending` with its cause and three recorded attempts (`runs/trunk_audit.rst`). The picture
+above is the routed layout of the fourth pass (`make layout-routed`); its supply grid at the tag cluster is in
+`runs/grid_tag_cluster.svg`.
 
 ## Targets and measured results
 
-Figures come from the third full pass; "sign-off" is its run of `signoff run signoff/rfs.toml --record`
-(check lines in `runs/signoff_full_pass3.txt`, figures in `runs/signoff.csv`), "own" the project's checks in
+Figures come from the fourth full pass; "sign-off" is its run of `signoff run signoff/rfs.toml --record`
+(check lines in `runs/signoff_full_pass4.txt`, figures in `runs/signoff.csv`), "own" the project's checks in
 `make own-checks` on the same database.
 
 | Target | Specification | Measured | Source |
@@ -33,23 +35,23 @@ Figures come from the third full pass; "sign-off" is its run of `signoff run sig
 | Cells | about 50,000 (ceiling 100,000) | 96,737 synthesized (89,909 without buffers and ties) | sign-off, size |
 | Outline | 235.98 x 158.76 um, at most 37,470 um2 | 235.98 x 158.76 um, 37,464 um2 | sign-off, placement and goals |
 | Final netlist against the RTL | proved | pass; 4 of 53,668 points rest on random runs | sign-off, rtl |
-| Setup, SS, func | met | +8.5 ps (TT +202.3, FF +306.8) | sign-off, slack |
-| Hold, func and shift, SS / FF | met | func +26.8 / +12.0 ps, shift +25.0 / +11.4 ps | sign-off, slack |
+| Setup, SS, func | met | +7.4 ps (TT +200.5, FF +281.4) | sign-off, slack |
+| Hold, func and shift, SS / FF | met | func +31.0 / +12.0 ps, shift +26.3 / +12.0 ps | sign-off, slack |
 | Slew, capacitance, port buffers | Liberty's | met in both modes at every corner | sign-off, electrical |
-| `clk` insertion delay at SS | at most 350 ps | 243.3 to 296.3 ps | own clock report |
-| `clk` skew at SS | at most 80 ps | 53.0 ps (sign-off's `clock_skew_ns`: 47.4 ps) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps | 42.3 ps | sign-off, clocks |
-| Port register skew | within 62.5 ps of the mean | 17.2 ps | sign-off, clocks |
-| SLVT share | at most 25% of instances | 10.97% (11,740 of 107,001 logic instances) | own SLVT check |
+| `clk` insertion delay at SS | at most 350 ps | 245.0 to 287.2 ps | own clock report |
+| `clk` skew at SS | at most 80 ps | 42.2 ps (sign-off's `clock_skew_ns`: 37.4 ps) | own clock report; sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps | 41.6 ps | sign-off, clocks |
+| Port register skew | within 62.5 ps of the mean | 20.7 ps | sign-off, clocks |
+| SLVT share | at most 25% of instances | 10.82% (11,618 of 107,406 logic instances) | own SLVT check |
 | Utilization and aspect at start | 52%, 1.5:1 | 51.8%, 1.500:1 | own floorplan check |
-| Static IR drop | 3% per rail | 3.66% VDD, 3.64% VSS, at the tag banks (**miss**) | sign-off, ir |
+| Static IR drop | 3% per rail | 1.55% VDD (10.9 mV), 1.42% VSS (9.9 mV), at tag bank 1 | sign-off, ir |
 | DRC | no class beyond a stock block's | none in the 77 windows the deck ran | sign-off, drc |
 | LVS (metal traced to cell pins) | clean | clean | sign-off, lvs |
 | Power grid | connected, fed from the M9 pins | pass | sign-off, grid |
-| Rule audit | zero | trunk wire below M6: 739.4 um on 331 `clk` nets, 7.3 um on 7 `pclk` nets (**miss**); padding and bands: zero | own rule audit |
+| Rule audit | zero | trunk wire below M6: 253.5 um on 170 `clk` nets (**miss**), none on `pclk`; padding and bands: zero | own rule audit |
 | Scan shift through 16 chains | every chain | pass, 17,134 scan flops | own scan shift |
 | Four-state reset simulation | no control output unknown | pass | own four-state check |
-| Power on the workload, TT | reported | 102.3 mW, 75.5 mW of it in the SRAMs (estimate) | sign-off, power |
+| Power on the workload, TT | reported | 103.1 mW, 75.5 mW of it in the SRAMs (estimate) | sign-off, power |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
 
@@ -61,19 +63,22 @@ full RTL of every unit, the self-checking top-level bench with its Python refere
 modes and the flow's own set (`flow/rfs_flow.sdc`), and every flow stage: synthesis that keeps the RTL's register
 names, floorplan on the fixed outline, power grid, scan stitching (16 chains, restitched by leaf after the tree),
 placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built by clusters, routing with the
-trunk on M6 and M7, three scripted ECO rounds on the routed database, fill, GDS, and the hand-off views with
-their read-back (`make views`). Sign-off passes every check that applies except the ones below.
+trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
+the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
+10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
+check that applies.
 
-Open (each in `signoff/pending`):
-- Static IR drop is 3.66% on VDD and 3.64% on VSS against 3%, worst at the tag banks. The stacks from M5 to M8
-  were cut to six rows of cuts so that their pads meet M6.W.2, and one M8 strap of each net crosses a tag bank.
-  Denser M8 straps or more stacks a crossing need a new floorplan and a full pass (`runs/power_grid.rst`).
-- Rule audit: trunk wire below M6, 739.4 um on 331 `clk` trunk nets. Read by cause in `runs/trunk_audit.rst`
-  (neighbouring trunk pins joined on M2 to M5, escapes at guide ends); the fixes are not yet in a pass.
-- CI takes about 25 minutes on three cores, with the function checks beside the flow to placement
-  (`runs/ci_time.rst`). The longest step is the first timing-driven pass of global placement; removing the
-  synthesis buffers ahead of it took placement from 932 to 320 s in a trial, at -1.9 ps of placed slack, and is
-  not in the flow.
+Open:
+- Rule audit (in `signoff/pending`): trunk wire below M6, 253.5 um on 170 `clk` trunk nets, none on `pclk`
+  (739.4 um on 331 nets in the third pass, 956 um on 428 in the second). The trunk is now routed alone with
+  M2 to M5 blocked outside 0.25 um around its cells, but the windows of cells in neighbouring rows chain, the
+  router still joins trunk pins inside them, and the full route takes some trunk nets up again. The attempts
+  and what is left to try are in `runs/trunk_audit.rst`.
+- The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
+  (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
+  the drop.
+- CI takes about 18 minutes in a rehearsal on seven cores (`runs/ci_time.rst`), with the synthesis buffers
+  removed before global placement; the host's own time is not measured.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
