@@ -18,7 +18,7 @@ The block is a rectangle of 235.98 x 158.76 um. Signal pins sit on the die edge,
 192 nm deep for ``clk``, ``axi_rdata`` and ``ip_data``. Pins on the west and east edges are on M4 and pins on the
 north and south edges on M5. No signal pin is on M6 or above.
 
-.. list-table:: Pin map (floorplan script, as placed in the third full pass)
+.. list-table:: Pin map (floorplan script, as placed in the fourth full pass)
    :header-rows: 1
 
    * - Interface
@@ -89,8 +89,9 @@ stay on M7 over the block, since M6 and M8 below and above it are obstructed.
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are the block's M9 straps, eleven of each, 1.6 um wide, from y 2.151 to 156.609 um, at a
-pitch of 21.6 um and in pairs 2 um apart (``VSS`` at x 6.16 + 21.6 k um, ``VDD`` 2 um east of it). They are the
+``VDD`` and ``VSS`` are the block's M9 straps, 21 of ``VDD`` and 22 of ``VSS``, 1.6 um wide, from y 2.151 to
+156.609 um, at a pitch of 10.8 um and in pairs 2 um apart (``VSS`` at x 6.16 + 10.8 k um, ``VDD`` 2 um east of
+it, the last ``VSS`` at 232.96 um without a ``VDD`` beside it). They are the
 only M9 shapes of the block, so the abstract carries no M9 obstruction and the SoC may run its own M9 between
 them. The SoC connects its grid to the straps from above. M8 carries the block's own horizontal straps and is
 obstructed.
@@ -99,10 +100,10 @@ The block's limit is 3% static drop on each rail, measured from its M9 pins, at 
 bank and the logic power of the workload run. The drop of the SoC grid up to the pins adds to it, so the SoC
 budget for the block's supply is its own total less this 3%.
 
-The block misses that limit. The third full pass's sign-off computed the static drop for the first time, with
-each net fed over its 11 M9 pin straps: 3.66% (25.6 mV) on ``VDD``, worst at tag bank 1
-(``u_tag_store/g_bank[1]``, 64.8, 89.7 um), and 3.64% (25.5 mV) on ``VSS``, worst at tag bank 3. This is an
-open miss. Until it is closed, the block takes 3.66% of the SoC's supply budget, not 3%.
+The fourth full pass's sign-off, with each net fed over its M9 pin straps, read 1.55% (10.9 mV) on ``VDD`` and
+1.42% (9.9 mV) on ``VSS``, both worst at tag bank 1 (``u_tag_store/g_bank[1]``, 64.8, 89.7 um). It loads each
+bank with its Liberty power on the workload plus the figures above (7.3 mW a data bank, 4.3 mW a tag bank), so
+the drop at the specification's figures is lower still.
 
 Clocks
 ------
@@ -265,11 +266,10 @@ and do not pass through an SRAM.
 Figures
 -------
 
-Figures are from the third full pass (``runs/full_pass3.rst``). The views rows come from ``make views`` run on
-that pass's final database (``build/rfs/views/readback.rpt``), after the third ECO round had halved the loads of
-one buffer onto a copy. The sign-off rows come from its sign-off run, which read the database from before that
-copy, one buffer and one net fewer. To refresh the table after a new full pass, run ``make views`` and copy
-the figures from ``readback.rpt``.
+Figures are from the fourth full pass (``runs/full_pass4.rst``). The views rows come from ``make views`` run on
+that pass's final database (``build/rfs/views/readback.rpt``), and the sign-off rows from its sign-off run on
+the same database. To refresh the table after a new full pass, run ``make views`` and copy the figures from
+``readback.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -279,59 +279,58 @@ the figures from ``readback.rpt``.
      - Source
    * - Die
      - 235.98 x 158.76 um
-     - third full pass, views
+     - fourth full pass, views
    * - Pins
-     - 1,141 signal pins, 11 ``VDD`` and 11 ``VSS`` M9 straps
-     - third full pass, views
+     - 1,141 signal pins, 21 ``VDD`` and 22 ``VSS`` M9 straps
+     - fourth full pass, views
    * - M7 tracks in the bands
      - 918 of 3,687 (24.9%), 114 or 115 a band; 909 keep the M7 spacing to the band edges
-     - third full pass, views
+     - fourth full pass, views
    * - ``clk`` insertion at the pin, SS
-     - 194.8 to 259.4 ps
-     - third full pass, views (``rfs_SS.lib``)
+     - 194.1 to 249.0 ps
+     - fourth full pass, views (``rfs_SS.lib``)
    * - ``clk`` insertion at the pin, TT
-     - 148.5 to 195.4 ps
-     - third full pass, views (``rfs_TT.lib``)
+     - 146.4 to 190.4 ps
+     - fourth full pass, views (``rfs_TT.lib``)
    * - ``clk`` insertion at the pin, FF
-     - 121.3 to 161.8 ps
-     - third full pass, views (``rfs_FF.lib``)
+     - 119.8 to 159.7 ps
+     - fourth full pass, views (``rfs_FF.lib``)
    * - ``clk`` latency with 5% OCV, SS / TT / FF
-     - 185.0 to 272.4 / 141.1 to 205.2 / 115.2 to 169.9 ps
-     - third full pass, views (``clock_latency_*.rpt``)
+     - 184.4 to 261.5 / 139.1 to 199.9 / 113.8 to 167.7 ps
+     - fourth full pass, views (``clock_latency_*.rpt``)
    * - ``clk`` at the register that port delays count from, early to late, SS / TT / FF
-     - 202.2 to 239.7 / 152.2 to 178.9 / 123.8 to 144.8 ps
-     - third full pass, views (``clock_latency_*.rpt``)
+     - 198.4 to 238.0 / 154.4 to 183.7 / 129.7 to 153.6 ps
+     - fourth full pass, views (``clock_latency_*.rpt``)
    * - ``pclk`` insertion at the pin, SS / TT / FF
-     - 60.8 to 71.2 / 46.2 to 53.6 / 38.0 to 44.1 ps
-     - third full pass, views
+     - 63.1 to 72.6 / 48.1 to 55.4 / 39.8 to 45.8 ps
+     - fourth full pass, views
    * - Port margin at SS, worst of each interface
-     - ``pu`` +107.6 ps, ``prog`` +86.6 ps, ``ip`` +106.2 ps, ``axi`` +64.5 ps, ``apb`` +54.8 ps, each on
-       input hold; worst setup margin +245.4 ps (``axi_rready``)
-     - third full pass, views (``rfs_SS.lib`` against the budgets)
+     - ``pu`` +94.5 ps, ``prog`` +104.1 ps, ``ip`` +110.0 ps (output hold), ``axi`` +100.3 ps, ``apb`` +47.3 ps,
+       the others on input hold; worst setup margin +228.2 ps (``axi_rready``)
+     - fourth full pass, views (``rfs_SS.lib`` against the budgets)
    * - Worst slack, functional, SS
-     - setup +8.5 ps, hold +26.8 ps
-     - third full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_func.sdc``)
+     - setup +7.4 ps, hold +31.0 ps
+     - fourth full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_func.sdc``)
    * - Worst slack, shift, SS
-     - setup +998.3 ps, hold +25.0 ps
-     - third full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_shift.sdc``)
-   * - Static IR drop, from the 11 M9 straps of each net
-     - ``VDD`` 3.66% (25.6 mV) at tag bank 1, ``VSS`` 3.64% (25.5 mV) at tag bank 3, against the specification's
-       3%: an open miss (estimate)
-     - third full pass, sign-off
+     - setup +795.6 ps, hold +26.3 ps
+     - fourth full pass, views (``rfs.v``, ``rfs.spef``, ``rfs_shift.sdc``)
+   * - Static IR drop, from the M9 straps of each net
+     - ``VDD`` 1.55% (10.9 mV), ``VSS`` 1.42% (9.9 mV), both at tag bank 1, against the specification's 3%
+       (estimate)
+     - fourth full pass, sign-off
    * - Power on the workload, TT
-     - 102.3 mW, 75.5 mW of it in the SRAMs (estimate)
-     - third full pass, sign-off
+     - 103.1 mW, 75.5 mW of it in the SRAMs (estimate)
+     - fourth full pass, sign-off
    * - Rule audit
-     - trunk wire below M6 739.41 um on 331 ``clk`` nets and 7.26 um on 7 ``pclk`` nets; padding 0; band shapes 0
-     - third full pass, views (``rule_audit.rpt``)
+     - trunk wire below M6 253.53 um on 170 ``clk`` nets and none on ``pclk``; padding 0; band shapes 0
+     - fourth full pass, views (``rule_audit.rpt``)
 
 The port margins hold each budget against the SS model, with the clock taken at the middle of the early and late
 arrival at the register that the port delays count from, since the model does not carry that register. Both
-modes meet setup and hold at SS on the third full pass.
+modes meet setup and hold at SS on the fourth full pass.
 
-The project's own clock report gives 243.3 to 296.3 ps at SS on the third pass's database from before the
-buffer copy. It extracts the parasitics in its own session and reads them back, and it keeps the driving cell
-of ``clk`` from the source constraints, which the timing models leave out. Its maximum lies 23.9 ps above the
-late latency of the views at the same register. That is about what the driving cell added to the SS model on
+The project's own clock report gives 245.0 to 287.2 ps at SS on the fourth pass's database. It extracts the
+parasitics in its own session and reads them back, and it keeps the driving cell of ``clk`` from the source
+constraints, which the timing models leave out. Its maximum lies 25.7 ps above the late latency of the views. That is about what the driving cell added to the SS model on
 the second pass, but we have not confirmed that it is the whole difference. The insertion to balance to is the
 one in the timing models, which are read with the SPEF and without a driving cell on ``clk``.
