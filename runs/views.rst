@@ -142,3 +142,20 @@ Findings and what was not checked
   their LEF has them.
 - No SoC-level run used the abstract, so the router's access to the edge pins under the M4 and M5 obstructions
   and its use of the open bands were not tried.
+
+Fourth full pass
+----------------
+
+``make views`` on the fourth pass's final database (after the fourth ECO round) read every view back with
+``readback: 0 failed``. What changed against the third pass:
+
+.. code-block:: text
+
+   VDD: 21 M9 straps 1.600 um wide, x 8.160 to 224.160 um, y 2.151 to 156.609 um
+   VSS: 22 M9 straps 1.600 um wide, x 6.160 to 232.960 um, y 2.151 to 156.609 um
+   SS: clock tree at the pin, rising: clk 194.1 to 249.0 ps, pclk 63.1 to 72.6 ps
+   rfs_func.sdc: 2 clocks, 2 propagated, worst setup slack 7.4 ps, worst hold slack 31.0 ps
+   rfs_shift.sdc: 2 clocks, 2 propagated, worst setup slack 795.6 ps, worst hold slack 26.3 ps
+
+The pins, the M7 openings in the bands (918 of 3,687 tracks, 909 clear) and the obstructions are as before.
+The figures are copied into the integration notes.
