@@ -89,6 +89,15 @@ Open:
 - Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's
   random runs, not on a proof (`runs/equivalence.rst`).
 
+## Release 1.1
+
+Release 1.1 is the final database of the fourth full pass, built stage by stage to 9255839
+(`runs/release_1_1.rst`). `signoff run --record` at 9255839 ends in SIGNOFF PASS (28 passed), and
+`signoff run --release`, run after it on the same build at 2e39e42, ends in SIGNOFF PASS (29 passed, its record
+check included). Known limits: trunk wire below M6 in the rule audit (253.5 um on 170 `clk` nets), SRAM figures
+that rest on typical-only abstracts, DRC on 77 of 384 windows, and an abstract that no SoC run has used yet.
+The views are built by `make views` and are not committed.
+
 ## Release 1.0
 
 Release 1.0 is the final database of the third full pass, built at 7f63ce2, with its sign-off runs at 470932b
