@@ -189,3 +189,6 @@ A CI rehearsal on a clean clone of 99a08bc, with an empty ``HOME`` and on seven 
 beside the fourth pass's ECO rounds on the other eight), ended ``4 passed, 0 failed`` in 1,057 s (17.6 min):
 synthesis 4.4 minutes, floorplan 0.3 and place 6.7, against 13.5 to 17.8 minutes for place before. The
 function checks, beside the flow on two cores, were then the longer half.
+
+A second rehearsal, on a clean clone of 2e39e42 (the fourth pass's flow and pending list), again on seven cores
+and beside the release sign-off run on the rest, ended ``4 passed, 0 failed`` in 1,140 s (19.0 min).

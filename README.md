@@ -77,8 +77,8 @@ Open:
 - The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
   (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
   the drop.
-- CI takes about 18 minutes in a rehearsal on seven cores (`runs/ci_time.rst`), with the synthesis buffers
-  removed before global placement; the host's own time is not measured.
+- CI took 17.6 and 19.0 minutes in two rehearsals on seven cores beside other runs (`runs/ci_time.rst`), with
+  the synthesis buffers removed before global placement; the host's own time is not measured.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
