@@ -104,7 +104,7 @@ Release 1.0 is the final database of the third full pass, built at 7f63ce2, with
 (`runs/release_1_0.rst`). `signoff run --record` ends in SIGNOFF OPEN (27 passed, IR drop open), and
 `signoff run --release` on the same build ends in SIGNOFF FAIL, as it must while anything is open: ir, and record,
 since the release run compared its figures with the second pass's record, which the record run replaced while
-both ran. **`rfs` is not signed off.** Known limits: static IR drop at 3.66% against 3%, trunk wire below M6 in
+both ran. Release 1.0 was not signed off. Known limits: static IR drop at 3.66% against 3%, trunk wire below M6 in
 the rule audit, SRAM figures that rest on typical-only abstracts, DRC on 77 of 384 windows, and an abstract that
 no SoC run has used yet. The views are built by `make views` and are not committed.
 
