@@ -192,3 +192,6 @@ function checks, beside the flow on two cores, were then the longer half.
 
 A second rehearsal, on a clean clone of 2e39e42 (the fourth pass's flow and pending list), again on seven cores
 and beside the release sign-off run on the rest, ended ``4 passed, 0 failed`` in 1,140 s (19.0 min).
+
+A rehearsal on a clean clone of 21c8fa5 with the whole machine to itself (fifteen cores, empty ``HOME``) ended
+``4 passed, 0 failed`` in 734 s (12.2 min), inside the 20-minute aim.

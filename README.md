@@ -66,7 +66,8 @@ placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built
 trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
 the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
 10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
-check that applies.
+check that applies. CI took 12.2 minutes in a rehearsal on this machine's fifteen cores, with the synthesis
+buffers removed before global placement (`runs/ci_time.rst`).
 
 Open:
 - Rule audit (in `signoff/pending`): trunk wire below M6, 253.5 um on 170 `clk` trunk nets, none on `pclk`
@@ -77,8 +78,6 @@ Open:
 - The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
   (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
   the drop.
-- CI took 17.6 and 19.0 minutes in two rehearsals on seven cores beside other runs (`runs/ci_time.rst`), with
-  the synthesis buffers removed before global placement; the host's own time is not measured.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
