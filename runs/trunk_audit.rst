@@ -144,3 +144,32 @@ What is left to try: windows per pin that do not chain, with their margin set fr
 of the 0.15 um trial; keeping the full route from taking up trunk nets (marking them fixed, or a check and
 repair pass after it); and keeping the trunk pins of one net apart in placement. The audit's 0.5 um reading
 of pin access is unchanged.
+
+Third attempt: windows around each trunk pin
+--------------------------------------------
+
+The trunk pass was run again on the fourth pass's ``5_route_trunk_guides.odb`` with the windows drawn around
+each trunk pin's shapes instead of each trunk cell (a copy of the stage's script, seven threads each, the two
+margins side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window around each pin
+     - Trunk pass
+     - ``clk`` trunk below M6 after the trunk pass
+   * - cell outline + 0.25 um (fourth pass, in the flow)
+     - 0 violations, 8.7 min at eight threads
+     - 235.65 um on 165 nets
+   * - pin shapes + 0.3 um
+     - 246, 12, 12, 5, 4, 2 violations, then 2 or 3 until iteration 64; 17.6 min, 16.2 GB
+     - 190.75 um on 139 nets (M2 463.4, M3 725.0, M4 283.7, M5 162.0 um of wire with pin access)
+   * - pin shapes + 0.2 um
+     - 531 violations after the first iteration, 82 after the fourth; the process then grew to 32.9 GB and
+       was stopped by the kernel (signal 9)
+     - not measured
+
+Windows per pin cut the figure by a fifth at the trunk pass but do not bring it near zero, and a tighter margin
+leaves pins without access. The rest was not read segment by segment. The full route was not run on the 0.3 um
+result, since it left two violations in the trunk and the full route takes trunk nets up again. The flow keeps
+the cell windows.

@@ -73,7 +73,8 @@ Open:
 - Rule audit (in `signoff/pending`): trunk wire below M6, 253.5 um on 170 `clk` trunk nets, none on `pclk`
   (739.4 um on 331 nets in the third pass, 956 um on 428 in the second). The trunk is now routed alone with
   M2 to M5 blocked outside 0.25 um around its cells, but the windows of cells in neighbouring rows chain, the
-  router still joins trunk pins inside them, and the full route takes some trunk nets up again. The attempts
+  router still joins trunk pins inside them, and the full route takes some trunk nets up again. A third
+  attempt, windows around each trunk pin, gave 190.8 um at the trunk pass with two violations left. The attempts
   and what is left to try are in `runs/trunk_audit.rst`.
 - The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
   (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
