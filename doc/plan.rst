@@ -13,10 +13,11 @@ AXI. It then holds each piece until reconstruction progress shows that its refer
 streams the lines, realigned to the footprint's phase, to the interpolator. Pieces that are ready overtake
 pieces that wait, so a slow miss or a late reference row does not stall the interpolator.
 
-The block is one flat level, ``rfs``, on ASAP7. It has about 50,000 cells and twelve SRAM macros, a functional
-clock ``clk`` at 800 MHz shared with the memory fabric, and an APB clock ``pclk`` at 100 MHz. Everything seen
-at the ports and registers is defined in the Logbook-RFS interface. This plan gives the inside of the block, its
-sizes and their derivation, and its floorplan, clocking and power.
+The block is one flat level, ``rfs``, on ASAP7. It was estimated at about 50,000 cells, and after the first
+synthesis its planned size was corrected to about 97,000 cells at ``WINDOW_DEPTH`` 24. It has twelve SRAM macros,
+a functional clock ``clk`` at 800 MHz shared with the memory fabric, and an APB clock ``pclk`` at 100 MHz.
+Everything seen at the ports and registers is defined in the Logbook-RFS interface. This plan gives the inside of
+the block, its sizes and their derivation, and its floorplan, clocking and power.
 
 Units and memories
 ------------------

@@ -51,7 +51,10 @@ if {[catch {
   set die [$block getDieArea]
 
   say "Rule audit of [$block getName]"
-  say "Database: [file normalize $::env(AUDIT_DB)]"
+  # Named from the build folder, so that a committed report holds no path of the build machine.
+  set database [file normalize $::env(AUDIT_DB)]
+  set build [string last /build/ $database]
+  say "Database: [expr {$build >= 0 ? [string range $database [expr {$build + 7}] end] : [file tail $database]}]"
   say [format "Die: %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
   say ""
 

@@ -32,7 +32,7 @@ Figures come from the fourth full pass; "sign-off" is its run of `signoff run si
 | Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 items pass | sign-off, bench and gatesim |
 | Line and branch coverage | 90% | 100%, 100% | sign-off, coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | sign-off, mutants |
-| Cells | about 50,000 (ceiling 100,000) | 96,737 synthesized (89,909 without buffers and ties) | sign-off, size |
+| Cells | about 50,000 estimated, corrected to about 97,000 at `WINDOW_DEPTH` 24 after the first synthesis (ceiling 100,000) | 96,737 synthesized (89,909 without buffers and ties) | sign-off, size |
 | Outline | 235.98 x 158.76 um, at most 37,470 um2 | 235.98 x 158.76 um, 37,464 um2 | sign-off, placement and goals |
 | Final netlist against the RTL | proved | pass; 4 of 53,668 points rest on random runs | sign-off, rtl |
 | Setup, SS, func | met | +7.4 ps (TT +200.5, FF +281.4) | sign-off, slack |
