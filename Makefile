@@ -62,3 +62,22 @@ ci:
 
 clean:
 	rm -rf build/rfs build/signoff
+
+# FORMAL
+# The tight, unclamped and bit8 tasks must fail. They show on every run that
+# each assertion can fire and that bit 8 of the row sum is reached under the
+# clamp. Each task runs in its own sby call under timeout, because sby was seen
+# to hang after one task of a multi-task call failed.
+PROVE_BUILD ?= build/formal
+PROVE_JOBS ?= 2
+PROVE_SBY = cd formal && timeout 600 sby -f -j $(PROVE_JOBS) -d $(abspath $(PROVE_BUILD))/$(1)_$(2) $(1).sby $(2)
+
+.PHONY: prove
+
+prove:
+	mkdir -p $(PROVE_BUILD)
+	$(call PROVE_SBY,footprint_clamp,clamp)
+	$(call PROVE_SBY,footprint_clamp,tight)
+	$(call PROVE_SBY,splitter_rows,rows)
+	$(call PROVE_SBY,splitter_rows,unclamped)
+	$(call PROVE_SBY,splitter_rows,bit8)

@@ -81,9 +81,10 @@ Open:
   the drop.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
-- One surviving mutant remains: bit 10 of the splitter's first-piece row sum stuck at 0. Since the footprint
-  clamps rows to a 13-bit picture height, that sum after its shift is at most 257, so bits 9 and 10 are always
-  0 and the mutant changes no port. This rests on that argument; no formal proof was run.
+- One surviving mutant remains in the sign-off run: bit 10 of the splitter's first-piece row sum stuck at 0. A
+  SymbiYosys proof (`make prove`, `runs/splitter_proof.rst`) shows that under the footprint unit's clamp, itself
+  proved from the footprint unit, bits 9 and 10 of that sum are never set while a footprint is valid, so the
+  mutant changes no port then. The bench does not kill it, so sign-off still counts it as a survivor.
 - The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
   is named in the check with its qualifier.
 - Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's
@@ -131,6 +132,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, aspect, macro keep-outs and orientation, pin sides, chains, layers, bands |
 | `make model` | the two Murphi models with rumur |
+| `make prove` | the splitter row-sum proof and its three runs that must fail, with SymbiYosys (outside CI) |
 | `make signoff` | every stage to GDS and views, then `signoff run --record` and the own checks (about three hours on eight threads) |
 | `make views` | the hand-off views from the final database, each read back (`runs/views.rst`) |
 | `make layout-routed` | the routed layout picture |
