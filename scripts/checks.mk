@@ -9,17 +9,18 @@ SCAN_DB ?= $(FINAL_DB)
 AUDIT_DB ?= $(FINAL_DB)
 CLOCK_DB ?= $(FINAL_DB)
 SLVT_DB ?= $(FINAL_DB)
+TREE_DB ?= $(CHECKS_ROOT)/build/rfs/stages/4_cts.odb
 
 # Parasitics for the clock report, one file a corner; left empty, the report extracts its own.
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
 CLOCK_SDCS ?= $(CHECKS_ROOT)/flow/rfs_func.sdc $(CHECKS_ROOT)/flow/rfs_shift.sdc
 
-.PHONY: own-checks scan-shift reset-xcheck rule-audit clock-report slvt-share check-cases
+.PHONY: own-checks scan-shift reset-xcheck rule-audit trunk-spacing clock-report slvt-share check-cases
 
 own-checks:
 	@failed=0; \
-	for target in scan-shift reset-xcheck rule-audit clock-report slvt-share check-floorplan; do \
+	for target in scan-shift reset-xcheck rule-audit trunk-spacing clock-report slvt-share check-floorplan; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { failed=$$((failed + 1)); echo "own checks: $$target failed"; }; \
 	done; \
 	echo "own checks: $$failed failed"; \
@@ -37,6 +38,14 @@ rule-audit:
 	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/rule_audit.tcl > $(CHECKS_OUT)/rule_audit.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/rule_audit.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/rule_audit.rpt
+
+# Trunk cells of the placed tree, before routing.
+trunk-spacing:
+	@mkdir -p $(CHECKS_OUT)
+	SPACING_DB=$(TREE_DB) SPACING_REPORT=$(CHECKS_OUT)/trunk_spacing.rpt \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/trunk_spacing.tcl > $(CHECKS_OUT)/trunk_spacing.log 2>&1 \
+	  || { grep -E '^(Closest|Touching|PASS|FAIL)' $(CHECKS_OUT)/trunk_spacing.log; exit 1; }
+	grep -E '^(Closest|Touching|PASS|FAIL)' $(CHECKS_OUT)/trunk_spacing.rpt
 
 # Each corner and mode is its own session, so that no two corners' libraries mix.
 clock-report:
@@ -76,5 +85,8 @@ check-cases:
 	cat $(CHECKS_ROOT)/flow/rfs_func.sdc $(CHECKS_ROOT)/tests/cases/clock_slew_limit.sdc > $(CASES_OUT)/clock_slew_limit.sdc
 	! CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=SS CLOCK_SDC=$(CASES_OUT)/clock_slew_limit.sdc CLOCK_REPORT=$(CASES_OUT)/clock.rpt \
 	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/clock_report.tcl
+	INPUT=$(TREE_DB) OUTPUT=$(CASES_OUT)/tree_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/trunk_spacing_broken.tcl
+	! SPACING_DB=$(CASES_OUT)/tree_broken.odb SPACING_REPORT=$(CASES_OUT)/trunk_spacing.rpt \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/trunk_spacing.tcl
 	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/slvt_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/slvt_share_broken.tcl
 	! SLVT_DB=$(CASES_OUT)/slvt_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/slvt_share.tcl

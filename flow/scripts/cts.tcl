@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/padding.tcl
 source $::env(FLOW_DIR)/scripts/clock_nets.tcl
 source $::env(FLOW_DIR)/scripts/leaf_balance.tcl
+source $::env(FLOW_DIR)/scripts/trunk_cells.tcl
 
 set block [ord::get_db_block]
 set clk_net [[$block findBTerm clk] getNet]
@@ -277,6 +278,14 @@ source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 legalize_clear {clk pclk}
 check_placement -verbose
 puts "trunk cells under a reserved band after legalization: [cells_in_bands {clk pclk}]"
+
+# TRUNK SPACING
+# The trunk cells are spaced and fixed once the tree is balanced; the timing reports and repair
+# below see them at their final sites.
+space_trunk_cells {clk pclk}
+legalize_clear {clk pclk}
+check_placement -verbose
+puts "trunk cells under a reserved band after spacing: [cells_in_bands {clk pclk}]"
 write_db $::env(TREE_OUTPUT)
 
 estimate_parasitics -placement

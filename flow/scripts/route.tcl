@@ -5,9 +5,11 @@ if {[info exists ::env(ROUTE_PASS)]} {
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M2-M7
 
+  source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+  source $::env(FLOW_DIR)/scripts/trunk_hold.tcl
+  set trunk [trunk_nets {clk pclk}]
+
   if {$::env(ROUTE_PASS) eq "trunk"} {
-    source $::env(FLOW_DIR)/scripts/clock_nets.tcl
-    set trunk [trunk_nets {clk pclk}]
     foreach net $trunk { $net setSpecial }
     set others {}
     foreach net [$block getNets] {
@@ -16,39 +18,47 @@ if {[info exists ::env(ROUTE_PASS)]} {
       lappend others $net
     }
     foreach net $trunk { $net clearSpecial }
+    set held_guides [hold_guides $others]
 
     # TRUNK
     # The trunk is routed in detail alone, before the other nets, with M2 to M5 blocked everywhere
-    # except within 0.25 um of its cells and ports. Its pins are then reached by via stacks inside
-    # the 0.5 um pin access of the layer rules, and the router can no longer join two trunk pins or
-    # reach an offset M6 landing below M6. A bottom routing layer of M6 does not serve: the router
-    # then has no vias between M1 and M6 and finds no path to the pins.
-    # The router rejects guides on special nets, so the other nets' guides are held aside meanwhile.
-    set held_guides {}
-    foreach net $others {
-      set saved {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      }
-      if {![llength $saved]} continue
-      lappend held_guides $net $saved
-      $net clearGuides
-    }
-
-    set margin [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
+    # except within 0.3 um of its pins. The tree stage keeps trunk cells more than 1 um apart, so
+    # no two cells' windows meet, and each pin is reached by a via stack inside the 0.5 um pin
+    # access of the layer rules. A bottom routing layer of M6 does not serve: the router then has
+    # no vias between M1 and M6 and finds no path to the pins. Windows of 0.2 um left pins without
+    # access.
+    set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
     set windows {}
+    set owners {}
     foreach net $trunk {
-      set outlines [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-      foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] { lappend outlines [$pin getBBox] }
+      foreach iterm [$net getITerms] {
+        lappend windows [[$iterm getBBox] xMin] [[$iterm getBBox] yMin] [[$iterm getBBox] xMax] [[$iterm getBBox] yMax]
+        lappend owners [[$iterm getInst] getName]
       }
-      foreach box $outlines {
-        lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+          lappend windows [[$pin getBBox] xMin] [[$pin getBBox] yMin] [[$pin getBBox] xMax] [[$pin getBBox] yMax]
+          lappend owners [$bterm getName]
+        }
       }
     }
+    set windows [lmap {x1 y1 x2 y2} $windows {
+      list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+    }]
+
+    # Windows of different cells that meet; the tree stage should leave none.
+    set meeting 0
+    set order [lsort -integer -indices [lmap window $windows {lindex $window 0}]]
+    for {set i 0} {$i < [llength $order]} {incr i} {
+      lassign [lindex $windows [lindex $order $i]] ax1 ay1 ax2 ay2
+      for {set j [expr {$i + 1}]} {$j < [llength $order]} {incr j} {
+        lassign [lindex $windows [lindex $order $j]] bx1 by1 bx2 by2
+        if {$bx1 > $ax2} break
+        if {$by1 > $ay2 || $by2 < $ay1} continue
+        if {[lindex $owners [lindex $order $i]] ne [lindex $owners [lindex $order $j]]} { incr meeting }
+      }
+    }
+    puts "trunk pin windows: [llength $windows], $meeting pairs of different cells meet"
 
     # Blocked area: in each horizontal strip between window edges, the gaps between the windows.
     set die [$block getDieArea]
@@ -74,25 +84,23 @@ if {[info exists ::env(ROUTE_PASS)]} {
     foreach layer {M2 M3 M4 M5} {
       foreach box $blocked { lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box] }
     }
-    puts "trunk pin windows: [llength $windows], [llength $obstructions] obstructions on M2 to M5"
+    puts "trunk pass: [llength $obstructions] obstructions on M2 to M5"
 
     detailed_route -output_drc $::env(REPORTS)/trunk_route_drc.rpt -droute_end_iter 64 -verbose 1
     puts "trunk routing violations: [detailed_route_num_drvs]"
 
     foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-    foreach {net saved} $held_guides {
-      foreach entry $saved {
-        lassign $entry layer via x1 y1 x2 y2 congested jumper connected
-        set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $connected
-      }
-    }
+    restore_guides $held_guides
     foreach net $others { $net clearSpecial }
   } else {
-    # The trunk's wires are kept, and the other nets are routed around them.
+    # The trunk's wires are held, and the other nets are routed around them.
+    set before [trunk_digest $trunk]
+    set held [hold_trunk $trunk]
     detailed_route -save_guide_updates -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
     puts "routing violations: [detailed_route_num_drvs]"
+    release_trunk $trunk $held
+    if {[trunk_digest $trunk] ne $before} { error "the full route changed the trunk's wires" }
+    puts "trunk wires unchanged by the full route"
     check_antennas
   }
   write_db $::env(OUTPUT)

@@ -1,0 +1,135 @@
+# TRUNK HELD THROUGH LATER ROUTES
+# The detailed router takes a routed net up again where it meets a violation, and in the fourth
+# full pass the full route re-routed trunk nets outside the trunk pass's windows. Before a later
+# detailed route, every shape of the trunk's wires becomes an obstruction on its layer and the
+# trunk nets are made special, so the router routes around them and never touches them.
+
+# Shapes of a routed net as {layer xMin yMin xMax yMax}: segments and via layers from the path
+# iterator, and the router's patches from the wire's own entries, since the decoder gives a
+# patch's offsets to Tcl only through them.
+proc wire_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set boxes {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set outline [$via getBBox]
+        set dx [expr {[$shape xMin] - [$outline xMin]}]
+        set dy [expr {[$shape yMin] - [$outline yMin]}]
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        }
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # Patches: the decoder gives each one's layer and anchor point in order, the wire its offsets.
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend patches [list [[$decoder getLayer] getName] {*}$point]
+    }
+  }
+  set index 0
+  for {set entry 0} {$entry < [$wire length]} {incr entry} {
+    if {([$wire getOpcode $entry] & 31) != 14} continue
+    if {$index >= [llength $patches]} { error "[$net getName]: more patch entries than decoded patches" }
+    lassign [lindex $patches $index] layer x y
+    lappend boxes [list $layer [expr {$x + [$wire getData $entry]}] [expr {$y + [$wire getData [expr {$entry + 1}]]}] \
+                        [expr {$x + [$wire getData [expr {$entry + 2}]]}] [expr {$y + [$wire getData [expr {$entry + 3}]]}]]
+    incr index
+  }
+  if {$index != [llength $patches]} { error "[$net getName]: [llength $patches] patches decoded, $index found" }
+  return $boxes
+}
+
+# The router rejects guides on special nets, so they are held aside while a net is special.
+proc hold_guides {nets} {
+  set held {}
+  foreach net $nets {
+    set saved {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {![llength $saved]} continue
+    lappend held $net $saved
+    $net clearGuides
+  }
+  return $held
+}
+
+proc restore_guides {held} {
+  foreach {net saved} $held {
+    foreach entry $saved {
+      lassign $entry layer via x1 y1 x2 y2 congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+}
+
+# The trunk's wires are detached while its nets are special, and the access points that an earlier
+# route stored are cleared: the router crashed in writing access points back (signal 11 in
+# updateDbAccessPoints) on a routed database with special nets that still had them.
+proc hold_trunk {nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set obstructions {}
+  set wires {}
+  foreach net $nets {
+    foreach box [wire_boxes $net] {
+      lassign $box layer x1 y1 x2 y2
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_detach $wire
+      lappend wires $net $wire
+    }
+  }
+  set guides [hold_guides $nets]
+  foreach net $nets { $net setSpecial }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+  }
+  puts "trunk held: [llength $nets] nets, [llength $obstructions] obstructions"
+  return [list $obstructions $wires $guides]
+}
+
+proc release_trunk {nets held} {
+  lassign $held obstructions wires guides
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  foreach net $nets { $net clearSpecial }
+  foreach {net wire} $wires { $wire attach $net }
+  restore_guides $guides
+}
+
+# A digest of the trunk's wires, to show that a route left them as they were.
+proc trunk_digest {nets} {
+  set text {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets] {
+    lappend text [$net getName] [lsort [wire_boxes $net]]
+  }
+  return [lindex [exec sha256sum << [join $text \n]] 0]
+}
