@@ -263,6 +263,14 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes slow -digits 1
 
+# TRUNK SPACING
+# Trunk cells are spaced and made FIRM before the leaves are balanced, so that balancing sees the
+# leaf gates where they stay. The delay buffers that it adds are spaced after it.
+space_trunk_cells {clk pclk}
+legalize_clear {clk pclk}
+estimate_parasitics -placement
+report_clock_latency -clocks clk -scenes slow -digits 1
+
 # LEAF BALANCING
 # The first tree spread its sink arrivals over about 115 ps at the slow corner against the 80 ps
 # limit: leaves behind a clock gate, behind a lightly loaded gate or on a heavy last-level net
@@ -271,6 +279,7 @@ report_clock_latency -clocks clk -scenes slow -digits 1
 # 49.6 ps of skew at SS on its extracted parasitics.
 set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
 puts "leaf balance: $delay_buffers delay buffers"
+space_trunk_cells {clk pclk}
 
 source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 
@@ -279,13 +288,6 @@ legalize_clear {clk pclk}
 check_placement -verbose
 puts "trunk cells under a reserved band after legalization: [cells_in_bands {clk pclk}]"
 
-# TRUNK SPACING
-# The trunk cells are spaced and fixed once the tree is balanced; the timing reports and repair
-# below see them at their final sites.
-space_trunk_cells {clk pclk}
-legalize_clear {clk pclk}
-check_placement -verbose
-puts "trunk cells under a reserved band after spacing: [cells_in_bands {clk pclk}]"
 write_db $::env(TREE_OUTPUT)
 
 estimate_parasitics -placement

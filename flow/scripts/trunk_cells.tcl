@@ -58,6 +58,16 @@ proc nearest_free_x {intervals wanted low high origin site} {
   return $best
 }
 
+proc nearest_line {heights y} {
+  set low 0
+  set high [expr {[llength $heights] - 1}]
+  while {$high - $low > 1} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex $heights $middle] <= $y} { set low $middle } else { set high $middle }
+  }
+  return [expr {abs([lindex $heights $high] - $y) < abs($y - [lindex $heights $low]) ? $high : $low}]
+}
+
 proc space_trunk_cells {trunk_ports {other_reach 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -114,16 +124,21 @@ proc space_trunk_cells {trunk_ports {other_reach 1}} {
   }
   set bands [band_ranges]
 
-  # Drivers first (the tree's buffers), then the leaf cells, delay buffers and dummy loads, each
-  # group by name so that the result repeats.
+  # Leaf gates and buffers first, since a leaf moved away from its flops lengthens its leaf net,
+  # then the drivers of trunk nets (tree and delay buffers), whose moves only change trunk wire on
+  # M6 and M7, then the tree builder's dummy loads. Each group goes by name, so the result repeats.
+  set trunk_names {}
+  foreach net [trunk_nets $trunk_ports] { dict set trunk_names [$net getName] 1 }
+  set leaves {}
   set drivers {}
   set loads {}
   dict for {name iterms} $cells {
-    set drives 0
-    foreach iterm $iterms {
-      if {[$iterm isOutputSignal]} { set drives 1 }
+    set group loads
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set group [expr {[dict exists $trunk_names [[$iterm getNet] getName]] ? "drivers" : "leaves"}]
     }
-    if {$drives} { lappend drivers $name } else { lappend loads $name }
+    lappend $group $name
   }
 
   set accepted {}
@@ -131,14 +146,15 @@ proc space_trunk_cells {trunk_ports {other_reach 1}} {
   set distance 0.0
   set worst 0.0
   set stuck {}
-  foreach name [concat [lsort $drivers] [lsort $loads]] {
+  foreach name [concat [lsort $leaves] [lsort $drivers] [lsort $loads]] {
     set inst [$block findInst $name]
     set box [$inst getBBox]
     set width [$box getDX]
     set x0 [$box xMin]
-    set line0 [dict get $line_of [$box yMin]]
+    # Cells that the tree builder placed lie off the rows, so the nearest row line is taken.
+    set line0 [expr {[dict exists $line_of [$box yMin]] ? [dict get $line_of [$box yMin]] : [nearest_line $heights [$box yMin]]}]
     set nets [lmap iterm [dict get $cells $name] {[$iterm getNet] getName}]
-    # Pin offsets from the left edge; a row's flip is about x, so they hold in every row.
+    # Pin offsets from the left edge
     set offsets [lmap iterm [dict get $cells $name] {
       set pin [$iterm getBBox]
       list [expr {[$pin xMin] - $x0}] [expr {[$pin xMax] - $x0}]
@@ -211,7 +227,13 @@ proc space_trunk_cells {trunk_ports {other_reach 1}} {
       incr moved
       set distance [expr {$distance + $cost / double($dbu)}]
       set worst [expr {max($worst, $cost / double($dbu))}]
-      $inst setOrient $orients($y)
+      # A row's flip is about x, so the cell keeps its pin offsets in x in any row.
+      $inst setPlacementStatus PLACED
+      if {[$inst getOrient] in {R0 MX}} {
+        $inst setOrient $orients($y)
+      } else {
+        $inst setOrient [dict get {R0 MY MX R180} $orients($y)]
+      }
       $inst setLocation $x $y
     }
     $inst setPlacementStatus FIRM

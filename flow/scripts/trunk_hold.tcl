@@ -133,3 +133,101 @@ proc trunk_digest {nets} {
   }
   return [lindex [exec sha256sum << [join $text \n]] 0]
 }
+
+# TRUNK WINDOWS
+# Obstructions on M2 to M5 everywhere except within margin of the pins of the given nets, and a
+# count of windows of different cells that meet.
+proc open_windows {nets margin} {
+  set block [ord::get_db_block]
+  set windows {}
+  set owners {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lappend owners [[$iterm getInst] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lappend owners [$bterm getName]
+      }
+    }
+  }
+
+  set meeting 0
+  set order [lsort -integer -indices [lmap window $windows {lindex $window 0}]]
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    lassign [lindex $windows [lindex $order $i]] ax1 ay1 ax2 ay2
+    for {set j [expr {$i + 1}]} {$j < [llength $order]} {incr j} {
+      lassign [lindex $windows [lindex $order $j]] bx1 by1 bx2 by2
+      if {$bx1 > $ax2} break
+      if {$by1 > $ay2 || $by2 < $ay1} continue
+      if {[lindex $owners [lindex $order $i]] ne [lindex $owners [lindex $order $j]]} { incr meeting }
+    }
+  }
+
+  # Blocked area: in each horizontal strip between window edges, the gaps between the windows.
+  set die [$block getDieArea]
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    foreach y [list [lindex $window 1] [lindex $window 3]] { lappend edges [expr {max([$die yMin], min([$die yMax], $y))}] }
+  }
+  set edges [lsort -integer -unique $edges]
+  set blocked {}
+  foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
+    set spans {}
+    foreach window $windows {
+      if {[lindex $window 1] <= $y1 && [lindex $window 3] >= $y2} { lappend spans [list [lindex $window 0] [lindex $window 2]] }
+    }
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $x} { lappend blocked [list $x $y1 [lindex $span 0] $y2] }
+      set x [expr {max($x, [lindex $span 1])}]
+    }
+    if {$x < [$die xMax]} { lappend blocked [list $x $y1 [$die xMax] $y2] }
+  }
+  set obstructions {}
+  foreach layer {M2 M3 M4 M5} {
+    foreach box $blocked { lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box] }
+  }
+  puts "trunk windows: [llength $windows] pins, $meeting pairs of different cells meet, [llength $obstructions] obstructions on M2 to M5"
+  return $obstructions
+}
+
+# TRUNK WIRE BELOW M6
+# Length on M2 to M5 of each net beyond 0.5 um of its cells and ports, read as the layer rules
+# read it: a segment counts unless it lies wholly within the allowance of one of them.
+proc trunk_below {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.5 * $dbu)}]
+  set lengths {}
+  foreach net $nets {
+    set outlines {}
+    foreach iterm [$net getITerms] { lappend outlines [[$iterm getInst] getBBox] }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] { lappend outlines [$pin getBBox] }
+    }
+    set below 0.0
+    foreach box [wire_boxes $net] {
+      lassign $box name x1 y1 x2 y2
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] >= 6} continue
+      set access 0
+      foreach outline $outlines {
+        if {$x1 >= [$outline xMin] - $reach && $x2 <= [$outline xMax] + $reach &&
+            $y1 >= [$outline yMin] - $reach && $y2 <= [$outline yMax] + $reach} {
+          set access 1
+          break
+        }
+      }
+      if {!$access} { set below [expr {$below + (max($x2 - $x1, $y2 - $y1) - [$layer getWidth]) / double($dbu)}] }
+    }
+    if {$below > 0} { dict set lengths [$net getName] $below }
+  }
+  return $lengths
+}
