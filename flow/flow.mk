@@ -87,7 +87,6 @@ synth-cells: synth
 
 # STAGES AFTER PLACEMENT
 BACK_SCRIPTS := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/settings.tcl $(FLOW_DIR)/scripts/padding.tcl \
-                $(FLOW_DIR)/scripts/trunk_cells.tcl $(FLOW_DIR)/scripts/trunk_hold.tcl \
                 $(FLOW_DIR)/scripts/clock_nets.tcl $(FLOW_DIR)/scripts/leaf_balance.tcl
 FINAL := $(WORK_HOME)/final
 VIEWS := $(WORK_HOME)/views

@@ -5,7 +5,6 @@ source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/padding.tcl
 source $::env(FLOW_DIR)/scripts/clock_nets.tcl
 source $::env(FLOW_DIR)/scripts/leaf_balance.tcl
-source $::env(FLOW_DIR)/scripts/trunk_cells.tcl
 
 set block [ord::get_db_block]
 set clk_net [[$block findBTerm clk] getNet]
@@ -263,14 +262,6 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes slow -digits 1
 
-# TRUNK SPACING
-# Trunk cells are spaced and made FIRM before the leaves are balanced, so that balancing sees the
-# leaf gates where they stay. The delay buffers that it adds are spaced after it.
-space_trunk_cells {clk pclk}
-legalize_clear {clk pclk}
-estimate_parasitics -placement
-report_clock_latency -clocks clk -scenes slow -digits 1
-
 # LEAF BALANCING
 # The first tree spread its sink arrivals over about 115 ps at the slow corner against the 80 ps
 # limit: leaves behind a clock gate, behind a lightly loaded gate or on a heavy last-level net
@@ -279,7 +270,6 @@ report_clock_latency -clocks clk -scenes slow -digits 1
 # 49.6 ps of skew at SS on its extracted parasitics.
 set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
 puts "leaf balance: $delay_buffers delay buffers"
-space_trunk_cells {clk pclk}
 
 source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 
@@ -287,7 +277,6 @@ source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 legalize_clear {clk pclk}
 check_placement -verbose
 puts "trunk cells under a reserved band after legalization: [cells_in_bands {clk pclk}]"
-
 write_db $::env(TREE_OUTPUT)
 
 estimate_parasitics -placement

@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/clock_nets.tcl
-source $::env(FLOW_DIR)/scripts/trunk_hold.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -66,19 +65,12 @@ if {[llength $pins]} {
   foreach net $trunk { $net clearSpecial }
 }
 
-# The trunk's wires are held, as in the full route.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set trunk [trunk_nets {clk pclk}]
-set before [trunk_digest $trunk]
-set held [hold_trunk $trunk]
 if {[catch {detailed_route -output_drc $::env(REPORTS)/eco$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   puts "ECO route: detailed routing stopped: $message"
   exit 3
 }
 puts "routing violations: [detailed_route_num_drvs]"
-release_trunk $trunk $held
-if {[trunk_digest $trunk] ne $before} { error "the ECO route changed the trunk's wires" }
-puts "trunk wires unchanged by the ECO route"
 write_db $::env(OUTPUT)
 
 # FIGURES AFTER THE ECO
