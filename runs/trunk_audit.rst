@@ -173,3 +173,172 @@ Windows per pin cut the figure by a fifth at the trunk pass but do not bring it 
 leaves pins without access. The rest was not read segment by segment. The full route was not run on the 0.3 um
 result, since it left two violations in the trunk and the full route takes trunk nets up again. The flow keeps
 the cell windows.
+
+Fourth attempt: trunk cells spaced, trunk held, nets repaired alone
+-------------------------------------------------------------------
+
+The three attempts above all worked on the route. This one starts from where the length comes from.
+
+The fourth pass's 253.5 um, piece by piece
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/trunk_segments.tcl`` reads every trunk wire below M6 as the rule audit does, joins segments that share
+an end point into pieces, and gives each piece the first cause that fits. It reproduces the audit's figure on the
+fourth pass's ``5_route.odb``, rebuilt from d955837 with an empty build folder (it printed the same stage figures
+as the fourth pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Nets
+     - Pieces
+     - um below M6
+   * - Two or more trunk cells of one net joined on M2 to M5
+     - 160
+     - 211
+     - 239.98
+   * - One pin's escape to an M6 landing beyond its allowance
+     - 9
+     - 11
+     - 12.27
+   * - A step below M6 between two M6 points, with no pin of the net
+     - 7
+     - 8
+     - 1.28
+   * - Inside a reserved band, or not resolved
+     - 0
+     - 0
+     - 0
+
+Joins are 95% of the length. Of the 211 joined pairs, 173 are cells of one net whose 0.5 um allowances touch
+(median gap 0.54 um): tree buffers beside the buffers that they drive, split copies beside their originals, delay
+buffers at their leaf's corner and dummy loads beside tree buffers. Only one escape starts at a pin beside an M5
+strap. Piece ends lie 408 times inside the allowance of another trunk cell, which is how the cell windows of the
+second attempt chained.
+
+Trunk spacing in the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``space_trunk_cells`` (``flow/scripts/trunk_cells.tcl``) runs twice in the tree stage: after the tree and its heavy
+nets are built, and again after leaf balancing for the delay buffers that it adds. It moves each trunk cell, if it
+must, to the nearest site where
+
+- no cell of one of its trunk nets lies within 1 um of it (20 sites, so the allowances never touch),
+- no other trunk cell in its row or the rows beside it lies within 1 um in x,
+- no trunk pin lies within 0.15 um of an M5 strap, whose via column would block the straight stack to M6,
+- it is clear of the reserved M7 bands,
+
+and makes it FIRM, so that later legalization moves the other cells. Leaf gates and buffers go first, since a leaf
+moved from its flops lengthens its leaf net, then the tree and delay buffers, then the dummy loads. The tree
+builder's dummy loads were kept.
+
+``scripts/trunk_spacing.tcl`` (own check ``make trunk-spacing``, on ``4_cts.odb``) reports the closest trunk
+cells of one net, every pair whose allowances touch, and every trunk pin beside an M5 strap. On the fourth pass's
+tree it fails:
+
+.. code-block:: text
+
+   Trunk nets: 902, trunk cells: 4466, trunk pins: 5366
+   Closest trunk cells of one net: clkbuf_3_4_0_clk and clkbuf_5_19_0_clk, 0.000 um apart
+   Touching allowances, cells of one net: 4387
+   Touching allowances, cells of different nets in one row or adjacent rows: 1295
+   FAIL allowances: 4387 pairs of one net and 1295 of different nets touch
+   M5 straps: 218; trunk pins within 0.15 um of one: 977
+   FAIL stack_columns: 977 trunk pins under or beside an M5 strap
+
+``make check-cases`` also runs it on a copy of the tree in which one trunk load is moved to abut another of its
+net, where it must fail.
+
+Trunk routing
+~~~~~~~~~~~~~
+
+- The trunk pass opens windows of 0.3 um around each trunk pin, as in the third attempt, and the spacing keeps
+  those of one net apart.
+- Up to three repair passes follow. Each finds the trunk nets that still have wire below M6, takes their wires
+  out and routes them alone, with windows around their own pins only and the rest of the trunk held.
+- The full route and every ECO route hold the trunk: each shape of its wires becomes an obstruction, its nets are
+  special and their wires detached meanwhile, and a digest of the wires before and after must match. The access
+  points that an earlier route stored are cleared first, since the router crashed (signal 11 while writing access
+  points) on a routed database with special nets that still had them.
+
+Trials on the fourth pass's placement, with the first version of the spacing (tree buffers first, six threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``clk`` trunk below M6
+     - Notes
+   * - after the trunk pass
+     - 26.84 um on 54 nets
+     - 0 violations; 9 joins (12.19 um, no pair with touching allowances, median gap 1.35 um), 11 escapes
+       (4.84 um), 49 steps between M6 points (9.81 um), 139 piece ends inside other trunk cells' allowances
+   * - after repair 1 and 2
+     - 54 nets, then 8 (2.25 um), then 0
+     - 0 violations in each; the rule audit reads 0.00 um, padding and bands pass
+   * - after the full route, from the trunk pass without repair
+     - 26.84 um on 54 nets
+     - 0 violations; the digest of the trunk's wires unchanged, so the full route no longer adds any
+
+The remaining steps below M6 after the trunk pass pass through the windows of other trunk cells, which is why the
+repair opens only the repaired net's own windows.
+
+Full pass
+~~~~~~~~~
+
+The change was run as ``make signoff`` from a clean checkout of cdba79f with an empty build folder, at eight
+threads. Synthesis, floorplan and placement printed the fourth pass's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What the tool printed
+   * - Clock tree
+     - first spacing: 3,986 trunk cells, 2,618 moved (15.5 mm in all, at most 30.0 um); 1,665 delay buffers
+       (480 in the fourth pass); second spacing: 5,651 trunk cells, 1,750 moved; 941 hold buffers (7,240);
+       setup -3.0 ps after legalization (-11.7); slow-corner latest arrival 327.9 ps (295.4), estimated
+   * - Trunk pass
+     - 2,087 trunk nets (902), 7,738 pin windows, 2,355 pairs of windows of different cells meeting; 0 violations
+   * - Repair passes
+     - 153 nets with wire below M6, then 25, then 2, then none; 0 violations in each
+   * - Full route
+     - 0 violations; the trunk's wires unchanged
+   * - First ECO round
+     - extracted before: setup -30.9 ps at SS (fourth pass -2.8 ps), hold +7.3 ps (SS) and -2.7 ps (FF), 69
+       endpoints under zero; setup repair stopped on ``RSZ-0074`` (a net whose global route reaches 1 of its
+       4 pins), and the stage with it
+
+The rule audit on that ``5_route.odb``:
+
+.. code-block:: text
+
+   clk: 2081 trunk nets, 3327 leaf nets
+     trunk wire below M6: 0.00 um, pin access below M6: 1268.37 um
+   pclk: 6 trunk nets, 16 leaf nets
+     trunk wire below M6: 0.00 um, pin access below M6: 3.90 um
+   PASS trunk_layers: 0 um of trunk wire below M6
+   PASS padding: 0 of 33377 listed instances without padding
+   PASS reserved_bands: 0 M7 shapes in the reserved bands
+
+``make trunk-spacing`` on its ``4_cts.odb`` passes: the closest cells of one net lie 1.080 um apart, no
+allowances touch and no trunk pin lies beside an M5 strap.
+
+The trunk is therefore clean on the routed database, but the pass did not reach sign-off. The worst path at the
+ECO's start runs between two ``u_window`` registers whose clocks moved apart: the launching leaf arrives at
+284.7 ps and the capturing one at 238.7 ps (after a delay buffer), so 46 ps of skew lie against a path of
+1,185 ps. On the extracted parasitics the slow-corner arrivals at the register clock pins spread from 221.9 to
+328.3 ps. Spacing moved leaf gates away from their flops (in a trial of the same order on the fourth pass's
+balanced tree, the 2,246 leaf gates moved 4.0 um on average, 11.6 um at the 90th percentile and up to 30 um), and
+balancing the later leaves took 1,185 more delay buffers, whose extracted delays differ from the estimate that
+balanced them. The per-cell moves of the full pass itself were not read.
+
+Since the attempt did not close timing, the flow is back at release 1.1's scripts (identical to d955837), and the
+attempt's flow stays at cdba79f. The spacing check, its failing case and the segment reader stay in the project.
+A continuation of the pass at b40d8af (branch ``trunk4``), whose ECO repeats setup repair without buffering when
+rebuffering stops on ``RSZ-0074``, is recorded below.
+
+What this attempt leaves to try: spacing that keeps each leaf gate within a few microns of its flops (leaf cells
+spaced only against cells of their own net, and dummy loads and delay buffers moved instead), leaves balanced on
+extracted clock parasitics after routing, and a global route that counts the trunk's guides.

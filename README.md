@@ -15,7 +15,7 @@ to GDS and hand-off views, stage by stage from d551f16 to 9255839, and every sta
 --record`, run at 9255839, ended in
 **SIGNOFF PASS rfs: 28 passed** (`runs/signoff_full_pass4.txt`, figures in `runs/signoff.csv`). One of the
 project's own checks still fails: the rule audit finds 253.5 um of `clk` trunk wire below M6, against zero. It
-stands in `signoff/pending` with its cause and three recorded attempts (`runs/trunk_audit.rst`). The picture
+stands in `signoff/pending` with its cause and four recorded attempts (`runs/trunk_audit.rst`). The picture
 above is the routed layout of the fourth pass (`make layout-routed`); its supply grid at the tag cluster is in
 `runs/grid_tag_cluster.svg`.
 
@@ -45,7 +45,7 @@ Figures come from the fourth full pass; "sign-off" is its run of `signoff run si
 | SLVT share | at most 25% of instances | 10.82% (11,618 of 107,406 logic instances) | own SLVT check |
 | Utilization and aspect at start | 52%, 1.5:1 | 51.8%, 1.500:1 | own floorplan check |
 | Static IR drop | 3% per rail | 1.55% VDD (10.9 mV), 1.42% VSS (9.9 mV), at tag bank 1 | sign-off, ir |
-| DRC | no class beyond a stock block's | none in the 77 windows the deck ran | sign-off, drc |
+| DRC | no class beyond a stock block's | none in the 77 windows the deck ran; none in two further draws (seeds 2 and 3) | sign-off, drc; `runs/drc_seeds.rst` |
 | LVS (metal traced to cell pins) | clean | clean | sign-off, lvs |
 | Power grid | connected, fed from the M9 pins | pass | sign-off, grid |
 | Rule audit | zero | trunk wire below M6: 253.5 um on 170 `clk` nets (**miss**), none on `pclk`; padding and bands: zero | own rule audit |
@@ -70,12 +70,14 @@ check that applies. CI took 12.2 minutes in a rehearsal on this machine's fiftee
 buffers removed before global placement (`runs/ci_time.rst`).
 
 Open:
-- Rule audit (in `signoff/pending`): trunk wire below M6, 253.5 um on 170 `clk` trunk nets, none on `pclk`
-  (739.4 um on 331 nets in the third pass, 956 um on 428 in the second). The trunk is now routed alone with
-  M2 to M5 blocked outside 0.25 um around its cells, but the windows of cells in neighbouring rows chain, the
-  router still joins trunk pins inside them, and the full route takes some trunk nets up again. A third
-  attempt, windows around each trunk pin, gave 190.8 um at the trunk pass with two violations left. The attempts
-  and what is left to try are in `runs/trunk_audit.rst`.
+- Rule audit (in `signoff/pending`): trunk wire below M6, 253.5 um on 170 `clk` trunk nets in release 1.1,
+  none on `pclk`. Four attempts are recorded in `runs/trunk_audit.rst`. The fourth, at cdba79f, spaces the trunk
+  cells in the tree stage (checked by `make trunk-spacing`), routes every trunk net that still has wire below M6
+  again alone, and holds the trunk through the later routes. Its routed database reads 0.00 um with padding and
+  bands clean, but its first ECO round started at setup -30.9 ps at SS, because the spaced and rebalanced tree
+  put 46 ps of skew against a `u_window` path, and stopped on `RSZ-0074`. It was not signed off, and the flow
+  is back at release 1.1's scripts. Reading the fourth pass's 253.5 um piece by piece (`scripts/trunk_segments.tcl`)
+  put 240.0 um of it on joins between trunk cells of one net, 173 of the 211 pairs with touching allowances.
 - The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
   (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
   the drop.
@@ -96,7 +98,9 @@ Release 1.1 is the final database of the fourth full pass, built stage by stage 
 (`runs/release_1_1.rst`). `signoff run --record` at 9255839 ends in SIGNOFF PASS (28 passed), and
 `signoff run --release`, run after it on the same build at 2e39e42, ends in SIGNOFF PASS (29 passed, its record
 check included). Known limits: trunk wire below M6 in the rule audit (253.5 um on 170 `clk` nets), SRAM figures
-that rest on typical-only abstracts, DRC on 77 of 384 windows, and an abstract that no SoC run has used yet.
+that rest on typical-only abstracts, DRC on 77 of 384 windows in the sign-off run (two further draws of 77 windows
+each, seeds 2 and 3, found only stock classes, `runs/drc_seeds.rst`), and an abstract that no SoC run has used
+yet.
 The views are built by `make views` and are not committed.
 
 ## Release 1.0
@@ -137,6 +141,7 @@ Other targets:
 | `make views` | the hand-off views from the final database, each read back (`runs/views.rst`) |
 | `make layout-routed` | the routed layout picture |
 | `make own-checks` | scan shift, four-state reset, rule audit, clock report, SLVT share and floorplan check on the final database |
+| `make trunk-spacing` | trunk cells of the tree stage: closest cells of one net, touching pin-access allowances, trunk pins beside M5 straps (fails on release 1.1's tree, which is not spaced) |
 | `make ci` | everything CI runs |
 
 The build goes to `build/`, which may be a link to a cache folder.
