@@ -195,3 +195,6 @@ and beside the release sign-off run on the rest, ended ``4 passed, 0 failed`` in
 
 A rehearsal on a clean clone of 21c8fa5 with the whole machine to itself (fifteen cores, empty ``HOME``) ended
 ``4 passed, 0 failed`` in 734 s (12.2 min), inside the 20-minute aim.
+
+A rehearsal on a clean clone of cffc7d0 (flow scripts identical to d955837), with an empty ``HOME``, at a lower
+priority (``nice -n 10``) beside a flow run at eight threads, ended ``4 passed, 0 failed`` in 935 s (15.6 min).

@@ -214,3 +214,15 @@ estimates.
      - 245.0 to 287.2 (own report, SS)
      - 42.2 (own report, SS)
      - full_pass4.rst
+   * - trunk-attempt-4
+     - cdba79f, ``make signoff`` from a clean checkout with an empty build folder
+     - first ECO round, stopped on RSZ-0074 in setup repair
+     - -30.9 (extracted, at the ECO's start)
+     - -10,362.1 (extracted, at the ECO's start)
+     - +7.3 at SS, -2.7 at FF (extracted, at the ECO's start)
+     - 0, trunk 0 after three repair passes
+     - 0 router markers
+     - not read
+     - 221.9 to 328.3 (STA latency report on the extracted parasitics, every register)
+     - not read by the own report
+     - trunk_audit.rst
