@@ -325,8 +325,8 @@ The rule audit on that ``5_route.odb``:
 ``make trunk-spacing`` on its ``4_cts.odb`` passes: the closest cells of one net lie 1.080 um apart, no
 allowances touch and no trunk pin lies beside an M5 strap.
 
-The trunk is therefore clean on the routed database, but the pass did not reach sign-off. The worst path at the
-ECO's start runs between two ``u_window`` registers whose clocks moved apart: the launching leaf arrives at
+The trunk is therefore clean on the routed database, but at cdba79f the pass stopped in the first ECO round.
+The worst path at the ECO's start runs between two ``u_window`` registers whose clocks moved apart: the launching leaf arrives at
 284.7 ps and the capturing one at 238.7 ps (after a delay buffer), so 46 ps of skew lie against a path of
 1,185 ps. On the extracted parasitics the slow-corner arrivals at the register clock pins spread from 221.9 to
 328.3 ps. Spacing moved leaf gates away from their flops (in a trial of the same order on the fourth pass's
@@ -334,11 +334,25 @@ balanced tree, the 2,246 leaf gates moved 4.0 um on average, 11.6 um at the 90th
 balancing the later leaves took 1,185 more delay buffers, whose extracted delays differ from the estimate that
 balanced them. The per-cell moves of the full pass itself were not read.
 
-Since the attempt did not close timing, the flow is back at release 1.1's scripts (identical to d955837), and the
-attempt's flow stays at cdba79f. The spacing check, its failing case and the segment reader stay in the project.
-A continuation of the pass at b40d8af (branch ``trunk4``), whose ECO repeats setup repair without buffering when
-rebuffering stops on ``RSZ-0074``, is recorded below.
+Continuation at b40d8af
+~~~~~~~~~~~~~~~~~~~~~~~
 
-What this attempt leaves to try: spacing that keeps each leaf gate within a few microns of its flops (leaf cells
-spaced only against cells of their own net, and dummy loads and delay buffers moved instead), leaves balanced on
-extracted clock parasitics after routing, and a global route that counts the trunk's guides.
+The ECO scripts now repeat setup repair without buffering when rebuffering stops on ``RSZ-0074``. ``make
+signoff`` was run again at b40d8af (branch ``trunk4``) in the same checkout and build folder, and every stage up
+to routing was found unchanged by its content stamp. Setup repair without buffering resized 37 cells, 31 of them
+to a faster threshold, and the extracted setup at the start of the second round was +0.8 ps. The rest of the
+pass is in the fifth full pass record.
+
+- Every own check passes on the final database: the rule audit reads 0.00 um of trunk wire below M6 with
+  padding and bands clean, and the trunk spacing check passes on the tree stage's database.
+- Sign-off fails on one check, clocks: clock-pin slew at TT is 60.922 ps against 60 ps on 3 of 17,296 pins
+  (``u_csr/g_slot[7].width_m1[6]$_DFF_P_/CLK`` the worst), in both modes. Release 1.1 read 41.6 ps.
+- The own clock report reads insertion 261.4 to 328.3 ps and skew 67.0 ps at SS (287.2 ps at most and 42.2 ps
+  in the fourth pass), inside their limits but worse.
+
+The trunk meets the layer rules, but the spaced tree gives back clock-pin slew, skew and insertion delay, so
+the pass is not signed off and release 1.1 stays the released database. The flow is back at release 1.1's
+scripts (identical to d955837); the attempt's flow stays at b40d8af. What is left to try: spacing that keeps
+each leaf gate within a few microns of its flops (leaf cells spaced only against cells of their own net, with
+dummy loads and delay buffers moved instead), a leaf gate sized up where its leaf net grew, and leaves balanced
+on extracted clock parasitics after routing.

@@ -71,13 +71,14 @@ buffers removed before global placement (`runs/ci_time.rst`).
 
 Open:
 - Rule audit (in `signoff/pending`): trunk wire below M6, 253.5 um on 170 `clk` trunk nets in release 1.1,
-  none on `pclk`. Four attempts are recorded in `runs/trunk_audit.rst`. The fourth, at cdba79f, spaces the trunk
-  cells in the tree stage (checked by `make trunk-spacing`), routes every trunk net that still has wire below M6
-  again alone, and holds the trunk through the later routes. Its routed database reads 0.00 um with padding and
-  bands clean, but its first ECO round started at setup -30.9 ps at SS, because the spaced and rebalanced tree
-  put 46 ps of skew against a `u_window` path, and stopped on `RSZ-0074`. It was not signed off, and the flow
-  is back at release 1.1's scripts. Reading the fourth pass's 253.5 um piece by piece (`scripts/trunk_segments.tcl`)
-  put 240.0 um of it on joins between trunk cells of one net, 173 of the 211 pairs with touching allowances.
+  none on `pclk`. Four attempts are recorded in `runs/trunk_audit.rst`. The fourth spaces the trunk cells in
+  the tree stage (checked by `make trunk-spacing`), routes every trunk net that still has wire below M6 again
+  alone, and holds the trunk through the later routes. Its full pass (`runs/full_pass5.rst`, started from a
+  clean checkout of cdba79f and continued at b40d8af after an ECO change) reads 0.00 um on the final database
+  and passes every own check, but sign-off fails it on clock-pin slew at TT (60.9 ps against 60 on 3 pins), and
+  its skew and insertion delay are worse than release 1.1's. It is not released, and the flow is back at release
+  1.1's scripts. Reading the fourth pass's 253.5 um piece by piece (`scripts/trunk_segments.tcl`) put 240.0 um of
+  it on joins between trunk cells of one net, 173 of the 211 pairs with touching allowances.
 - The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
   (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
   the drop.
