@@ -53,8 +53,32 @@ Sign-off of the pass
            fail slew/func/TT: 60.922 ps (at most 60), u_csr/g_slot[7].width_m1[6]$_DFF_P_/CLK; 3 of 17296 pins over
            fail slew/shift/TT: 60.922 ps (at most 60), u_csr/g_slot[7].width_m1[6]$_DFF_P_/CLK; 3 of 17296 pins over
 
-Slack, electrical, IR drop, DRC, LVS and the rest of the checks that had ended when this record was written
-pass. The three pins are register clock pins behind leaf gates of the spaced tree, and the ECO rounds did not
+The run ended ``SIGNOFF FAIL rfs (not signed off): 27 passed; failed: clocks``. Slack, electrical, IR drop, DRC,
+LVS and every other check pass. The figures it wrote, beside release 1.1's (``runs/signoff.csv`` keeps release
+1.1's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Fifth pass
+   * - Setup slack
+     - +7.4 ps
+     - +3.9 ps
+   * - Hold slack
+     - +12.0 ps
+     - +9.4 ps
+   * - Cell area
+     - 15,350.5 um2
+     - 15,482.8 um2
+   * - Wire length
+     - 747,010 um
+     - 785,531 um
+   * - Power on the workload
+     - 103.1 mW
+     - 105.9 mW
+ The three pins are register clock pins behind leaf gates of the spaced tree, and the ECO rounds did not
 repair them. Release 1.1 read 41.6 ps at the same check.
 
 Own checks (``make own-checks``, run beside the sign-off run on the same database):
@@ -78,5 +102,7 @@ Own checks (``make own-checks``, run beside the sign-off run on the same databas
      - 10.69% (11,657 of 109,073)
    * - Floorplan check
      - 0 misses
+
+The routed layout of the pass is ``runs/layout_routed_pass5.png`` (``make layout-routed`` on its final database).
 
 The pass is not signed off, so release 1.1 stays the released database and the flow is back at its scripts.

@@ -228,13 +228,13 @@ estimates.
      - trunk_audit.rst
    * - full-pass-5 (trunk attempt 4, continued)
      - b40d8af (branch ``trunk4``), the same checkout and build folder; stages to routing unchanged by their stamps
-     - sign-off, fails clocks only (clock-pin slew at TT 60.9 ps on 3 pins)
-     - see the sign-off lines
-     - see the sign-off lines
-     - +25.1 at SS, +8.2 at FF (extracted, second ECO round)
+     - sign-off, SIGNOFF FAIL (27 passed; clocks: clock-pin slew at TT 60.9 ps on 3 pins)
+     - +3.9 (sign-off)
+     - 0 (sign-off)
+     - +9.4 (sign-off)
      - 0, trunk 0
      - 0 router markers; deck: none beyond stock classes
-     - not read
+     - 15,483
      - 261.4 to 328.3 (own report, SS)
      - 67.0 (own report, SS)
      - full_pass5.rst
