@@ -220,7 +220,7 @@ second attempt chained.
 Trunk spacing in the tree stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``space_trunk_cells`` (``flow/scripts/trunk_cells.tcl``) runs twice in the tree stage: after the tree and its heavy
+``space_trunk_cells`` (``flow/scripts/trunk_cells.tcl`` at cdba79f and b40d8af) runs twice in the tree stage: after the tree and its heavy
 nets are built, and again after leaf balancing for the delay buffers that it adds. It moves each trunk cell, if it
 must, to the nearest site where
 
@@ -233,7 +233,7 @@ and makes it FIRM, so that later legalization moves the other cells. Leaf gates 
 moved from its flops lengthens its leaf net, then the tree and delay buffers, then the dummy loads. The tree
 builder's dummy loads were kept.
 
-``scripts/trunk_spacing.tcl`` (own check ``make trunk-spacing``, on ``4_cts.odb``) reports the closest trunk
+``scripts/trunk_spacing.tcl`` (``make trunk-spacing``, on ``4_cts.odb``; among the own checks in the attempt's flow) reports the closest trunk
 cells of one net, every pair whose allowances touch, and every trunk pin beside an M5 strap. On the fourth pass's
 tree it fails:
 
