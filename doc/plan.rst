@@ -613,6 +613,57 @@ As built (``flow/scripts/cts.tcl``, second full pass):
 - Leaves whose sinks arrive more than 40 ps before the latest get a BUFx2 ahead of them, up to four in a row.
 - Trunk cells are moved clear of the reserved bands before each legalization.
 
+With ``SPACED_TRUNK = 1`` the tree stage also spaces the trunk cells, so that the trunk pass can reach every
+trunk pin by a via stack and never join two cells below M6.
+
+- A leaf gate or leaf buffer stays within 2 um of the place that the tree gave it, and a delay buffer within
+  3 um of its leaf. Tree buffers, split copies and dummy loads move around them, up to 30 um.
+- Cells of one net keep more than 1 um apart. A leaf or delay buffer that finds no such site takes one 0.65 um
+  away, or one where its pins keep 0.6 um in x from those of its net, so that the 0.3 um pin windows of the trunk
+  pass cannot meet.
+- Trunk cells of different nets keep 1 um apart in x within a row and the rows beside it, and no trunk pin lies
+  within 0.15 um of an M5 strap.
+- A leaf whose net the move took over the 7 fF cluster budget is sized up (ICGx3, BUFx3), and leaves are
+  balanced after the last move, each round of delay buffers spaced before the next round reads the arrivals.
+- After the trunk pass, up to six repair passes route again each trunk net that still has wire below M6, with
+  windows around its own pins only. Nets whose windows come within 1 um of each other go in different passes.
+- Every later detailed route holds the trunk's wires as obstructions and checks that they are unchanged.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The spaced trunk is judged against budgets that keep margin to the limits, at the tree stage on placement
+estimates (the stage fails on a miss) and after routing on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Budget
+     - Limit
+     - Limit set by
+   * - Clock-pin slew at flop and SRAM clock pins
+     - TT
+     - 55 ps
+     - 60 ps
+     - sign-off
+   * - Skew over flop and SRAM clock pins of ``clk``
+     - SS
+     - 60 ps
+     - 80 ps
+     - specification
+   * - Insertion delay to the latest of those pins
+     - SS
+     - 320 ps
+     - 350 ps
+     - specification
+
+After routing, the clock ECO stage reads each leaf's extracted figures. A leaf over the slew budget, or one
+that arrives later than the insertion budget or than the earliest leaf plus the skew budget, is sized up. A leaf
+that arrives earlier than the skew budget allows gets a BUFx2 ahead of it. The changed trunk nets are routed
+again alone with the other wires held, the rest with the trunk held, and the rule audit reads the result.
+
 Power grid
 ----------
 

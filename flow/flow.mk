@@ -21,9 +21,18 @@ SHARED_SCRIPTS := $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/settings.tcl
 # The platform's own list is replaced, so it is repeated here with DFFHQx4 added.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# SPACED TRUNK
+# With SPACED_TRUNK = 1 the tree stage spaces the trunk cells around the leaves and checks the
+# clock budgets, the trunk pass opens windows around each trunk pin and is followed by repair
+# passes, every later route holds the trunk, and a clock ECO follows the route. With 0 the flow
+# is release 1.1's. TRUNK_CROSS_NET keeps trunk cells of different nets 1 um apart in x.
+SPACED_TRUNK ?= 0
+TRUNK_CROSS_NET ?= 1
+TRUNK_SETTINGS := SPACED_TRUNK=$(SPACED_TRUNK) TRUNK_CROSS_NET=$(TRUNK_CROSS_NET)
+
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) \
         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) $(TRUNK_SETTINGS) openroad -exit -no_init -threads $(NUM_CORES)
 
 # CONTENT STAMPS
 # A stage runs again only when the hash of its inputs' content (and settings) differs from the
@@ -87,6 +96,7 @@ synth-cells: synth
 
 # STAGES AFTER PLACEMENT
 BACK_SCRIPTS := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/settings.tcl $(FLOW_DIR)/scripts/padding.tcl \
+                $(FLOW_DIR)/scripts/trunk_cells.tcl $(FLOW_DIR)/scripts/trunk_hold.tcl \
                 $(FLOW_DIR)/scripts/clock_nets.tcl $(FLOW_DIR)/scripts/leaf_balance.tcl
 FINAL := $(WORK_HOME)/final
 VIEWS := $(WORK_HOME)/views
@@ -95,15 +105,22 @@ BACK_ENV := SDC_FILE=$(firstword $(FLOW_SDC)) REPORTS=$(REPORTS) FINAL=$(FINAL) 
 FINISH_ENV := SDC_FILE=$(FUNC_SDC) REPORTS=$(REPORTS) FINAL=$(FINAL) VIEWS=$(VIEWS)
 
 # CLOCK TREE
+# With the spaced trunk the stage ends on the clock budgets, read on placement estimates, and
+# fails where one is missed.
+BUDGET_SCRIPTS := $(FLOW_DIR)/scripts/clock_budget.tcl $(DESIGN_ROOT)/scripts/clock_network.tcl
 CTS_INPUTS := $(PLACE_ODB) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/scan_restitch.tcl $(BACK_SCRIPTS) \
-              $(FLOW_SDC)
+              $(BUDGET_SCRIPTS) $(FLOW_SDC)
 CTS_ODB := $(STAGES)/4_cts.odb
+clock_budget = for corner in TT SS; do BUDGET_CORNER=$$corner BUDGET_DB=$(1) BUDGET_SPEF=$(2) \
+  BUDGET_LEAVES=$(3)_$$corner.txt BUDGET_STRICT=$(4) SDC_FILE=$(firstword $(FLOW_SDC)) \
+  $(OPENROAD) $(FLOW_DIR)/scripts/clock_budget.tcl || exit 1; done
 
 .PHONY: cts
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(CTS_ODB),$(FLOW_HOME) $(NUM_CORES),\
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),\
 	  mkdir -p $(REPORTS) && INPUT=$(PLACE_ODB) TREE_OUTPUT=$(STAGES)/4_1_tree.odb OUTPUT=$(CTS_ODB) $(BACK_ENV) \
-	  $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+	  $(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl && \
+	  if [ "$(SPACED_TRUNK)" = 1 ]; then $(call clock_budget,$(CTS_ODB),,$(REPORTS)/cts_leaves,1); fi)
 
 # ROUTING
 ROUTE_INPUTS := $(CTS_ODB) $(FLOW_DIR)/scripts/route.tcl $(BACK_SCRIPTS) $(FLOW_SDC)
@@ -111,9 +128,47 @@ ROUTE_ODB := $(STAGES)/5_route.odb
 
 .PHONY: route
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_ODB),$(FLOW_HOME) $(NUM_CORES),\
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),\
 	  mkdir -p $(REPORTS) && INPUT=$(CTS_ODB) OUTPUT=$(ROUTE_ODB) $(BACK_ENV) \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
+
+# CLOCK ECO
+AUDIT_SCRIPT := $(DESIGN_ROOT)/scripts/rule_audit.tcl
+# With the spaced trunk, the leaves are judged on the routed database's extracted parasitics
+# against the clock budgets, and a leaf over one is changed by clock_eco.tcl. Its trunk nets are
+# then routed alone by the trunk repair pass, the rest with the trunk held by eco_route.tcl, and
+# the rule audit reads the result.
+CLOCK_ECO_ODB := $(STAGES)/5_clock.odb
+CLOCK_PLACED := $(STAGES)/5_clock_placed.odb
+CLOCK_ECO_SCRIPTS := $(FLOW_DIR)/scripts/clock_eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
+                     $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh \
+                     $(BUDGET_SCRIPTS) $(BACK_SCRIPTS) $(AUDIT_SCRIPT) $(FLOW_SDC)
+CLOCK_REPAIR = INPUT=$(1) OUTPUT=$(2) ROUTE_PASS=repair $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl
+
+.PHONY: clock-eco
+clock-eco: route
+ifeq ($(SPACED_TRUNK),1)
+	$(call stage,clock_eco,$(ROUTE_ODB) $(CLOCK_ECO_SCRIPTS),$(CLOCK_ECO_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),\
+	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/clock_eco_start.spef \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
+	  $(call clock_budget,$(ROUTE_ODB),$(REPORTS)/clock_eco_start.spef,$(REPORTS)/clock_eco_leaves,0) && \
+	  INPUT=$(ROUTE_ODB) LEAVES_TT=$(REPORTS)/clock_eco_leaves_TT.txt LEAVES_SS=$(REPORTS)/clock_eco_leaves_SS.txt \
+	    ECO_PLACED=$(CLOCK_PLACED) OUTPUT=$(CLOCK_ECO_ODB) $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/clock_eco.tcl && \
+	  { test -f $(CLOCK_ECO_ODB) || { \
+	    cp $(CLOCK_PLACED) $(STAGES)/5_clock_trunk0.odb && \
+	    for round in 1 2 3 4 5 6; do \
+	      $(call CLOCK_REPAIR,$(STAGES)/5_clock_trunk$$((round - 1)).odb,$(STAGES)/5_clock_trunk$$round.odb) || exit 1; \
+	    done && \
+	    ECO_ROUND=clock ECO_PLACED=$(STAGES)/5_clock_trunk6.odb ECO_PINS=$(REPORTS)/eco_clock_pins.txt \
+	      OUTPUT=$(CLOCK_ECO_ODB) $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl && \
+	    $(call clock_budget,$(CLOCK_ECO_ODB),$(REPORTS)/ecoclock.spef,$(REPORTS)/clock_eco_after,0); }; } && \
+	  { AUDIT_DB=$(CLOCK_ECO_ODB) AUDIT_REPORT=$(REPORTS)/clock_eco_audit.rpt $(OPENROAD) $(AUDIT_SCRIPT); \
+	    test $$? -le 1 && grep -E '^(PASS|FAIL)' $(REPORTS)/clock_eco_audit.rpt; })
+ECO_START := $(CLOCK_ECO_ODB)
+else
+	@echo "clock_eco: not run, since SPACED_TRUNK is 0"
+ECO_START := $(ROUTE_ODB)
+endif
 
 # ECO ON THE ROUTED DATABASE
 # Four rounds, each judged on parasitics extracted from the database it starts from: extraction,
@@ -140,17 +195,17 @@ define eco_round
 endef
 
 .PHONY: eco eco2 eco3 eco4
-eco: route
-	$(call stage,eco,$(ROUTE_ODB) $(ECO_SCRIPTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,1,$(ROUTE_ODB),$(ECO_ODB),eco.tcl))
+eco: clock-eco
+	$(call stage,eco,$(ECO_START) $(ECO_SCRIPTS),$(ECO_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),$(call eco_round,1,$(ECO_START),$(ECO_ODB),eco.tcl))
 
 eco2: eco
-	$(call stage,eco2,$(ECO_ODB) $(ECO_SCRIPTS),$(ECO2_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,2,$(ECO_ODB),$(ECO2_ODB),eco.tcl))
+	$(call stage,eco2,$(ECO_ODB) $(ECO_SCRIPTS),$(ECO2_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),$(call eco_round,2,$(ECO_ODB),$(ECO2_ODB),eco.tcl))
 
 eco3: eco2
-	$(call stage,eco3,$(ECO2_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_drive.tcl,$(ECO3_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,3,$(ECO2_ODB),$(ECO3_ODB),eco_drive.tcl))
+	$(call stage,eco3,$(ECO2_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_drive.tcl,$(ECO3_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),$(call eco_round,3,$(ECO2_ODB),$(ECO3_ODB),eco_drive.tcl))
 
 eco4: eco3
-	$(call stage,eco4,$(ECO3_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_setup.tcl,$(ECO4_ODB),$(FLOW_HOME) $(NUM_CORES),$(call eco_round,4,$(ECO3_ODB),$(ECO4_ODB),eco_setup.tcl))
+	$(call stage,eco4,$(ECO3_ODB) $(ECO_SCRIPTS) $(FLOW_DIR)/scripts/eco_setup.tcl,$(ECO4_ODB),$(FLOW_HOME) $(NUM_CORES) $(TRUNK_SETTINGS),$(call eco_round,4,$(ECO3_ODB),$(ECO4_ODB),eco_setup.tcl))
 
 # FINAL DATABASE, NETLIST, PARASITICS AND ABSTRACT
 FINISH_INPUTS := $(ECO4_ODB) $(FLOW_DIR)/scripts/finish.tcl $(BACK_SCRIPTS) $(FUNC_SDC)
@@ -224,7 +279,6 @@ views-abstract: finish
 
 # Rule-audit report of the final database. Its violations are the report's content and do not
 # stop the views; a report that lacks a result is caught by the read-back.
-AUDIT_SCRIPT := $(DESIGN_ROOT)/scripts/rule_audit.tcl
 
 .PHONY: views-audit
 views-audit: finish

@@ -45,8 +45,8 @@ trunk-spacing:
 	@mkdir -p $(CHECKS_OUT)
 	SPACING_DB=$(TREE_DB) SPACING_REPORT=$(CHECKS_OUT)/trunk_spacing.rpt \
 	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/trunk_spacing.tcl > $(CHECKS_OUT)/trunk_spacing.log 2>&1 \
-	  || { grep -E '^(Closest|Touching|PASS|FAIL)' $(CHECKS_OUT)/trunk_spacing.log; exit 1; }
-	grep -E '^(Closest|Touching|PASS|FAIL)' $(CHECKS_OUT)/trunk_spacing.rpt
+	  || { grep -E '^(Closest|Touching|Meeting|PASS|FAIL)' $(CHECKS_OUT)/trunk_spacing.log; exit 1; }
+	grep -E '^(Closest|Touching|Meeting|PASS|FAIL)' $(CHECKS_OUT)/trunk_spacing.rpt
 
 # Each corner and mode is its own session, so that no two corners' libraries mix.
 clock-report:

@@ -39,12 +39,14 @@ if {[catch {
   # Allowance of the layer rules around each instance on a trunk net, and the clearance kept
   # between a trunk pin and a supply strap on M5 so that its via stack can rise straight to M6.
   set allowance [expr {round(0.5 * $dbu)}]
+  set window [expr {round(0.3 * $dbu)}]
   set stack_clearance [expr {round(0.15 * $dbu)}]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
   say "Trunk spacing of [$block getName]"
   say "Database: [file tail $::env(SPACING_DB)]"
-  say "Pin-access allowance 0.5 um around each trunk cell, compared for cells of one net and for cells"
-  say "of different nets in one row or adjacent rows; M5 strap clearance 0.15 um beside each trunk pin"
+  say "Pin windows of 0.3 um around each trunk pin, compared for pins of one net on different cells;"
+  say "pin-access allowance 0.5 um around each trunk cell, counted for cells of one net and for cells of"
+  say "different nets in one row or adjacent rows; M5 strap clearance 0.15 um beside each trunk pin"
   say ""
 
   # TRUNK CELLS
@@ -124,11 +126,35 @@ if {[catch {
   say "Touching allowances, cells of different nets in one row or adjacent rows: [llength $touching_other]"
   foreach entry [lrange $touching_other 0 19] { say "  $entry" }
   if {[llength $touching_other] > 20} { say "  ... [expr {[llength $touching_other] - 20}] more" }
-  if {[llength $touching_same] || [llength $touching_other]} {
-    say "FAIL allowances: [llength $touching_same] pairs of one net and [llength $touching_other] of different nets touch"
+  say ""
+
+  # PIN WINDOWS
+  # The trunk pass opens M2 to M5 only in these windows, so two pins of one net whose windows meet
+  # can be joined below M6.
+  set meeting {}
+  set by_net {}
+  foreach iterm $pins { dict lappend by_net [[$iterm getNet] getName] $iterm }
+  dict for {net_name members} $by_net {
+    for {set i 0} {$i < [llength $members]} {incr i} {
+      set a [[lindex $members $i] getBBox]
+      for {set j [expr {$i + 1}]} {$j < [llength $members]} {incr j} {
+        if {[[lindex $members $i] getInst] eq [[lindex $members $j] getInst]} continue
+        set b [[lindex $members $j] getBBox]
+        if {[$a xMin] - $window < [$b xMax] + $window && [$b xMin] - $window < [$a xMax] + $window &&
+            [$a yMin] - $window < [$b yMax] + $window && [$b yMin] - $window < [$a yMax] + $window} {
+          lappend meeting "[[[lindex $members $i] getInst] getName] and [[[lindex $members $j] getInst] getName] on $net_name"
+        }
+      }
+    }
+  }
+  say "Meeting pin windows, pins of one net: [llength $meeting]"
+  foreach entry [lrange $meeting 0 19] { say "  $entry" }
+  if {[llength $meeting] > 20} { say "  ... [expr {[llength $meeting] - 20}] more" }
+  if {[llength $meeting]} {
+    say "FAIL pin_windows: [llength $meeting] pairs of pins of one net have meeting windows"
     incr failures
   } else {
-    say "PASS allowances: no two trunk cells' allowances touch"
+    say "PASS pin_windows: no two pins of one net on different cells have meeting windows"
   }
   say ""
 

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/padding.tcl
 source $::env(FLOW_DIR)/scripts/clock_nets.tcl
 source $::env(FLOW_DIR)/scripts/leaf_balance.tcl
+source $::env(FLOW_DIR)/scripts/trunk_cells.tcl
 
 set block [ord::get_db_block]
 set clk_net [[$block findBTerm clk] getNet]
@@ -262,13 +263,45 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes slow -digits 1
 
+# TRUNK SPACING
+# With the spaced trunk, trunk cells are spaced and made FIRM before the leaves are balanced, and
+# a leaf whose net the move took over its budget is sized up and spaced again with its new
+# outline.
+set spaced_trunk [expr {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)}]
+set cross_net [expr {[info exists ::env(TRUNK_CROSS_NET)] ? $::env(TRUNK_CROSS_NET) : 1}]
+if {$spaced_trunk} {
+  space_trunk_cells {clk pclk} $cross_net
+  legalize_clear {clk pclk}
+  if {[size_leaves {clk pclk} $leaf_load]} {
+    space_trunk_cells {clk pclk} $cross_net
+    legalize_clear {clk pclk}
+  }
+  report_trunk_moves {clk pclk} "after spacing"
+  estimate_parasitics -placement
+  report_clock_latency -clocks clk -scenes slow -digits 1
+}
+
 # LEAF BALANCING
 # The first tree spread its sink arrivals over about 115 ps at the slow corner against the 80 ps
 # limit: leaves behind a clock gate, behind a lightly loaded gate or on a heavy last-level net
 # differ by up to 60 ps (clock tree record). Early leaves get a BUFx2 ahead of them, in up to four
 # rounds, until every leaf lies within 40 ps of the latest. So balanced, the second full pass read
 # 49.6 ps of skew at SS on its extracted parasitics.
-set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
+# With the spaced trunk, the buffers of each round are spaced and legalized before the next round
+# reads the arrivals, so that the leaves are balanced on the cells' final places.
+if {$spaced_trunk} {
+  set delay_buffers 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set added [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 1]
+    if {$added == 0} break
+    incr delay_buffers $added
+    space_trunk_cells {clk pclk} $cross_net
+    legalize_clear {clk pclk}
+  }
+  report_trunk_moves {clk pclk} "after balancing"
+} else {
+  set delay_buffers [balance_leaves {clk} BUFx2_ASAP7_75t_L 40.0 4]
+}
 puts "leaf balance: $delay_buffers delay buffers"
 
 source $::env(FLOW_DIR)/scripts/scan_restitch.tcl

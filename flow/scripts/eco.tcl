@@ -12,6 +12,15 @@ source $::env(FLOW_DIR)/scripts/clock_nets.tcl
 
 set block [ord::get_db_block]
 
+# With the spaced trunk, placement estimates are made first, so that setup repair builds Steiner
+# trees for the nets that it rebuffers. Without them it takes a routed net's tree from the global
+# router, which derives it from the detailed wires, and in the fifth full pass it stopped on a tree
+# that reached 1 of the 4 loads of u_window/_00267_ (RSZ-0074). The extracted parasitics read next
+# replace the estimates for timing.
+if {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)} {
+  estimate_parasitics -placement
+}
+
 # The platform has one set of extraction rules, so the same parasitics serve both corners.
 foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
 
@@ -50,7 +59,12 @@ foreach net $trunk { $net setSpecial }
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -max_passes 3
+# Repair without buffering is kept as a fallback for a net whose tree the resizer cannot build.
+if {[catch {repair_timing -setup -skip_last_gasp -max_passes 3} message]} {
+  if {![string match *RSZ-0074* $message]} { error $message }
+  puts "ECO: fallback, setup repair stopped on RSZ-0074 and is repeated without buffering"
+  repair_timing -setup -skip_buffering -skip_last_gasp -max_passes 3
+}
 # In the second full pass the ECO's own extraction read hold at FF 6.9 ps better than sign-off's
 # on the same database (+4.8 against -2.1 ps), so the margin is 12 ps.
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2
@@ -71,20 +85,23 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets on added or resized cells lose their wires and are routed again.
-set changed 0
+# Nets on added or resized cells lose their wires and are routed again, globally when incremental
+# routing ends and in detail by eco_route.tcl. Repair had already taken the wires of most of them,
+# so they are counted after the global route, as nets left without wire.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr changed
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets routed again"
 global_route -end_incremental
+set unrouted [llength [lmap net [dict values $changed] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets on added or resized cells, $unrouted of them without wire to be routed again"
 foreach net $trunk { $net clearSpecial }
 
 # The placed and globally routed ECO database; eco_route.tcl routes it in sessions of its own.

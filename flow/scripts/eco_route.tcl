@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/scripts/settings.tcl
 source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+source $::env(FLOW_DIR)/scripts/trunk_hold.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -65,12 +66,24 @@ if {[llength $pins]} {
   foreach net $trunk { $net clearSpecial }
 }
 
+# With the spaced trunk, the trunk's wires are held, as in the full route.
 set_routing_layers -signal M2-M7 -clock M2-M7
+set spaced_trunk [expr {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)}]
+if {$spaced_trunk} {
+  set trunk [trunk_nets {clk pclk}]
+  set before [trunk_digest $trunk]
+  set held [hold_trunk $trunk trunk]
+}
 if {[catch {detailed_route -output_drc $::env(REPORTS)/eco$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   puts "ECO route: detailed routing stopped: $message"
   exit 3
 }
 puts "routing violations: [detailed_route_num_drvs]"
+if {$spaced_trunk} {
+  release_trunk $trunk $held
+  if {[trunk_digest $trunk] ne $before} { error "the ECO route changed the trunk's wires" }
+  puts "trunk wires unchanged by the ECO route"
+}
 write_db $::env(OUTPUT)
 
 # FIGURES AFTER THE ECO

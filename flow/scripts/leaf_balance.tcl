@@ -48,6 +48,7 @@ proc balance_leaves {trunk_ports master window rounds} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set added 0
+  set serial 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set leaves [leaf_cells [trunk_nets $trunk_ports]]
@@ -66,7 +67,9 @@ proc balance_leaves {trunk_ports master window rounds} {
     foreach entry $early {
       lassign $entry arrival inst input output
       set feed [$input getNet]
-      set name "clock_delay_${added}"
+      # A second call continues the numbering of the first.
+      while {[$block findInst "clock_delay_$serial"] ne "NULL"} { incr serial }
+      set name "clock_delay_$serial"
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block "${name}_net"]
       $net setSigType CLOCK

@@ -5,9 +5,12 @@ if {[info exists ::env(ROUTE_PASS)]} {
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M2-M7
 
+  source $::env(FLOW_DIR)/scripts/clock_nets.tcl
+  source $::env(FLOW_DIR)/scripts/trunk_hold.tcl
+  set trunk [trunk_nets {clk pclk}]
+  set spaced_trunk [expr {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)}]
+
   if {$::env(ROUTE_PASS) eq "trunk"} {
-    source $::env(FLOW_DIR)/scripts/clock_nets.tcl
-    set trunk [trunk_nets {clk pclk}]
     foreach net $trunk { $net setSpecial }
     set others {}
     foreach net [$block getNets] {
@@ -16,79 +19,105 @@ if {[info exists ::env(ROUTE_PASS)]} {
       lappend others $net
     }
     foreach net $trunk { $net clearSpecial }
+    set held_guides [hold_guides $others]
 
     # TRUNK
     # The trunk is routed in detail alone, before the other nets, with M2 to M5 blocked everywhere
-    # except within 0.25 um of its cells and ports. Its pins are then reached by via stacks inside
-    # the 0.5 um pin access of the layer rules, and the router can no longer join two trunk pins or
-    # reach an offset M6 landing below M6. A bottom routing layer of M6 does not serve: the router
-    # then has no vias between M1 and M6 and finds no path to the pins.
-    # The router rejects guides on special nets, so the other nets' guides are held aside meanwhile.
-    set held_guides {}
-    foreach net $others {
-      set saved {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      }
-      if {![llength $saved]} continue
-      lappend held_guides $net $saved
-      $net clearGuides
+    # except in windows around its cells and ports, so that each pin is reached by a via stack
+    # inside the 0.5 um pin access of the layer rules. A bottom routing layer of M6 does not serve:
+    # the router then has no vias between M1 and M6 and finds no path to the pins.
+    # With the spaced trunk the windows are 0.3 um around each pin; the tree stage keeps trunk
+    # cells of one net more than 1 um apart, so they never meet. Windows of 0.2 um left pins
+    # without access. Otherwise they are 0.25 um around each cell.
+    if {$spaced_trunk} {
+      set obstructions [open_windows $trunk [expr {round(0.3 * [$block getDbUnitsPerMicron])}] pins]
+    } else {
+      set obstructions [open_windows $trunk [expr {round(0.25 * [$block getDbUnitsPerMicron])}] cells]
     }
-
-    set margin [expr {round(0.25 * [$block getDbUnitsPerMicron])}]
-    set windows {}
-    foreach net $trunk {
-      set outlines [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-      foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] { lappend outlines [$pin getBBox] }
-      }
-      foreach box $outlines {
-        lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      }
-    }
-
-    # Blocked area: in each horizontal strip between window edges, the gaps between the windows.
-    set die [$block getDieArea]
-    set edges [list [$die yMin] [$die yMax]]
-    foreach window $windows {
-      foreach y [list [lindex $window 1] [lindex $window 3]] { lappend edges [expr {max([$die yMin], min([$die yMax], $y))}] }
-    }
-    set edges [lsort -integer -unique $edges]
-    set blocked {}
-    foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
-      set spans {}
-      foreach window $windows {
-        if {[lindex $window 1] <= $y1 && [lindex $window 3] >= $y2} { lappend spans [list [lindex $window 0] [lindex $window 2]] }
-      }
-      set x [$die xMin]
-      foreach span [lsort -integer -index 0 $spans] {
-        if {[lindex $span 0] > $x} { lappend blocked [list $x $y1 [lindex $span 0] $y2] }
-        set x [expr {max($x, [lindex $span 1])}]
-      }
-      if {$x < [$die xMax]} { lappend blocked [list $x $y1 [$die xMax] $y2] }
-    }
-    set obstructions {}
-    foreach layer {M2 M3 M4 M5} {
-      foreach box $blocked { lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box] }
-    }
-    puts "trunk pin windows: [llength $windows], [llength $obstructions] obstructions on M2 to M5"
-
     detailed_route -output_drc $::env(REPORTS)/trunk_route_drc.rpt -droute_end_iter 64 -verbose 1
     puts "trunk routing violations: [detailed_route_num_drvs]"
 
     foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-    foreach {net saved} $held_guides {
-      foreach entry $saved {
-        lassign $entry layer via x1 y1 x2 y2 congested jumper connected
-        set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $connected
-      }
-    }
+    restore_guides $held_guides
     foreach net $others { $net clearSpecial }
+  } elseif {$::env(ROUTE_PASS) eq "repair"} {
+    # TRUNK REPAIR
+    # Windows of other trunk cells let the router step below M6 between two M6 points or reach a
+    # pin of its net from a neighbour's window (26.8 um on 54 nets after the trunk pass, on a trial
+    # of this stage). Each trunk net that still has wire below M6 loses it and is routed again with
+    # windows around its own pins only, while the rest of the trunk is held.
+    # A trunk net without wire, as the clock ECO leaves a net it changed, is routed here too.
+    # Windows of nets repaired in one pass chain as those of the trunk pass do, so a net whose
+    # windows come within 1 um of those of a net already taken waits for the next pass. A net
+    # without wire is always taken.
+    set below [trunk_below $trunk]
+    set wanted [lmap net $trunk {expr {[dict exists $below [$net getName]] || [$net getWire] eq "NULL" ? $net : [continue]}}]
+    set wanted [concat [lmap net $wanted {expr {[$net getWire] eq "NULL" ? $net : [continue]}}] \
+                       [lmap net $wanted {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
+    set reach [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
+    set taken_boxes {}
+    set again {}
+    foreach net $wanted {
+      set boxes [lmap iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+      }]
+      set meets 0
+      if {[$net getWire] ne "NULL"} {
+        foreach box $boxes {
+          lassign $box ax1 ay1 ax2 ay2
+          foreach other $taken_boxes {
+            lassign $other bx1 by1 bx2 by2
+            if {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2} {
+              set meets 1
+              break
+            }
+          }
+          if {$meets} break
+        }
+      }
+      if {$meets} continue
+      lappend again $net
+      lappend taken_boxes {*}$boxes
+    }
+    puts [format "trunk repair: %d nets with %.2f um below M6, %d of them routed in this pass" \
+      [llength $wanted] [tcl::mathop::+ 0.0 {*}[dict values $below]] [llength $again]]
+    if {[llength $again]} {
+      set names [lmap net $again {$net getName}]
+      set kept [lmap net $trunk {expr {[$net getName] in $names ? [continue] : $net}}]
+      set held [hold_trunk $kept]
+      set others {}
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $names} continue
+        $net setSpecial
+        lappend others $net
+      }
+      set held_guides [hold_guides $others]
+      set neighbours [hold_neighbours $again $others [expr {round(2 * [$block getDbUnitsPerMicron])}]]
+      foreach net $again {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      set obstructions [open_windows $again [expr {round(0.3 * [$block getDbUnitsPerMicron])}] pins]
+      detailed_route -output_drc $::env(REPORTS)/trunk_repair_drc.rpt -droute_end_iter 64 -verbose 1
+      puts "trunk repair violations: [detailed_route_num_drvs]"
+
+      foreach obstruction [concat $obstructions $neighbours] { odb::dbObstruction_destroy $obstruction }
+      restore_guides $held_guides
+      foreach net $others { $net clearSpecial }
+      release_trunk $kept $held
+      set below [trunk_below $trunk]
+      puts [format "trunk repair: %d nets left with %.2f um below M6" [dict size $below] [tcl::mathop::+ 0.0 {*}[dict values $below]]]
+    }
+  } elseif {$spaced_trunk} {
+    # The trunk's wires are held, and the other nets are routed around them.
+    set before [trunk_digest $trunk]
+    set held [hold_trunk $trunk]
+    detailed_route -save_guide_updates -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "routing violations: [detailed_route_num_drvs]"
+    release_trunk $trunk $held
+    if {[trunk_digest $trunk] ne $before} { error "the full route changed the trunk's wires" }
+    puts "trunk wires unchanged by the full route"
+    check_antennas
   } else {
     # The trunk's wires are kept, and the other nets are routed around them.
     detailed_route -save_guide_updates -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -228,9 +257,20 @@ write_db [file rootname $::env(OUTPUT)]_trunk_guides.odb
 # DETAILED ROUTE
 # The detailed router keeps the nets and special flags that it read in its first call of a
 # session, so the trunk pass and the full pass each run in a session of their own.
+# With the spaced trunk, up to six repair passes follow the trunk pass, each in its own session
+# too.
 set trunk_routed [file rootname $::env(OUTPUT)]_trunk.odb
-foreach {pass input output} [list trunk [file rootname $::env(OUTPUT)]_trunk_guides.odb $trunk_routed \
-                                  full $trunk_routed $::env(OUTPUT)] {
+set passes [list trunk [file rootname $::env(OUTPUT)]_trunk_guides.odb $trunk_routed]
+set input $trunk_routed
+if {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)} {
+  foreach round {1 2 3 4 5 6} {
+    set output [file rootname $::env(OUTPUT)]_trunk_repair$round.odb
+    lappend passes repair $input $output
+    set input $output
+  }
+}
+lappend passes full $input $::env(OUTPUT)
+foreach {pass input output} $passes {
   exec env ROUTE_PASS=$pass INPUT=$input OUTPUT=$output openroad -exit -no_init -threads [ord::thread_count] \
     $::env(FLOW_DIR)/scripts/route.tcl >@ stdout 2>@ stderr
 }
