@@ -96,8 +96,9 @@ synth-cells: synth
 
 # STAGES AFTER PLACEMENT
 BACK_SCRIPTS := $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/settings.tcl $(FLOW_DIR)/scripts/padding.tcl \
-                $(FLOW_DIR)/scripts/trunk_cells.tcl $(FLOW_DIR)/scripts/trunk_hold.tcl \
-                $(FLOW_DIR)/scripts/clock_nets.tcl $(FLOW_DIR)/scripts/leaf_balance.tcl
+                $(FLOW_DIR)/scripts/trunk_cells.tcl $(FLOW_DIR)/scripts/clock_nets.tcl $(FLOW_DIR)/scripts/leaf_balance.tcl
+# The routes after the tree hold the trunk.
+TRUNK_HOLD := $(FLOW_DIR)/scripts/trunk_hold.tcl
 FINAL := $(WORK_HOME)/final
 VIEWS := $(WORK_HOME)/views
 REPORTS := $(WORK_HOME)/reports/back
@@ -123,7 +124,7 @@ cts: place
 	  if [ "$(SPACED_TRUNK)" = 1 ]; then $(call clock_budget,$(CTS_ODB),,$(REPORTS)/cts_leaves,1); fi)
 
 # ROUTING
-ROUTE_INPUTS := $(CTS_ODB) $(FLOW_DIR)/scripts/route.tcl $(BACK_SCRIPTS) $(FLOW_SDC)
+ROUTE_INPUTS := $(CTS_ODB) $(FLOW_DIR)/scripts/route.tcl $(BACK_SCRIPTS) $(TRUNK_HOLD) $(FLOW_SDC)
 ROUTE_ODB := $(STAGES)/5_route.odb
 
 .PHONY: route
@@ -142,7 +143,7 @@ CLOCK_ECO_ODB := $(STAGES)/5_clock.odb
 CLOCK_PLACED := $(STAGES)/5_clock_placed.odb
 CLOCK_ECO_SCRIPTS := $(FLOW_DIR)/scripts/clock_eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
                      $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh \
-                     $(BUDGET_SCRIPTS) $(BACK_SCRIPTS) $(AUDIT_SCRIPT) $(FLOW_SDC)
+                     $(BUDGET_SCRIPTS) $(BACK_SCRIPTS) $(TRUNK_HOLD) $(AUDIT_SCRIPT) $(FLOW_SDC)
 CLOCK_REPAIR = INPUT=$(1) OUTPUT=$(2) ROUTE_PASS=repair $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/route.tcl
 
 .PHONY: clock-eco
@@ -177,7 +178,7 @@ endif
 # third sizes up the drivers of nets still over the slew limit (eco_drive.tcl); the last repairs
 # setup to a margin set from sign-off's reading (eco_setup.tcl).
 ECO_SCRIPTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
-               $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(FLOW_SDC)
+               $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(BACK_SCRIPTS) $(TRUNK_HOLD) $(FLOW_SDC)
 ECO_ODB := $(STAGES)/6_eco.odb
 ECO2_ODB := $(STAGES)/6_eco2.odb
 ECO3_ODB := $(STAGES)/6_eco3.odb
