@@ -6,8 +6,9 @@ attempt): trunk cells spaced and made FIRM in the tree stage, the trunk routed a
 pins, up to three repair passes for trunk nets that still have wire below M6, and the trunk held through the
 full route and every ECO route. It was started as ``make signoff`` from a clean checkout of cdba79f with an
 empty build folder, at eight threads. The first ECO round stopped on ``RSZ-0074`` in setup repair. The ECO
-scripts were then changed to repeat setup repair without buffering when rebuffering stops that way (b40d8af,
-branch ``trunk4``), and ``make signoff`` was run again in the same checkout and build folder, where every stage
+scripts were then changed to repeat setup repair without buffering when rebuffering stops that way (a change
+made outside the project's history; the same repetition is on main since 1c49b35, as a fallback that the log
+names), and ``make signoff`` was run again in the same checkout and build folder, where every stage
 up to routing was found unchanged by its content stamp.
 
 Stages
@@ -44,7 +45,7 @@ Stages
 Sign-off of the pass
 --------------------
 
-``signoff run signoff/rfs.toml --record``, run by ``make signoff`` at b40d8af, fails one check (check lines in
+``signoff run signoff/rfs.toml --record``, run by ``make signoff`` after that change, fails one check (check lines in
 ``runs/signoff_full_pass5.txt``):
 
 .. code-block:: text

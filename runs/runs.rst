@@ -227,7 +227,8 @@ estimates.
      - not read by the own report
      - trunk_audit.rst
    * - full-pass-5 (trunk attempt 4, continued)
-     - b40d8af (branch ``trunk4``), the same checkout and build folder; stages to routing unchanged by their stamps
+     - cdba79f with the ECO change described in full_pass5.rst (not in the history; on main since 1c49b35), the same
+       checkout and build folder; stages to routing unchanged by their stamps
      - sign-off, SIGNOFF FAIL (27 passed; clocks: clock-pin slew at TT 60.9 ps on 3 pins)
      - +3.9 (sign-off)
      - 0 (sign-off)

@@ -220,7 +220,7 @@ second attempt chained.
 Trunk spacing in the tree stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``space_trunk_cells`` (``flow/scripts/trunk_cells.tcl`` at cdba79f and b40d8af) runs twice in the tree stage: after the tree and its heavy
+``space_trunk_cells`` (``flow/scripts/trunk_cells.tcl`` at cdba79f) runs twice in the tree stage: after the tree and its heavy
 nets are built, and again after leaf balancing for the delay buffers that it adds. It moves each trunk cell, if it
 must, to the nearest site where
 
@@ -334,11 +334,13 @@ balanced tree, the 2,246 leaf gates moved 4.0 um on average, 11.6 um at the 90th
 balancing the later leaves took 1,185 more delay buffers, whose extracted delays differ from the estimate that
 balanced them. The per-cell moves of the full pass itself were not read.
 
-Continuation at b40d8af
-~~~~~~~~~~~~~~~~~~~~~~~
+Continuation after an ECO change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO scripts now repeat setup repair without buffering when rebuffering stops on ``RSZ-0074``. ``make
-signoff`` was run again at b40d8af (branch ``trunk4``) in the same checkout and build folder, and every stage up
+The ECO scripts were changed to repeat setup repair without buffering when rebuffering stops on
+``RSZ-0074``. The change was made on a side branch that is not in the project's history; the same repetition
+is on main since 1c49b35, as a fallback that the log names. ``make signoff`` was run again in the same checkout
+and build folder, and every stage up
 to routing was found unchanged by its content stamp. Setup repair without buffering resized 37 cells, 31 of them
 to a faster threshold, and the extracted setup at the start of the second round was +0.8 ps. The rest of the
 pass is in the fifth full pass record.
@@ -352,7 +354,7 @@ pass is in the fifth full pass record.
 
 The trunk meets the layer rules, but the spaced tree gives back clock-pin slew, skew and insertion delay, so
 the pass is not signed off and release 1.1 stays the released database. The flow is back at release 1.1's
-scripts (identical to d955837); the attempt's flow stays at b40d8af. What is left to try: spacing that keeps
+scripts (identical to d955837); the attempt's flow stays at cdba79f. What is left to try: spacing that keeps
 each leaf gate within a few microns of its flops (leaf cells spaced only against cells of their own net, with
 dummy loads and delay buffers moved instead), a leaf gate sized up where its leaf net grew, and leaves balanced
 on extracted clock parasitics after routing.

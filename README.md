@@ -74,7 +74,8 @@ Open:
   none on `pclk`. Four attempts are recorded in `runs/trunk_audit.rst`. The fourth spaces the trunk cells in
   the tree stage (checked by `make trunk-spacing`), routes every trunk net that still has wire below M6 again
   alone, and holds the trunk through the later routes. Its full pass (`runs/full_pass5.rst`, started from a
-  clean checkout of cdba79f and continued at b40d8af after an ECO change) reads 0.00 um on the final database
+  clean checkout of cdba79f and continued after an ECO change that was made outside the project's history and
+  is on main since 1c49b35 as a logged fallback) reads 0.00 um on the final database
   and passes every own check, but sign-off fails it on clock-pin slew at TT (60.9 ps against 60 on 3 pins), and
   its skew and insertion delay are worse than release 1.1's. It is not released, and the flow is back at release
   1.1's scripts. Reading the fourth pass's 253.5 um piece by piece (`scripts/trunk_segments.tcl`) put 240.0 um of
