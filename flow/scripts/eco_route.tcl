@@ -70,7 +70,8 @@ if {[llength $pins]} {
 set_routing_layers -signal M2-M7 -clock M2-M7
 set spaced_trunk [expr {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)}]
 if {$spaced_trunk} {
-  set trunk [trunk_nets {clk pclk}]
+  # Trunk nets without wire, as the clock ECO leaves those it changed, are routed here.
+  set trunk [lmap net [trunk_nets {clk pclk}] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
   set before [trunk_digest $trunk]
   set held [hold_trunk $trunk trunk]
 }
