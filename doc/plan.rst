@@ -621,8 +621,8 @@ trunk pin by a via stack and never join two cells below M6.
 - Cells of one net keep more than 1 um apart. A leaf or delay buffer that finds no such site takes one 0.65 um
   away, or one where its pins keep 0.6 um in x from those of its net, so that the 0.3 um pin windows of the trunk
   pass cannot meet.
-- Trunk cells of different nets keep 1 um apart in x within a row and the rows beside it, and no trunk pin lies
-  within 0.15 um of an M5 strap.
+- No trunk pin lies within 0.15 um of an M5 strap. Cells of different nets are not kept apart
+  (``TRUNK_CROSS_NET = 0``), since on one placement the repair passes cleared the trunk without that rule.
 - A leaf whose net the move took over the 7 fF cluster budget is sized up (ICGx3, BUFx3), and leaves are
   balanced after the last move, each round of delay buffers spaced before the next round reads the arrivals.
 - After the trunk pass, up to six repair passes route again each trunk net that still has wire below M6, with

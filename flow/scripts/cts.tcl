@@ -268,7 +268,7 @@ report_clock_latency -clocks clk -scenes slow -digits 1
 # a leaf whose net the move took over its budget is sized up and spaced again with its new
 # outline.
 set spaced_trunk [expr {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)}]
-set cross_net [expr {[info exists ::env(TRUNK_CROSS_NET)] ? $::env(TRUNK_CROSS_NET) : 1}]
+set cross_net [expr {[info exists ::env(TRUNK_CROSS_NET)] ? $::env(TRUNK_CROSS_NET) : 0}]
 if {$spaced_trunk} {
   space_trunk_cells {clk pclk} $cross_net
   legalize_clear {clk pclk}
