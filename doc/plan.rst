@@ -625,7 +625,7 @@ trunk pin by a via stack and never join two cells below M6.
   (``TRUNK_CROSS_NET = 0``), since on one placement the repair passes cleared the trunk without that rule.
 - A leaf whose net the move took over the 7 fF cluster budget is sized up (ICGx3, BUFx3), and leaves are
   balanced after the last move, each round of delay buffers spaced before the next round reads the arrivals.
-- After the trunk pass, up to six repair passes route again each trunk net that still has wire below M6, with
+- After the trunk pass, up to ten repair passes route again each trunk net that still has wire below M6, with
   windows around its own pins only. Nets whose windows come within 1 um of each other go in different passes.
 - Every later detailed route holds the trunk's wires as obstructions and checks that they are unchanged.
 
@@ -662,7 +662,8 @@ estimates (the stage fails on a miss) and after routing on extracted parasitics.
 After routing, the clock ECO stage reads each leaf's extracted figures. A leaf over the slew budget, or one
 that arrives later than the insertion budget or than the earliest leaf plus the skew budget, is sized up. A leaf
 that arrives earlier than the skew budget allows gets a BUFx2 ahead of it. The changed trunk nets are routed
-again alone with the other wires held, the rest with the trunk held, and the rule audit reads the result.
+again with the rest of the trunk held. Whether or not a leaf changed, any trunk net left with wire below M6 is
+then routed again alone, with the wires around it held, and the rule audit reads the result.
 
 Power grid
 ----------

@@ -138,9 +138,9 @@ route: cts
 AUDIT_SCRIPT := $(DESIGN_ROOT)/scripts/rule_audit.tcl
 # With the spaced trunk, the leaves are judged on the routed database's extracted parasitics
 # against the clock budgets, and a leaf over one is changed by clock_eco.tcl. eco_route.tcl routes
-# the changed nets with the rest of the trunk held, the trunk repair passes of route.tcl route again
-# each trunk net left with wire below M6, alone and with the wires around it held, and the rule
-# audit reads the result.
+# the changed nets with the rest of the trunk held. Whether or not a leaf changed, the trunk repair
+# passes of route.tcl then route again each trunk net left with wire below M6, alone and with the
+# wires around it held, until none is left, and the rule audit reads the result.
 CLOCK_ECO_ODB := $(STAGES)/5_clock.odb
 CLOCK_PLACED := $(STAGES)/5_clock_placed.odb
 CLOCK_ECO_SCRIPTS := $(FLOW_DIR)/scripts/clock_eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl \
@@ -155,17 +155,21 @@ ifeq ($(SPACED_TRUNK),1)
 	  mkdir -p $(REPORTS) && INPUT=$(ROUTE_ODB) SPEF=$(REPORTS)/clock_eco_start.spef \
 	    $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
 	  $(call clock_budget,$(ROUTE_ODB),$(REPORTS)/clock_eco_start.spef,$(REPORTS)/clock_eco_leaves,0) && \
+	  rm -f $(STAGES)/5_clock_trunk*.odb && \
 	  INPUT=$(ROUTE_ODB) LEAVES_TT=$(REPORTS)/clock_eco_leaves_TT.txt LEAVES_SS=$(REPORTS)/clock_eco_leaves_SS.txt \
-	    ECO_PLACED=$(CLOCK_PLACED) OUTPUT=$(CLOCK_ECO_ODB) $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/clock_eco.tcl && \
-	  { test -f $(CLOCK_ECO_ODB) || { \
+	    ECO_PLACED=$(CLOCK_PLACED) OUTPUT=$(STAGES)/5_clock_trunk0.odb $(BACK_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/clock_eco.tcl && \
+	  { test -f $(STAGES)/5_clock_trunk0.odb || \
 	    ECO_ROUND=clock ECO_PLACED=$(CLOCK_PLACED) ECO_PINS=$(REPORTS)/eco_clock_pins.txt \
-	      OUTPUT=$(STAGES)/5_clock_trunk0.odb $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl && \
-	    for round in 1 2 3 4 5 6; do \
-	      $(call CLOCK_REPAIR,$(STAGES)/5_clock_trunk$$((round - 1)).odb,$(STAGES)/5_clock_trunk$$round.odb) || exit 1; \
-	    done && \
-	    cp $(STAGES)/5_clock_trunk6.odb $(CLOCK_ECO_ODB) && \
-	    INPUT=$(CLOCK_ECO_ODB) SPEF=$(REPORTS)/clock_eco_end.spef $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
-	    $(call clock_budget,$(CLOCK_ECO_ODB),$(REPORTS)/clock_eco_end.spef,$(REPORTS)/clock_eco_after,0); }; } && \
+	      OUTPUT=$(STAGES)/5_clock_trunk0.odb $(BACK_ENV) $(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; } && \
+	  for round in 1 2 3 4 5 6; do \
+	    $(call CLOCK_REPAIR,$(STAGES)/5_clock_trunk$$((round - 1)).odb,$(STAGES)/5_clock_trunk$$round.odb) \
+	      > $(REPORTS)/clock_repair$$round.log 2>&1 || exit 1; \
+	    grep '^trunk repair' $(REPORTS)/clock_repair$$round.log; \
+	    grep -q '^trunk repair: 0 nets with' $(REPORTS)/clock_repair$$round.log && break; \
+	  done && \
+	  cp $(STAGES)/5_clock_trunk$$round.odb $(CLOCK_ECO_ODB) && \
+	  INPUT=$(CLOCK_ECO_ODB) SPEF=$(REPORTS)/clock_eco_end.spef $(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
+	  $(call clock_budget,$(CLOCK_ECO_ODB),$(REPORTS)/clock_eco_end.spef,$(REPORTS)/clock_eco_after,0) && \
 	  { AUDIT_DB=$(CLOCK_ECO_ODB) AUDIT_REPORT=$(REPORTS)/clock_eco_audit.rpt $(OPENROAD) $(AUDIT_SCRIPT); \
 	    test $$? -le 1 && grep -E '^(PASS|FAIL)' $(REPORTS)/clock_eco_audit.rpt; })
 ECO_START := $(CLOCK_ECO_ODB)

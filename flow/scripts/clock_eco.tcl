@@ -3,7 +3,8 @@
 # A leaf over the clock-pin slew budget, or one that sets insertion delay or skew over budget by
 # arriving late, gets the next size up; a leaf that sets skew over budget by arriving early gets
 # a delay buffer ahead of it. Changed cells are legalized with every other cell locked, and lose
-# the wires of their nets, which eco_route.tcl routes again with the rest of the trunk held.
+# the wires of their nets, which eco_route.tcl routes again with the rest of the trunk held. With
+# nothing to change, the input is copied to OUTPUT.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1

@@ -257,13 +257,13 @@ write_db [file rootname $::env(OUTPUT)]_trunk_guides.odb
 # DETAILED ROUTE
 # The detailed router keeps the nets and special flags that it read in its first call of a
 # session, so the trunk pass and the full pass each run in a session of their own.
-# With the spaced trunk, up to six repair passes follow the trunk pass, each in its own session
-# too.
+# With the spaced trunk, up to ten repair passes follow the trunk pass, each in its own session
+# too. The last nets go one at a time where their windows meet, so the count has margin.
 set trunk_routed [file rootname $::env(OUTPUT)]_trunk.odb
 set passes [list trunk [file rootname $::env(OUTPUT)]_trunk_guides.odb $trunk_routed]
 set input $trunk_routed
 if {[info exists ::env(SPACED_TRUNK)] && $::env(SPACED_TRUNK)} {
-  foreach round {1 2 3 4 5 6} {
+  foreach round {1 2 3 4 5 6 7 8 9 10} {
     set output [file rootname $::env(OUTPUT)]_trunk_repair$round.odb
     lappend passes repair $input $output
     set input $output
