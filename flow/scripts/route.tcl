@@ -94,6 +94,15 @@ if {[info exists ::env(ROUTE_PASS)]} {
       }
       set held_guides [hold_guides $others]
       set neighbours [hold_neighbours $again $others [expr {round(2 * [$block getDbUnitsPerMicron])}]]
+      # The router drops the wires of special nets when it writes its result, so routed nets are
+      # detached for the pass and attached again after it.
+      set detached {}
+      foreach net $others {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_detach $wire
+        lappend detached $net $wire
+      }
       foreach net $again {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       }
@@ -104,6 +113,8 @@ if {[info exists ::env(ROUTE_PASS)]} {
       foreach obstruction [concat $obstructions $neighbours] { odb::dbObstruction_destroy $obstruction }
       restore_guides $held_guides
       foreach net $others { $net clearSpecial }
+      foreach {net wire} $detached { $wire attach $net }
+      puts "trunk repair: [expr {[llength $detached] / 2}] routed nets detached for the pass and attached again"
       release_trunk $kept $held
       set below [trunk_below $trunk]
       puts [format "trunk repair: %d nets left with %.2f um below M6" [dict size $below] [tcl::mathop::+ 0.0 {*}[dict values $below]]]
