@@ -198,3 +198,7 @@ A rehearsal on a clean clone of 21c8fa5 with the whole machine to itself (fiftee
 
 A rehearsal on a clean clone of cffc7d0 (flow scripts identical to d955837), with an empty ``HOME``, at a lower
 priority (``nice -n 10``) beside a flow run at eight threads, ended ``4 passed, 0 failed`` in 935 s (15.6 min).
+
+A rehearsal on a clean clone of 92f444d (the flow with the ``SPACED_TRUNK`` setting at its default of 0), with
+an empty ``HOME``, at the lowest priority (``nice -n 19``) beside a full pass at eight threads and two trial
+sessions, ended ``4 passed, 0 failed`` in 1,487 s (24.8 min).

@@ -358,3 +358,165 @@ scripts (identical to d955837); the attempt's flow stays at cdba79f. What is lef
 each leaf gate within a few microns of its flops (leaf cells spaced only against cells of their own net, with
 dummy loads and delay buffers moved instead), a leaf gate sized up where its leaf net grew, and leaves balanced
 on extracted clock parasitics after routing.
+
+Fifth attempt: leaves kept at their flops
+-----------------------------------------
+
+The fourth attempt cleared the trunk but moved leaf gates from their flops, and sign-off then failed clock-pin
+slew. This attempt keeps the route of the fourth and changes the tree stage. It runs under the flow setting
+``SPACED_TRUNK`` (default 0, release 1.1's flow).
+
+- A leaf (a clock gate or leaf buffer that drives a cluster) stays within 2 um of the place that the tree gave it.
+  Tree buffers, split copies, delay buffers and dummy loads move around the leaves, a delay buffer within 3 um of
+  its leaf.
+- A leaf or delay buffer that finds no site more than 1 um from its net's cells takes one 0.65 um away, or one
+  within 3 um where its pins keep 0.6 um in x from the pins of its net in the rows beside it, so that the 0.3 um
+  pin windows of the trunk pass cannot meet. The few left over are counted as crowded.
+- A leaf whose net grew over the 7 fF cluster budget is sized up, and leaves are balanced after the last move.
+  Each round of delay buffers is spaced and legalized before the next round reads the arrivals.
+- The tree stage prints the moves by class and ends on the clock budgets (TT clock-pin slew 55 ps, SS skew 60 ps
+  and insertion 320 ps), read on placement estimates. It fails on a miss.
+- Repair passes take nets in groups whose pin windows stay 1 um apart, since the windows of nets repaired
+  together chained as those of the trunk pass do. Up to ten passes run.
+- A clock ECO stage after routing judges the leaves on extracted parasitics.
+
+Trials
+~~~~~~
+
+All trials started from the fifth pass's ``3_place.odb`` (the same placement as every run below) at eight
+threads. Moves are from the place where spacing first saw the cell.
+
+The first version searched delay buffers as far as tree buffers, and spacing took them up to 25.65 um from
+their leaves. With the cross-net rule, balancing diverged: the latest arrival rose from 306 to 424 ps in five
+rounds, and 3,196 leaves took a buffer in the last one. Without it, 2,351 delay buffers were added and
+legalization failed the padding check, since trunk cells of different nets were let abut. Delay buffers were then
+held within 3 um of their leaf, trunk cells kept two sites apart, and each cell searched from where it stood.
+
+.. list-table:: Tree stage and trunk pass, second and third versions
+   :header-rows: 1
+
+   * - Figure
+     - A, cross-net rule
+     - B, no cross-net rule
+     - C, third version, cross-net rule
+     - D, third version, no cross-net rule
+   * - Leaves moved (mean, 90th pct., largest)
+     - 1,869 (0.95, 1.89, 2.00 um)
+     - 1,804 (0.96, 1.89, 2.00 um)
+     - 1,958 (1.05, 1.89, 8.86 um)
+     - 1,889 (1.06, 1.89, 8.86 um)
+   * - Tree buffers moved (mean, 90th pct., largest)
+     - 420 (6.03, 15.01, 29.49 um)
+     - 420 (3.70, 7.55, 24.97 um)
+     - 420 (6.10, 14.78, 29.49 um)
+     - 420 (3.79, 7.83, 24.97 um)
+   * - Dummy loads moved (mean, 90th pct., largest)
+     - 223 (10.51, 22.31, 29.52 um)
+     - 223 (7.91, 16.41, 29.52 um)
+     - 223 (11.46, 24.77, 39.52 um)
+     - 223 (8.28, 20.62, 29.52 um)
+   * - Delay buffers (mean move, largest)
+     - 671
+     - 278
+     - 749 (1.59, 2.97 um)
+     - 279 (1.50, 2.97 um)
+   * - Leaves and delay buffers nearer than 1 um, crowded, without a site
+     - 361, 138, 12
+     - 252, 142, 12
+     - 443, 3, 0
+     - 348, 3, 0
+   * - Estimated TT clock-pin slew, SS insertion, SS skew
+     - 37.2, 305.3, 40.8 ps
+     - 38.1, 299.2, 41.0 ps
+     - 37.2, 305.8, 41.9 ps
+     - 38.1, 299.2, 41.0 ps
+   * - After the trunk pass
+     - 126 nets, 138.72 um
+     - 97 nets, 121.82 um
+     - 111 nets, 126.31 um
+     - see the full pass
+   * - After each repair pass (nets left)
+     - 75, 39, 17 (grouped, three passes)
+     - 41, 33, 30 (all at once); grouped: 65, 35, 16, 5, 1, 0
+     - 63, 31, 13, 6, 2, 1 (1.40 um left after six)
+     -
+
+The twelve leaves without a site in the second version lay under reserved bands, where no site within 2 um is
+free; the third version searches further for those only (8.86 um at most). In C and D the 90th percentile of
+leaf moves is 1.89 um, against 11.6 um in the fourth attempt's tree, and the delay buffers are 749 and 279,
+against 1,665.
+
+B's trunk repairs, all nets at once, stalled at 30 nets. The segment reader on its second repair put 40.99 of
+42.58 um on joins between cells of one net, 14 of 34 pairs with touching allowances and the median gap 1.080 um,
+and 97 piece ends inside another trunk cell's allowance: the windows of nets repaired together chained. With the
+repair passes grouped, the same trunk pass reached 0.00 um in six passes without the cross-net rule. That rule
+therefore goes (``TRUNK_CROSS_NET = 0``). It also cost 3.7 um of mean tree-buffer move more, 470 more delay
+buffers and 6.6 ps of estimated insertion delay. C, the full pass with the rule, was stopped when its full route
+was killed for memory beside the other runs, after its six repair passes had left 1.40 um on one net that had
+waited for its group, so the passes were raised to ten.
+
+ECO faults of the fifth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were read on the fifth pass's build folder, with its ``5_route.odb``, ``6_eco1_placed.odb`` and logs,
+and on release 1.1's rebuild for comparison.
+
+- ``RSZ-0074`` stopped setup repair on ``u_window/_00267_``, the net from
+  ``u_window/requested[14][8]$_SDFF_PP0_/QN`` to four loads. The net's detailed wire reaches all four. Nothing
+  of the trunk hold was left in the database (8 obstructions, as in release 1.1's, and only the supply nets
+  special), and the error came back at the same net and grid after every guide was cleared and after a fresh
+  global route. Rebuffering takes a routed net's tree from the global router, which derives it from the
+  detailed wire, and for this net that tree reached only the load in the driver's own gcell. Why the
+  conversion fails on this net was not found. The ECO now makes placement estimates before it reads the
+  extracted parasitics, so that rebuffering builds Steiner trees. Setup repair without buffering stays as a
+  fallback that the log names. The fix was not run on the fifth pass's database to the end of a repair,
+  because the global router crashed (signal 11 in ``mergeSegments``) in most sessions of that test.
+- ``DRT-1231`` stopped the first ECO route on ``u_csr/g_slot[5].cr_base[22]$_DFF_P_/SE``. No trunk wire lies
+  below M6 within 1 um of it, no cell within 3 um was moved or resized (one new hold buffer stands 1.4 um away,
+  two rows up), and the M5 straps over its end are the same as in the routed database. The second session,
+  which had destroyed only the signal wires within 2 um, routed clean. The trunk hold had cleared the stored
+  access points of every pin in the design, while an ECO keeps most wires, which end at those points. An ECO
+  route now clears them on the trunk's pins only. The clock ECO trial below ran its ECO route that way with no
+  violation and no ``DRT-1231``; the fifth pass's first ECO route was not repeated with the change, since that
+  test was twice stopped for memory.
+- "145 cells added, 0 nets routed again": the 145 cells are hold buffers (``RSZ-0032`` printed 1 after
+  ``RSZ-0064``), besides 37 resized cells. A trial showed that resizing, buffering and legalization keep the old
+  wires and that ``global_route -end_incremental`` removes the wire of every net they touched and routes it
+  again globally. The stage routed the nets again; the count read wires that repair had already removed. It
+  now counts the nets on added or resized cells and, after the global route, those left without wire.
+- Hold buffers at the tree stage did not fall from 7,240 to 941. ``RSZ-0032`` printed 941 after ``RSZ-0064``,
+  but the fifth pass's tree holds 7,563 hold buffers (release 1.1: 7,240), for nearly the same hold to repair
+  (-17,428 against -17,290 ps in total). This attempt's trees hold 5,379 (C) and 5,509 (D), counted by name.
+
+Clock ECO trial
+~~~~~~~~~~~~~~~
+
+The clock ECO stage was run on the fifth pass's ``5_route.odb``, which misses the budgets. It sized up 12
+leaves (3 for slew, 9 late), the ECO route held 2,076 trunk nets unchanged and left 0 violations, and one
+repair pass took the 9 trunk nets left with 10.84 um below M6 to zero, with 20,890 neighbouring nets' wires held
+as 1,170,626 obstructions. The rule audit then passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Budget
+   * - Clock-pin slew, TT
+     - 60.9 ps, pins of 3 leaves over 55 ps
+     - 52.3 ps, none over
+     - 55 ps
+   * - Insertion, SS
+     - 328.3 ps
+     - 325.5 ps
+     - 320 ps
+   * - Skew, SS
+     - 66.9 ps
+     - 64.1 ps
+     - 60 ps
+
+One round closes slew there but not insertion or skew. Two faults were found on the way and fixed before any
+full pass reached the stage: a repair of 159 nets at once ran 53 stubborn-tile iterations, so the ECO route now
+routes the changed nets and only those left below M6 are repaired alone, and the repair pass had dropped the
+wires of every other net, which the router does for special nets, so they are now detached and attached again.
