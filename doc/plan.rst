@@ -613,7 +613,7 @@ As built (``flow/scripts/cts.tcl``, second full pass):
 - Leaves whose sinks arrive more than 40 ps before the latest get a BUFx2 ahead of them, up to four in a row.
 - Trunk cells are moved clear of the reserved bands before each legalization.
 
-With ``SPACED_TRUNK = 1`` the tree stage also spaces the trunk cells, so that the trunk pass can reach every
+With ``SPACED_TRUNK = 1``, the default since the sixth full pass signed off, the tree stage also spaces the trunk cells, so that the trunk pass can reach every
 trunk pin by a via stack and never join two cells below M6.
 
 - A leaf gate or leaf buffer stays within 2 um of the place that the tree gave it, and a delay buffer within

@@ -25,9 +25,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # With SPACED_TRUNK = 1 the tree stage spaces the trunk cells around the leaves and checks the
 # clock budgets, the trunk pass opens windows around each trunk pin and is followed by repair
 # passes, every later route holds the trunk, and a clock ECO follows the route. With 0 the flow
-# is release 1.1's. TRUNK_CROSS_NET = 1 also keeps trunk cells of different nets 1 um apart in x;
+# is release 1.1's. The sixth full pass signed off with 1. TRUNK_CROSS_NET = 1 also keeps trunk cells of different nets 1 um apart in x;
 # on one placement the repair passes cleared the trunk without it (trunk record, fifth attempt).
-SPACED_TRUNK ?= 0
+SPACED_TRUNK ?= 1
 TRUNK_CROSS_NET ?= 0
 TRUNK_SETTINGS := SPACED_TRUNK=$(SPACED_TRUNK) TRUNK_CROSS_NET=$(TRUNK_CROSS_NET)
 

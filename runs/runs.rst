@@ -239,3 +239,27 @@ estimates.
      - 261.4 to 328.3 (own report, SS)
      - 67.0 (own report, SS)
      - full_pass5.rst
+   * - trunk-trials-5 (A to D)
+     - 1c49b35 to 99161eb, fifth pass's placement
+     - tree stage, trunk pass and repair passes
+     - estimates +9.2 (A), -20.6 (B)
+     - not read
+     - not read
+     - trunk 0.00 um after grouped repairs (B), 1.40 um after six (C)
+     - not read
+     - not read
+     - 299.2 to 305.8 at most (estimate, SS)
+     - 40.8 to 41.9 (estimate, SS)
+     - trunk_audit.rst
+   * - full-pass-6 (trunk attempt 5)
+     - 99161eb moved to b2deb62 and 92f444d while it ran, fifth pass's synthesis to placement
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +12.9 (sign-off)
+     - 0 (sign-off)
+     - +12.1 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes
+     - 15,336
+     - 245.3 to 290.7 (own report, SS)
+     - 45.4 (own report, SS)
+     - full_pass6.rst

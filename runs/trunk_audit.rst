@@ -475,10 +475,12 @@ and on release 1.1's rebuild for comparison.
   below M6 within 1 um of it, no cell within 3 um was moved or resized (one new hold buffer stands 1.4 um away,
   two rows up), and the M5 straps over its end are the same as in the routed database. The second session,
   which had destroyed only the signal wires within 2 um, routed clean. The trunk hold had cleared the stored
-  access points of every pin in the design, while an ECO keeps most wires, which end at those points. An ECO
+  access points of every pin in the design, while an ECO keeps most wires, which end at those points, so an ECO
   route now clears them on the trunk's pins only. The clock ECO trial below ran its ECO route that way with no
-  violation and no ``DRT-1231``; the fifth pass's first ECO route was not repeated with the change, since that
-  test was twice stopped for memory.
+  violation and no ``DRT-1231``, but the sixth pass's first ECO route stopped the same way on
+  ``u_csr/g_slot[13].luma_base[16]$_DFF_P_/SE``, another scan-enable pin of a ``u_csr`` flop, with the change
+  in place. The cause is therefore not established. The route's second session, which destroys the signal
+  wires within 2 um of the pin, still routes it.
 - "145 cells added, 0 nets routed again": the 145 cells are hold buffers (``RSZ-0032`` printed 1 after
   ``RSZ-0064``), besides 37 resized cells. A trial showed that resizing, buffering and legalization keep the old
   wires and that ``global_route -end_incremental`` removes the wire of every net they touched and routes it
@@ -520,3 +522,14 @@ One round closes slew there but not insertion or skew. Two faults were found on 
 full pass reached the stage: a repair of 159 nets at once ran 53 stubborn-tile iterations, so the ECO route now
 routes the changed nets and only those left below M6 are repaired alone, and the repair pass had dropped the
 wires of every other net, which the router does for special nets, so they are now detached and attached again.
+
+Full pass
+~~~~~~~~~
+
+The sixth full pass (``runs/full_pass6.rst``) ran the fifth attempt without the cross-net rule. After the trunk
+pass 104 nets held 127.09 um below M6; seven of the ten repair passes took it to 0.00 um, the full route and
+every ECO route left the trunk unchanged, and the clock ECO found every leaf within its budgets on the extracted
+parasitics (TT clock-pin slew 40.4 ps, SS insertion 290.7 ps and skew 45.4 ps). The rule audit reads 0.00 um on
+the final database, and sign-off ends SIGNOFF PASS (28 passed) with clock-pin slew at 40.4 ps. The setting's
+default is now 1 and the pending row is closed. Release 1.2 still needs the clean-checkout run and the release
+run.

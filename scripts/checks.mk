@@ -39,8 +39,9 @@ rule-audit:
 	  || { grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/rule_audit.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/rule_audit.rpt
 
-# Trunk cells of the placed tree, before routing. Not among the own checks, since the released
-# flow does not space the trunk cells (Trunk wire below M6, fourth attempt).
+# Trunk cells of the placed tree, before routing. Not among the own checks: the spaced tree of the
+# sixth full pass leaves three crowded leaves whose pin windows meet a cell of their net, which the
+# trunk repair passes then cleared, and release 1.1's tree is not spaced.
 trunk-spacing:
 	@mkdir -p $(CHECKS_OUT)
 	SPACING_DB=$(TREE_DB) SPACING_REPORT=$(CHECKS_OUT)/trunk_spacing.rpt \
