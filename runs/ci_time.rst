@@ -202,3 +202,7 @@ priority (``nice -n 10``) beside a flow run at eight threads, ended ``4 passed, 
 A rehearsal on a clean clone of 92f444d (the flow with the ``SPACED_TRUNK`` setting at its default of 0), with
 an empty ``HOME``, at the lowest priority (``nice -n 19``) beside a full pass at eight threads and two trial
 sessions, ended ``4 passed, 0 failed`` in 1,487 s (24.8 min).
+
+A rehearsal on a clean clone of 927475c (``SPACED_TRUNK`` defaulting to 1, which the checks through placement
+do not read), with an empty ``HOME`` and the machine to itself, ended ``4 passed, 0 failed`` in 1,024 s
+(17.1 min).
