@@ -1,9 +1,9 @@
 # DETAILED ROUTE OF THE ECO
-# Routes the database that eco.tcl placed and globally routed. The detailed router can stop with
-# DRT-1231 (a pin without access point) on a pin beside the added cells, blocked by wires that the
-# ECO did not touch. Each such pin is written to ECO_PINS and the session ends with code 3; the
-# next session destroys the wires of every net on the cells within ECO_RADIUS um of the pins
-# listed so far, routes them globally again and repeats the detailed route.
+# Routes the database that eco.tcl placed and globally routed. Should the detailed router still
+# stop with DRT-1231 (a pin without access point), the pin is written to ECO_PINS and the session
+# ends with code 3; the next session destroys the wires of every net on the cells within
+# ECO_RADIUS um of the pins listed so far, routes them globally again and repeats the detailed
+# route.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(ECO_PLACED)
 set ::clock_tree_built 1
@@ -21,10 +21,74 @@ if {[file exists $::env(ECO_PINS)]} {
   close $file
 }
 
-if {[llength $pins]} {
-  set trunk [trunk_nets {clk pclk}]
-  set trunk_names {}
-  foreach net $trunk { dict set trunk_names [$net getName] 1 }
+set trunk [trunk_nets {clk pclk}]
+set trunk_names {}
+foreach net $trunk { dict set trunk_names [$net getName] 1 }
+
+# KEPT WIRES ON A PIN AT A GCELL EDGE
+# The detailed router works in windows bounded by gcell edges. A kept wire that leaves a pin of its
+# own net at a gcell edge, toward the side where the pin ends within one M2 pitch, brings the pin
+# into the window on that side without any of its access points, and the route stops with DRT-1231
+# (sixth full pass, first ECO round). Such nets are routed again.
+set grid [$block getGCellGrid]
+set edges_x {}
+foreach x [$grid getGridX] { dict set edges_x $x 1 }
+set edges_y {}
+foreach y [$grid getGridY] { dict set edges_y $y 1 }
+set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
+set edge_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $trunk_names [$net getName]]} continue
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  if {![llength $shapes]} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set previous {}
+  while {![dict exists $edge_nets [$net getName]]} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[[$decoder getVia] getTopLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && $previous ne $point} {
+        foreach {from to} [list $previous $point $point $previous] {
+          lassign $from x y
+          lassign $to to_x to_y
+          foreach shape $shapes {
+            lassign $shape name x1 y1 x2 y2
+            if {$name ne $layer || $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+            if {($to_x > $x && [dict exists $edges_x $x] && $x2 - $x < $pitch) ||
+                ($to_x < $x && [dict exists $edges_x $x] && $x - $x1 < $pitch) ||
+                ($to_y > $y && [dict exists $edges_y $y] && $y2 - $y < $pitch) ||
+                ($to_y < $y && [dict exists $edges_y $y] && $y - $y1 < $pitch)} {
+              dict set edge_nets [$net getName] $net
+            }
+          }
+        }
+      }
+      set previous $point
+    }
+  }
+}
+puts "ECO route: [dict size $edge_nets] nets with a kept wire that leaves a pin at a gcell edge"
+
+if {[llength $pins] || [dict size $edge_nets]} {
   set radius [expr {round($::env(ECO_RADIUS) * $dbu)}]
   set boxes {}
   foreach pin $pins {
@@ -41,6 +105,7 @@ if {[llength $pins]} {
   }
   foreach net $trunk { $net setSpecial }
   global_route -start_incremental
+  foreach net [dict values $edge_nets] { odb::dbWire_destroy [$net getWire] }
   set destroyed 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -61,7 +126,9 @@ if {[llength $pins]} {
       incr destroyed
     }
   }
-  puts "ECO route: [llength $pins] pins without access point so far, wires of $destroyed nets within $::env(ECO_RADIUS) um destroyed"
+  if {[llength $pins]} {
+    puts "ECO route: [llength $pins] pins without access point so far, wires of $destroyed nets within $::env(ECO_RADIUS) um destroyed"
+  }
   global_route -end_incremental
   foreach net $trunk { $net clearSpecial }
 }

@@ -93,8 +93,7 @@ proc restore_guides {held} {
 # route stored are cleared: the router crashed in writing access points back (signal 11 in
 # updateDbAccessPoints) on a routed database with special nets that still had them. An ECO route
 # clears them on the trunk's pins only, since the wires that it keeps end at the stored points of
-# the other pins. With every pin cleared, the fifth pass's first ECO route stopped on a scan-enable
-# pin beside kept wires that had no access point (DRT-1231).
+# the other pins.
 proc hold_trunk {nets {access all}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
