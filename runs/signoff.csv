@@ -6,16 +6,16 @@ rfs,bench_miss_end_ns,16092
 rfs,bench_miss_start_ns,11211
 rfs,bench_unit21_lines_per_kcycle,1000
 rfs,bench_zquad_lines_per_kcycle,1000
-rfs,cell_area_um2,15350.5
+rfs,cell_area_um2,15335
 rfs,core_area_um2,35777.6
 rfs,die_area_um2,37464.2
 rfs,excepted_endpoints,58464
 rfs,exceptions,18
-rfs,hold_slack_ns,0.012032
+rfs,hold_slack_ns,0.012018
 rfs,max_delays_ns,11.25
 rfs,period_ns,1.25
-rfs,power_mw,103.076
-rfs,setup_slack_ns,0.007406
+rfs,power_mw,103.257
+rfs,setup_slack_ns,0.010039
 rfs,synth_cells,96737
 rfs,timed_endpoints,95588
-rfs,wire_length_um,747010
+rfs,wire_length_um,755959
