@@ -90,3 +90,110 @@ rules are wire rules that the technology LEF does not give the router, and the A
 supply grid's via arrays.
 Three draws together cover at most 231 of the 384 windows, so the rest of the die has not been checked by the
 deck.
+
+Release 1.2
+-----------
+
+Two more draws were run on the release 1.2 database, in the build folder of its clean-checkout run, beside that
+run's sign-off. Seeds 4 and 5 were taken so that the draws reach windows that the draws of release 1.1 did not
+read:
+
+.. code-block:: text
+
+   signoff run signoff/rfs.toml --only drc --seed 4 -j 3 --out build/signoff/drc_seed4
+   signoff run signoff/rfs.toml --only drc --seed 5 -j 3 --out build/signoff/drc_seed5
+
+Both ended ``PASS  drc  3 of 3 items passed`` (1,156 s and 1,162 s), and the default draw of the record run
+passed too. Every marker lies in a stock class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Default draw
+     - Seed 4
+     - Seed 5
+   * - GATE.ACTIVE.S.4
+     - 5
+     - 13
+     - 5
+   * - LIG.LISD.S.7
+     - 0
+     - 0
+     - 8
+   * - LIG.S.4-5
+     - 4,199
+     - 3,812
+     - 4,298
+   * - M1.S.2
+     - 4,497
+     - 4,056
+     - 4,640
+   * - M1.S.4-5
+     - 0
+     - 1
+     - 0
+   * - M1.S.6
+     - 112
+     - 111
+     - 101
+   * - M4.S.3
+     - 20
+     - 11
+     - 19
+   * - M4.S.4
+     - 14
+     - 11
+     - 15
+   * - M4.S.5
+     - 1,865
+     - 1,920
+     - 1,609
+   * - M5.S.5
+     - 198
+     - 161
+     - 166
+   * - M8.S.8
+     - 14
+     - 14
+     - 14
+   * - M9.S.8
+     - 21
+     - 20
+     - 20
+   * - V0.S.1
+     - 569
+     - 534
+     - 649
+   * - V1.S.4
+     - 844
+     - 848
+     - 852
+   * - V2.M3.AUX.2
+     - 4,248
+     - 4,248
+     - 4,422
+   * - V4.M5.AUX.2
+     - 10,043
+     - 10,734
+     - 10,097
+   * - V5.M6.AUX.2
+     - 5,824
+     - 6,054
+     - 5,540
+   * - V6.M7.AUX.2
+     - 288
+     - 432
+     - 270
+   * - V7.M8.AUX.2
+     - 1,488
+     - 1,710
+     - 1,536
+   * - Total
+     - 34,249 in 17 rules
+     - 34,690 in 18 rules
+     - 34,261 in 18 rules
+
+Every rule is one of those that release 1.1's draws hit. Release 1.1's default draw read 32,351 markers in 18
+rules. The counts differ by rule between the two databases and between draws, and the cause of each difference
+was not read. The three draws of release 1.2 together cover at most 231 of the 384 windows.

@@ -263,3 +263,15 @@ estimates.
      - 245.3 to 290.7 (own report, SS)
      - 45.4 (own report, SS)
      - full_pass6.rst
+   * - release-1.2 (clean checkout)
+     - de5a2b8, clean clone, empty build folder; record committed as 8e9d76e
+     - sign-off, SIGNOFF PASS (28 passed)
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +12.0 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes in three draws
+     - 15,335
+     - 245.0 to 291.3 (own report, SS)
+     - 46.3 (own report, SS)
+     - release_1_2.rst
