@@ -206,3 +206,7 @@ sessions, ended ``4 passed, 0 failed`` in 1,487 s (24.8 min).
 A rehearsal on a clean clone of 927475c (``SPACED_TRUNK`` defaulting to 1, which the checks through placement
 do not read), with an empty ``HOME`` and the machine to itself, ended ``4 passed, 0 failed`` in 1,024 s
 (17.1 min).
+
+A rehearsal on a clean clone of 8b21aeb (release 1.2's record and the ECO route's ``DRT-1231`` change, which the
+checks through placement do not read), with an empty ``HOME`` and the machine to itself, ended
+``4 passed, 0 failed`` in 774 s (12.9 min).

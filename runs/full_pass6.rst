@@ -135,4 +135,4 @@ cause was not read (the ECO rounds moved 29 cells to a faster threshold). Skew i
 likely cause; it was not measured apart. Both keep the margins of the clock budgets.
 
 Not done in this pass: the clean-checkout run and ``signoff run --release`` that make it release 1.2, and the two
-further DRC draws on the release database.
+further DRC draws on the release database. They were made afterwards from de5a2b8 (``runs/release_1_2.rst``).

@@ -69,8 +69,8 @@ placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built
 trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
 the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
 10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
-check that applies. CI took 12.2 minutes in a rehearsal on this machine's fifteen cores, with the synthesis
-buffers removed before global placement (`runs/ci_time.rst`).
+check that applies. CI took 12.9 minutes in a rehearsal of 8b21aeb on this machine's fifteen cores, with the
+synthesis buffers removed before global placement (`runs/ci_time.rst`).
 
 Open:
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), came after
