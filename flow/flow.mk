@@ -33,7 +33,9 @@ TRUNK_SETTINGS := SPACED_TRUNK=$(SPACED_TRUNK) TRUNK_CROSS_NET=$(TRUNK_CROSS_NET
 
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) \
         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) $(TRUNK_SETTINGS) openroad -exit -no_init -threads $(NUM_CORES)
+# ECO_EDGE_NETS = 1 makes an ECO route destroy and route again the nets whose kept wire leaves a
+# pin at a gcell edge (eco_route.tcl). Release 1.2 was routed without it, so the base keeps it off.
+OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) $(TRUNK_SETTINGS) ECO_EDGE_NETS=0 openroad -exit -no_init -threads $(NUM_CORES)
 
 # CONTENT STAMPS
 # A stage runs again only when the hash of its inputs' content (and settings) differs from the

@@ -29,15 +29,17 @@ foreach net $trunk { dict set trunk_names [$net getName] 1 }
 # The detailed router works in windows bounded by gcell edges. A kept wire that leaves a pin of its
 # own net at a gcell edge, toward the side where the pin ends within one M2 pitch, brings the pin
 # into the window on that side without any of its access points, and the route stops with DRT-1231
-# (sixth full pass, first ECO round). Such nets are routed again.
+# (sixth full pass, first ECO round). With ECO_EDGE_NETS = 1 such nets are routed again. The base
+# flow leaves it at 0, which is how release 1.2 was routed.
+set edge_nets {}
+set edge_scan [expr {[info exists ::env(ECO_EDGE_NETS)] && $::env(ECO_EDGE_NETS)}]
 set grid [$block getGCellGrid]
 set edges_x {}
 foreach x [$grid getGridX] { dict set edges_x $x 1 }
 set edges_y {}
 foreach y [$grid getGridY] { dict set edges_y $y 1 }
 set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
-set edge_nets {}
-foreach net [$block getNets] {
+foreach net [expr {$edge_scan ? [$block getNets] : {}}] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $trunk_names [$net getName]]} continue
   set shapes {}
   foreach iterm [$net getITerms] {
@@ -86,7 +88,9 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO route: [dict size $edge_nets] nets with a kept wire that leaves a pin at a gcell edge"
+if {$edge_scan} {
+  puts "ECO route: [dict size $edge_nets] nets with a kept wire that leaves a pin at a gcell edge"
+}
 
 if {[llength $pins] || [dict size $edge_nets]} {
   set radius [expr {round($::env(ECO_RADIUS) * $dbu)}]
