@@ -307,6 +307,14 @@ are cleared by ``rst_n``. An access to an address that is not listed completes w
      - ``MISS_LINES``
      - RO, write clears
      - [31:0] looked-up lines that missed, wrapping
+   * - 0x018
+     - ``OUTPUT_STALLS``
+     - RO, write clears
+     - [31:0] cycles with ``ip_valid`` = 1 and ``ip_ready`` = 0, wrapping. Release 1.3 and later
+   * - 0x01C
+     - ``DESCRIPTOR_STALLS``
+     - RO, write clears
+     - [31:0] cycles with ``pu_valid`` = 1 and ``pu_ready`` = 0, wrapping. Release 1.3 and later
    * - 0x100 + 0x20 s
      - ``SLOT_Y_BASE``
      - RW
@@ -333,6 +341,12 @@ are cleared by ``rst_n``. An access to an address that is not listed completes w
      - [8:0] completed CTU rows; [16] generation; [31] ``UPDATED``, RO, set by any progress strobe or restart
        of the slot since ``rst_n``. A write always sets the generation, and sets the rows only while
        ``UPDATED`` is 0.
+
+The counters take their events through a register, so a count lags the ports by one cycle. A write to
+a counter sets it to the event registered in the cycle of the write, so a clear loses no event and counts none
+twice. ``OUTPUT_STALLS`` and ``DESCRIPTOR_STALLS`` came with release 1.3, which is functional ECO 1 on
+release 1.2. In release 1.2, an access to 0x018 or 0x01C completes with ``apb_pslverr`` and reads 0. In both
+releases every top-level offset from 0x020 to 0x0FC is unmapped.
 
 A progress write is how software restores slots after ``rst_n``. A strobe that arrives in the same cycle as the
 write, or before it, wins the count, and the write's count is ignored, so a restore never overwrites a newer
