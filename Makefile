@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include model/murphi/model.mk
+include eco/eco1/eco1.mk
 
 # FUNCTION
 TEST_CORES ?= $(shell nproc)
@@ -62,6 +63,38 @@ ci:
 
 clean:
 	rm -rf build/rfs build/signoff
+
+# SIGN-OFF
+# Every stage of release 1.2 and of ECO 1 from a clean checkout to the GDS and views, then the
+# sign-off command and the project's own checks on both. Release 1.2's sign-off runs beside the
+# ECO's stages, which need only its final database. Every part always runs; the target fails if
+# any fails, or if the checks' make file is missing.
+CHECKS_MK := $(DESIGN_ROOT)/scripts/checks.mk
+-include $(CHECKS_MK)
+SIGNOFF_STATUS := $(WORK_HOME)/status
+ECO1_CHECKS := FINAL_DB=$(ECO1_FINAL_ODB) CHECKS_OUT=$(ECO1_BUILD)/checks TREE_DB=$(ECO1_CLOCK_ODB) \
+               RESET_FILES=$(ECO1_BUILD)/reset_files.txt CHECK_DB=$(ECO1_REPAIR_ODB) CHECK_NETLIST=$(ECO1_SYNTH)
+
+.PHONY: signoff eco1-own-checks
+signoff: gds views
+	@test -f $(CHECKS_MK) || { echo "signoff: $(CHECKS_MK) is missing"; exit 1; }
+	@mkdir -p $(SIGNOFF_STATUS)
+	{ signoff run signoff/rfs.toml --record > $(SIGNOFF_STATUS)/rfs.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rfs; } & \
+	  $(MAKE) --no-print-directory eco1; echo $$? > $(SIGNOFF_STATUS)/eco1_build; wait
+	@tail -3 $(SIGNOFF_STATUS)/rfs.log
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_STATUS)/rfs_own_checks
+	signoff run signoff/rfs_eco1.toml --record; echo $$? > $(SIGNOFF_STATUS)/rfs_eco1
+	$(MAKE) --no-print-directory eco1-own-checks; echo $$? > $(SIGNOFF_STATUS)/rfs_eco1_own_checks
+	@failed=0; for part in rfs rfs_own_checks eco1_build rfs_eco1 rfs_eco1_own_checks; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 || { echo "signoff: $$part failed"; failed=1; }; \
+	done; exit $$failed
+
+# Own checks on the ECO's database. The floorplan check reads the routed database before fill, as it
+# reads the base's placed one, and the reset simulation the patched RTL.
+eco1-own-checks: eco1-src
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_BUILD)/design.json \
+	  > $(ECO1_BUILD)/reset_files.txt
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS)
 
 # FORMAL
 # The tight, unclamped and bit8 tasks must fail. They show on every run that

@@ -332,17 +332,8 @@ layout-routed: finish
 	$${PYTHON_EXE:-python3} $(DESIGN_ROOT)/scripts/layout_picture.py $(FINAL)/rfs.def \
 	  $(DESIGN_ROOT)/runs/layout_routed.png $(GDS_LEFS)
 
-# SIGN-OFF
-# Every stage from a clean checkout to the GDS and views, then the sign-off command and the
-# project's own checks. Both always run; the target fails if either fails, or if the checks'
-# make file is missing.
-CHECKS_MK := $(DESIGN_ROOT)/scripts/checks.mk
--include $(CHECKS_MK)
-
-.PHONY: signoff
-signoff: gds views
-	@test -f $(CHECKS_MK) || { echo "signoff: $(CHECKS_MK) is missing"; exit 1; }
-	cd $(DESIGN_ROOT) && signoff run signoff/rfs.toml --record; echo $$? > $(WORK_HOME)/signoff.status
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks; echo $$? > $(WORK_HOME)/own_checks.status
-	@test "$$(cat $(WORK_HOME)/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
-	@test "$$(cat $(WORK_HOME)/own_checks.status)" = 0 || { echo "signoff: own checks failed"; exit 1; }
+# LAYOUT PICTURE OF THE ROUTED DESIGN
+.PHONY: layout-routed
+layout-routed: finish
+	$${PYTHON_EXE:-python3} $(DESIGN_ROOT)/scripts/layout_picture.py $(FINAL)/rfs.def \
+	  $(DESIGN_ROOT)/runs/layout_routed.png $(GDS_LEFS)

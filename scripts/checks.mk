@@ -29,8 +29,11 @@ own-checks:
 scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift $(SCAN_DB) $(CHECKS_OUT)/scan_shift
 
+# RESET_FILES, a list of RTL files, replaces design.json's (the ECO's patched copy).
+RESET_FILES ?=
+
 reset-xcheck:
-	$(CHECKS_ROOT)/scripts/reset_xcheck $(CHECKS_OUT)/reset_xcheck
+	$(CHECKS_ROOT)/scripts/reset_xcheck $(CHECKS_OUT)/reset_xcheck $(RESET_FILES)
 
 rule-audit:
 	@mkdir -p $(CHECKS_OUT)
