@@ -331,9 +331,3 @@ views: gds views-sdc views-liberty views-abstract views-audit
 layout-routed: finish
 	$${PYTHON_EXE:-python3} $(DESIGN_ROOT)/scripts/layout_picture.py $(FINAL)/rfs.def \
 	  $(DESIGN_ROOT)/runs/layout_routed.png $(GDS_LEFS)
-
-# LAYOUT PICTURE OF THE ROUTED DESIGN
-.PHONY: layout-routed
-layout-routed: finish
-	$${PYTHON_EXE:-python3} $(DESIGN_ROOT)/scripts/layout_picture.py $(FINAL)/rfs.def \
-	  $(DESIGN_ROOT)/runs/layout_routed.png $(GDS_LEFS)
