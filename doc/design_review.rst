@@ -3,7 +3,8 @@ Logbook-RFS design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it, and
 then fixed. Rows 1 to 14 come from that review. Rows 15 to 19 come from a second reading of the fixed plan, and
-each of them held. Every fix is part of the Logbook-RFS plan and the Logbook-RFS interface as they now stand.
+each of them held. Rows 20 and 21 come from the review of functional ECO 1 (the stall counters), a reading of
+the requirements and the whole plan for faults of the ECO. Every fix is part of the Logbook-RFS plan and the Logbook-RFS interface as they now stand.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,24 @@ each of them held. Every fix is part of the Logbook-RFS plan and the Logbook-RFS
        and needs-fill in the entry, and later lookups go on.
      - Lookup-pipeline model. Bench run ``test=hazards``: about 90 missed lines waiting for progress, and a later
        unit of a finished picture that misses one line.
+   * - 20
+     - The 66 new flops (two 32-bit counters and their two event registers) are the load of five or six leaf
+       clusters at about twelve flops a leaf within the 60 ps slew limit. Hung on the leaves near the registers'
+       unit, they push those leaves over their slew budget and delay every existing sink on them. The plan had
+       left no leaf driver that the ECO could add, and a leaf driver upsized in place needs sites that placement
+       keeps.
+     - serious
+     - The ECO adds six leaf buffers of its own, each a copy of the nearest ungated leaf buffer and fed from that
+       buffer's net of the last trunk level, so that every sink keeps its depth. Each new trunk stub runs on M6
+       and M7, routed alone with the trunk's wires held, and the existing trunk wires are compared before and
+       after.
+     - ECO 1's clock stage (the clock budgets on placement estimates) and stub stage (trunk digest). On the
+       ECO's final database: the project's clock report at SS and FF in both modes, clock-pin slew at every
+       sink, and the rule audit.
+   * - 21
+     - Stitching the 66 new flops into the nearest one or two chains makes those the longest, lengthens every
+       pattern's shift by that many cycles and changes the chain lengths that integration relies on.
+     - minor
+     - The new flops are spread over the ``clk`` chains that pass within 40 um of them, one at a time to the
+       shortest, and the new lengths are stated in the integration notes.
+     - The scan shift check on the ECO's final database, whose report gives every chain's length.

@@ -25,7 +25,12 @@ while not layer.at_end():
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
-view.zoom_fit()
+# PICTURE_BOX, "x1 y1 x2 y2" in um, shows a part of the die instead of the whole.
+box = os.environ.get("PICTURE_BOX", "").split()
+if box:
+    view.zoom_box(db.DBox(*[float(value) for value in box]))
+else:
+    view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -7,7 +7,7 @@ ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_STAGES := $(ECO1_BUILD)/stages
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_PATCHES := $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/bench.patch
-ECO1_COPIED := $(DESIGN_ROOT)/design.json $(shell cd $(DESIGN_ROOT) && find rtl tb flow model tests -type f | sort)
+ECO1_COPIED := design.json $(shell cd $(DESIGN_ROOT) && find rtl tb flow model tests -type f | sort)
 
 # $(1): stage, $(2): input files, $(3): result, $(4): settings, $(5): command
 define eco1_stage
@@ -103,9 +103,11 @@ eco1-clock: eco1-place
 	    BUDGET_LEAVES=$(ECO1_REPORTS)/clock_leaves_$$corner.txt BUDGET_STRICT=1 SDC_FILE=$(firstword $(FLOW_SDC)) \
 	    $(ECO1_OPENROAD) $(FLOW_DIR)/scripts/clock_budget.tcl || exit 1; done)
 
+# The scan order reads clock arrivals on the base's extracted parasitics.
 eco1-scan: eco1-clock
-	$(call eco1_stage,scan,$(ECO1_CLOCK_ODB) $(ECO1_DIR)/scan.tcl,$(ECO1_SCAN_ODB),$(ECO1_SETTINGS),\
-	  INPUT=$(ECO1_CLOCK_ODB) OUTPUT=$(ECO1_SCAN_ODB) $(ECO1_OPENROAD) $(ECO1_DIR)/scan.tcl)
+	$(call eco1_stage,scan,$(ECO1_CLOCK_ODB) $(ECO1_DIR)/scan.tcl $(VIEWS)/rfs.spef $(FLOW_SDC),$(ECO1_SCAN_ODB),$(ECO1_SETTINGS),\
+	  INPUT=$(ECO1_CLOCK_ODB) OUTPUT=$(ECO1_SCAN_ODB) BASE_SPEF=$(VIEWS)/rfs.spef $(ECO1_ENV) \
+	    $(ECO1_OPENROAD) $(ECO1_DIR)/scan.tcl)
 
 eco1-stub: eco1-scan
 	$(call eco1_stage,stub,$(ECO1_SCAN_ODB) $(ECO1_DIR)/stub.tcl $(TRUNK_HOLD) $(FLOW_DIR)/scripts/clock_nets.tcl,$(ECO1_STUB_ODB),$(ECO1_SETTINGS),\
