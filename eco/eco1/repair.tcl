@@ -17,7 +17,7 @@ set released {}
 foreach inst [$block getInsts] {
   if {[odb::dbBoolProperty_find $inst eco1] ne "NULL"} { lappend new $inst } else { lappend released $inst }
 }
-set new_pins [get_pins -of_objects [get_cells [lmap inst $new {$inst getName}]]]
+set new_pins [get_pins -of_objects [get_cells eco1_logic_*]]
 
 proc misses {} {
   set setup [sta::worst_slack -max]
@@ -43,7 +43,7 @@ file delete -force $::env(OUTPUT)
 # SIZING
 set masters {}
 foreach inst $new { dict set masters [$inst getName] [[$inst getMaster] getName] }
-set_dont_touch [get_cells [lmap inst $released {$inst getName}]]
+foreach inst $released { $inst setDoNotTouch 1 }
 set trunk [trunk_nets {clk pclk}]
 foreach net $trunk { $net setSpecial }
 global_route -start_incremental
@@ -114,6 +114,7 @@ foreach inst $resized {
 }
 global_route -end_incremental
 foreach net $trunk { $net clearSpecial }
+foreach inst $released { $inst setDoNotTouch 0 }
 misses
 puts "eco1 repair: [dict size $changed] nets on resized cells to be routed again"
 write_db $::env(ECO_PLACED)
