@@ -39,8 +39,8 @@ layout-picture: place
 
 # CONTINUOUS INTEGRATION
 # The function checks read only the sources, so they run beside the flow to placement on the
-# cores that the flow's NUM_CORES leaves: release 1.2's, then ECO 1's on the patched copy. The two
-# placed-design checks then run side by side.
+# cores that the flow's NUM_CORES leaves: release 1.2's and ECO 1's on the patched copy, side by side.
+# The two placed-design checks then run side by side.
 # A target that cannot run because place failed counts as failed.
 CI_CORES ?= $(shell nproc)
 CI_TEST_CORES = $(shell echo $$(( $(CI_CORES) - $(NUM_CORES) > 2 ? $(CI_CORES) - $(NUM_CORES) : 2 )))
@@ -49,9 +49,10 @@ ci:
 	@mkdir -p build/ci; rm -f build/ci/*.status; \
 	passed=0; failed=0; \
 	count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
-	{ $(MAKE) --no-print-directory test TEST_CORES=$(CI_TEST_CORES) > build/ci/test.log 2>&1; echo $$? > build/ci/test.status; \
-	  $(MAKE) --no-print-directory eco1-test TEST_CORES=$(CI_TEST_CORES) > build/ci/test_eco1.log 2>&1; \
-	  echo $$? > build/ci/test_eco1.status; } & test_job=$$!; \
+	{ $(MAKE) --no-print-directory test TEST_CORES=$(CI_TEST_CORES) > build/ci/test.log 2>&1; echo $$? > build/ci/test.status; } & \
+	  test_job=$$!; \
+	{ $(MAKE) --no-print-directory eco1-test TEST_CORES=$(CI_TEST_CORES) > build/ci/test_eco1.log 2>&1; \
+	  echo $$? > build/ci/test_eco1.status; } & eco1_job=$$!; \
 	$(MAKE) --no-print-directory place; place_status=$$?; count place $$place_status; \
 	if [ $$place_status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory early EARLY_CORES=$(NUM_CORES) > build/ci/early.log 2>&1 & early_job=$$!; \
@@ -60,7 +61,7 @@ ci:
 	else \
 	  failed=$$((failed + 2)); echo "ci: early and check-floorplan not run, since place failed"; \
 	fi; \
-	wait $$test_job; cat build/ci/test.log build/ci/test_eco1.log; \
+	wait $$test_job $$eco1_job; cat build/ci/test.log build/ci/test_eco1.log; \
 	count test $$(cat build/ci/test.status 2>/dev/null || echo 1); \
 	count eco1-test $$(cat build/ci/test_eco1.status 2>/dev/null || echo 1); \
 	echo "$$passed passed, $$failed failed"; \
