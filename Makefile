@@ -95,12 +95,14 @@ signoff: gds views
 	  test "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 || { echo "signoff: $$part failed"; failed=1; }; \
 	done; exit $$failed
 
-# Own checks on the ECO's database. The floorplan check reads the routed database before fill, as it
-# reads the base's placed one, and the reset simulation the patched RTL.
+# Own checks on the ECO's database, and its clock budgets. The floorplan check reads the routed
+# database before fill, as it reads the base's placed one, and the reset simulation the patched RTL.
 eco1-own-checks: eco1-src
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_BUILD)/design.json \
 	  > $(ECO1_BUILD)/reset_files.txt
-	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS); checks=$$?; \
+	  $(MAKE) --no-print-directory eco1-clock-budgets; budgets=$$?; \
+	  [ $$checks -eq 0 ] && [ $$budgets -eq 0 ]
 
 # FORMAL
 # The tight, unclamped and bit8 tasks must fail. They show on every run that

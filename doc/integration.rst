@@ -211,6 +211,28 @@ Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on
 functional operation the SoC holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0, and every ``scan_out`` is
 then 0.
 
+ECO 1 put its 66 new flops into the seven ``clk`` chains that pass near the registers' unit, so the chain
+lengths differ between the two releases. A pattern shifts for the longest chain.
+
+.. list-table:: Chain lengths in flops
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.2
+     - Release 1.3
+   * - 0, 1
+     - 1,136 and 1,137
+     - 1,147 each
+   * - 2 to 6
+     - 1,137 each
+     - 1,146 each
+   * - 7 to 14
+     - 1,137 each
+     - 1,137 each
+   * - 15 (``pclk``)
+     - 80
+     - 80
+
 Two instances
 -------------
 

@@ -189,3 +189,18 @@ eco1-views: eco1-gds
 	  $(ECO1_VIEWS_ENV) READBACK=$(ECO1_READBACK) DESIGN_ROOT=$(DESIGN_ROOT) GDS=$(ECO1_FINAL)/rfs.gds \
 	    $${PYTHON_EXE:-python3} $(VIEWS_SCRIPTS)/views_readback.py)
 	@cat $(ECO1_VIEWS)/readback.rpt
+
+# CLOCK BUDGETS OF THE FINAL DATABASE
+# The plan's budgets (TT clock-pin slew 55 ps, SS skew 60 ps and insertion delay 320 ps), read with
+# the base's budget script on parasitics extracted from the ECO's final database; a miss fails.
+.PHONY: eco1-clock-budgets
+eco1-clock-budgets:
+	@mkdir -p $(ECO1_BUILD)/checks
+	INPUT=$(ECO1_FINAL_ODB) SPEF=$(ECO1_BUILD)/checks/budget.spef $(ECO1_OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl \
+	  > $(ECO1_BUILD)/checks/budget_extract.log 2>&1
+	@for corner in TT SS; do \
+	  BUDGET_CORNER=$$corner BUDGET_DB=$(ECO1_FINAL_ODB) BUDGET_SPEF=$(ECO1_BUILD)/checks/budget.spef \
+	    BUDGET_LEAVES=$(ECO1_BUILD)/checks/budget_leaves_$$corner.txt BUDGET_STRICT=1 SDC_FILE=$(firstword $(FLOW_SDC)) \
+	    $(ECO1_OPENROAD) $(FLOW_DIR)/scripts/clock_budget.tcl > $(ECO1_BUILD)/checks/budget_$$corner.log 2>&1; \
+	  status=$$?; grep '^clock budget' $(ECO1_BUILD)/checks/budget_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
