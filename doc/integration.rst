@@ -212,7 +212,9 @@ functional operation the SoC holds ``scan_en``, ``test_mode`` and ``scan_in`` at
 then 0.
 
 ECO 1 put its 66 new flops into the seven ``clk`` chains that pass near the registers' unit, so the chain
-lengths differ between the two releases. A pattern shifts for the longest chain.
+lengths differ between the two releases. A pattern shifts for the longest chain. Every scan flop inverts, so
+chains 2 to 6, which gained nine flops each, now shift out the true value where release 1.2 shifted out its
+inverse.
 
 .. list-table:: Chain lengths in flops
    :header-rows: 1
