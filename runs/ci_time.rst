@@ -210,3 +210,15 @@ do not read), with an empty ``HOME`` and the machine to itself, ended ``4 passed
 A rehearsal on a clean clone of 8b21aeb (release 1.2's record and the ECO route's ``DRT-1231`` change, which the
 checks through placement do not read), with an empty ``HOME`` and the machine to itself, ended
 ``4 passed, 0 failed`` in 774 s (12.9 min).
+
+CI now also runs ECO 1's function checks (``make eco1-test``: lock, design, bench, coverage and mutants of
+``signoff/rfs_eco1.toml`` on the patched copy). A rehearsal on a clean clone of 9db253c, with an empty ``HOME``,
+at ``nice -n 10`` beside release 1.3's clean-checkout run (the ECO's stages at eight threads and two DRC draws),
+ran the two sets one after the other and ended ``5 passed, 0 failed`` in 2,604 s (43.4 min): release 1.2's set
+took about 15 minutes and ECO 1's 28, its mutants alone 1,692 s. The two sets now run side by side beside the
+flow to placement. A rehearsal of that layout on a clean clone of 7593867, with an empty ``HOME``, at
+``nice -n 15`` beside release 1.3's ``signoff run --release`` and two DRC draws, ended ``5 passed, 0 failed``
+in 2,508 s (41.8 min): synthesis alone took 18 minutes there, release 1.2's function checks ended after 28
+minutes and ECO 1's after 42. On a loaded machine neither layout meets the 20-minute aim. The checks of both
+sets together are about twice those of one, which took 12.9 minutes with the machine to itself, and no
+rehearsal on a quiet machine was run, so the aim is not shown to hold.

@@ -206,10 +206,10 @@ run's later stages, each with its own output folder:
 
 .. code-block:: text
 
-   signoff run signoff/rfs_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc13_seedN   (N = 6 to 9)
+   signoff run signoff/rfs_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc13_seedN   (N = 6 to 11)
 
-Every draw ended ``PASS  drc  3 of 3 items passed`` (1,170 to 1,228 s), as did the default draw of the record
-run, and every marker lies in a stock class. The 19 rules hit across the five draws are the 19 that release
+Every draw ended ``PASS  drc  3 of 3 items passed`` (1,170 to 1,779 s), as did the default draw of the record
+run, and every marker lies in a stock class. The 19 rules hit across the seven draws are the 19 that release
 1.2's three draws hit.
 
 .. list-table::
@@ -233,29 +233,35 @@ run, and every marker lies in a stock class. The 19 rules hit across the five dr
    * - seed 9
      - 37,633
      - 18
+   * - seed 10
+     - 35,509
+     - 17
+   * - seed 11
+     - 35,044
+     - 19
 
 ``scripts/drc_windows.py`` reads the windows that each draw ran from the centres of its window clips (the median
 of the box centres of the clip's layers with a hundred shapes or more, on the die's grid of 24 by 16). Each draw
-reads 77 windows. The five draws of release 1.3 together read 232 of the 384 windows; release 1.2's three
+reads 77 windows. The seven draws of release 1.3 together read 272 of the 384 windows; release 1.2's three
 (seeds 4 and 5 and the default) read 179, not the 231 that was given as an upper bound before. The map below
-shows the windows read on release 1.3 (``#``), top row first. The remaining 152 windows have not been checked by
+shows the windows read on release 1.3 (``#``), top row first. The remaining 112 windows have not been checked by
 the deck, and where they cluster was not read against the floorplan.
 
 .. code-block:: text
 
-   #...#####.##.##.#.######
-   .#####.#....####.##..##.
+   #...#####.#####.########
+   .#####.####.####.##.###.
    .#########..##...#..####
-   ..#.#####...........###.
-   .#.##..#.#.......#..####
-   .###.#####.....#....#.#.
-   .####.####.##.#..##.##.#
-   .##.#..#.......#.#..####
-   .########...#........###
-   ##.##..#....#.......###.
-   ##..#####...#....#..##.#
+   ..#######.#.#.......####
+   .####.##.#..#....#..####
+   .###.#####.....#....#.##
+   #####.#######.##.#######
+   .####..#....#..#.#..####
+   ##########..#....#...###
+   #####.###...#.......####
+   ##..#####.#.#....#..####
    ##############..##.#####
-   ##.#.##########.###.##.#
-   #.#####.###.#####.#.###.
+   ##.###################.#
+   #.#########.###########.
    #############.###.#####.
-   #######..#..###.#####.#.
+   #######.###.#########.##

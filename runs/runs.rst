@@ -275,3 +275,39 @@ estimates.
      - 245.0 to 291.3 (own report, SS)
      - 46.3 (own report, SS)
      - release_1_2.rst
+   * - eco1-trial
+     - 78a98ee to 9db253c, a copy of release 1.2's final database outside the release build
+     - route and repair; sign-off stopped after ``lvs`` failed (373 new nets open)
+     - +10.0 (route's own extraction, new nets unrouted)
+     - 0
+     - +0.9 (route's own extraction, new nets unrouted)
+     - 0, trunk 0
+     - 0 router markers
+     - not read
+     - 299.2 at most (estimate, SS)
+     - 40.5 (estimate, SS)
+     - eco1.rst
+   * - release-1.2-rebuild (clean checkout)
+     - 78a98ee, clean clone, empty build folder, then 9db253c with no base input changed
+     - sign-off, SIGNOFF PASS (28 passed); record unchanged to the last digit
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +12.0 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; final database byte for byte release 1.2's
+     - 15,335
+     - 245.0 to 291.3 (own report, SS)
+     - 46.3 (own report, SS)
+     - eco1.rst
+   * - release-1.3 (ECO 1, clean checkout)
+     - 9db253c on the rebuilt release 1.2; record committed as b848019
+     - sign-off, SIGNOFF PASS (29 passed, frozen included); own clock budget missed (TT slew 56.6 ps)
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +3.4 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes in five draws
+     - 15,387
+     - 245.0 to 291.3 (own report, SS)
+     - 46.3 (own report, SS)
+     - eco1.rst

@@ -9,52 +9,69 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-`rfs` is **signed off by the sign-off command**, and its released database is release 1.2
-(`runs/release_1_2.rst`): `make signoff` run from a clean clone of de5a2b8 with an empty build folder, every
-stage to GDS and hand-off views. Its `signoff run signoff/rfs.toml --record` ended in
-**SIGNOFF PASS rfs: 28 passed** (`runs/signoff_release_1_2.txt`, figures in `runs/signoff.csv`, committed as
-8e9d76e), every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6.
-`signoff run --release` on the same build, with that record, ended in **SIGNOFF PASS rfs: 29 passed**, its
-record check comparing 22 figures with the record run's. The picture above is its routed layout
-(`make layout-routed`); the supply grid at the tag cluster is in `runs/grid_tag_cluster.svg`.
+Release 1.3 is functional ECO 1 on release 1.2: two registers, `OUTPUT_STALLS` (0x018) and
+`DESCRIPTOR_STALLS` (0x01C), added to release 1.2's routed database by scripted stages (`eco/eco1`,
+`runs/eco1.rst`), with release 1.2's cells, pins and outline kept. `make signoff` run in a clean clone with an
+empty build folder rebuilt release 1.2 and built the ECO. Its `signoff run signoff/rfs_eco1.toml --record`
+ended in **SIGNOFF PASS rfs_eco1: 29 passed**, with `frozen` passing (no cell moved or removed, 377 added), and
+the rebuilt base's `signoff run signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 28 passed** with the record's
+figures unchanged to the last digit. One of the project's own checks on the ECO misses the plan's budget:
+clock-pin slew at TT reads 56.6 ps on the new flops against the plan's 55 ps (sign-off's limit is 60 ps and
+passes). Release 1.3 is therefore **not yet signed off**, and **release 1.2 stays the signed-off release**
+(`runs/release_1_2.rst`), until the new leaf buffers are resized in place (see Open).
 
-Release 1.2 carries the fifth attempt at the trunk, under the flow setting `SPACED_TRUNK` (default 1), first
-signed off in the sixth full pass (`runs/full_pass6.rst`). Release 1.1, the fourth full pass, had 253.5 um of
-trunk wire below M6.
+Release 1.2, the base, is the final database of `make signoff` from a clean clone of de5a2b8: its
+`signoff run --record` ended in SIGNOFF PASS rfs (28 passed), `signoff run --release` in SIGNOFF PASS (29 passed),
+every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6. Main rebuilds it: the
+final database of the clean clone above is byte for byte release 1.2's (`runs/eco1.rst`).
+
+The picture above is release 1.3's routed layout; the supply grid at the tag cluster is in
+`runs/grid_tag_cluster.svg`.
 
 ## Targets and measured results
 
-Figures come from release 1.2's clean-checkout run at de5a2b8; "sign-off" is its run of
-`signoff run signoff/rfs.toml --record` (check lines in `runs/signoff_release_1_2.txt`, figures in
-`runs/signoff.csv`), "own" the project's checks in `make own-checks` on the same database.
+"Sign-off" is each release's `signoff run ... --record` in the clean-checkout run of release 1.3 (release 1.2's
+figures equal those of its own run at de5a2b8 to the last digit; check lines in `runs/signoff_release_1_3.txt`,
+figures in `runs/signoff.csv`), "own" the project's checks (`make own-checks`, `make eco1-own-checks`) on the
+same databases.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | sign-off, goals |
-| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | sign-off, goals |
-| Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 items pass | sign-off, bench and gatesim |
-| Line and branch coverage | 90% | 100%, 100% | sign-off, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | sign-off, mutants |
-| Cells | about 50,000 estimated, corrected to about 97,000 at `WINDOW_DEPTH` 24 after the first synthesis (ceiling 100,000) | 96,737 synthesized (89,909 without buffers and ties) | sign-off, size |
-| Outline | 235.98 x 158.76 um, at most 37,470 um2 | 235.98 x 158.76 um, 37,464 um2 | sign-off, placement and goals |
-| Final netlist against the RTL | proved | pass; 4 of 53,668 points rest on random runs | sign-off, rtl |
-| Setup, SS, func | met | +10.0 ps (TT +209.5, FF +292.9) | sign-off, slack |
-| Hold, func and shift, SS / FF | met | +24.7 / +12.0 ps in both modes | sign-off, slack |
-| Slew, capacitance, port buffers | Liberty's | met in both modes at every corner | sign-off, electrical |
-| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.0 to 291.3 ps | own clock report |
-| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 46.3 ps (sign-off's `clock_skew_ns`: 40.9 ps) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.9 ps | sign-off, clocks |
-| Port register skew | within 62.5 ps of the mean | 24.5 ps | sign-off, clocks |
-| SLVT share | at most 25% of instances | 10.86% (11,645 of 107,180 logic instances) | own SLVT check |
-| Utilization and aspect at start | 52%, 1.5:1 | 51.8%, 1.500:1 | own floorplan check |
-| Static IR drop | 3% per rail | 1.55% VDD (10.9 mV), 1.42% VSS (9.9 mV), at tag bank 1 | sign-off, ir |
-| DRC | no class beyond a stock block's | none in the 77 windows the deck ran; none in two further draws (seeds 4 and 5) | sign-off, drc; `runs/drc_seeds.rst` |
-| LVS (metal traced to cell pins) | clean | clean | sign-off, lvs |
-| Power grid | connected, fed from the M9 pins | pass | sign-off, grid |
-| Rule audit | zero | trunk wire below M6 0.00 um; padding and bands zero | own rule audit |
-| Scan shift through 16 chains | every chain | pass, 17,134 scan flops | own scan shift |
-| Four-state reset simulation | no control output unknown | pass | own four-state check |
-| Power on the workload, TT | reported | 103.3 mW, 75.5 mW of it in the SRAMs (estimate) | sign-off, power |
+| Target | Specification | Release 1.2 | Release 1.3 (ECO 1) | Source |
+|---|---|---|---|---|
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | 1000 | sign-off, goals |
+| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | 12 | sign-off, goals |
+| Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 | 16 of 16 and 24 of 24 | sign-off, bench and gatesim |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off, coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | 96.7%, 100% (the same survivor) | sign-off, mutants |
+| Cells (ceiling 100,000 synthesized) | about 97,000 at `WINDOW_DEPTH` 24 | 96,737 synthesized | 96,290 synthesized | sign-off, size |
+| Outline | 235.98 x 158.76 um, at most 37,470 um2 | 37,464 um2 | 37,464 um2, unchanged | sign-off, placement, frozen |
+| Final netlist against the RTL | proved | 4 of 53,668 points on random runs | 4 of 17,608 registers on random runs | sign-off, rtl |
+| Setup, SS, func | met | +10.0 ps (TT +209.5, FF +292.9) | +10.0 ps (TT +209.0, FF +292.8) | sign-off, slack |
+| Hold, func and shift, SS / FF | met | +24.7 / +12.0 ps | +8.3 / +3.4 ps | sign-off, slack |
+| Slew, capacitance, port buffers | Liberty's | met | met | sign-off, electrical |
+| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.0 to 291.3 ps | 245.0 to 291.3 ps | own clock report |
+| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 46.3 ps (sign-off 40.9) | 46.3 ps (sign-off 40.9) | own clock report; sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.9 ps | **56.6 ps, over the plan's budget** | sign-off, clocks |
+| Port register skew | within 62.5 ps of the mean | 24.5 ps | 24.3 ps | sign-off, clocks |
+| SLVT share | at most 25% of instances | 10.86% | 10.83% (11,645 of 107,557) | own SLVT check |
+| Static IR drop | 3% per rail | 1.55% VDD, 1.42% VSS | 1.55% VDD, 1.42% VSS | sign-off, ir |
+| DRC | no class beyond a stock block's | none | none in the default draw and six more (`runs/drc_seeds.rst`) | sign-off, drc |
+| LVS (metal traced to cell pins) | clean | clean | clean | sign-off, lvs |
+| Rule audit | zero | 0.00 um below M6 | 0.00 um below M6 | own rule audit |
+| Scan shift through 16 chains | every chain | pass, 17,134 scan flops | pass, 17,200 scan flops, chains of up to 1,147 | own scan shift |
+| Four-state reset simulation | no control output unknown | pass | pass (patched RTL) | own four-state check |
+| Power on the workload, TT | reported | 103.3 mW (75.5 in SRAMs, estimate) | 103.3 mW | sign-off, power |
+
+ECO 1's own targets (`signoff/rfs_eco1.toml`, each derived there) and the frozen comparison with release 1.2's
+final database:
+
+| Figure | Goal | Release 1.3 |
+|---|---|---|
+| `cells_moved` | 0 | 0 |
+| `cells_removed` | 0 | 0 |
+| `cells_added` | at most 400 (estimate 377) | 377 (66 registers, 305 gates, 6 leaf buffers) |
+| `cells_resized` | recorded | 0 (the repair stage resized four new cells, which count as added) |
+| `nets_rerouted` | recorded | 1,005 |
+| Frozen ports, pins, pin order, outline, placement | no change | 0 changes each |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
 
@@ -69,13 +86,23 @@ placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built
 trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
 the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
 10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
-check that applies. CI took 12.9 minutes in a rehearsal of 8b21aeb on this machine's fifteen cores, with the
-synthesis buffers removed before global placement (`runs/ci_time.rst`).
+check that applies. Functional ECO 1 is closed as far as its stages, its sign-off run (SIGNOFF PASS with
+`frozen` passing) and every own check but one: the RTL and bench patches, the specification's rows, the
+patched synthesis, the scripted layout stages on the base's final database, `signoff/rfs_eco1.toml` and the
+review table's rows 20 and 21. CI runs the function checks of both configurations (`runs/ci_time.rst`).
 
 Open:
-- The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), came after
-  release 1.2's commit. It was tried on the first ECO round of the sixth pass only, and no full pass has used
-  it. Release 1.2's own run met no `DRT-1231`.
+- Release 1.3's clock-pin slew at TT is 56.6 ps on the 12 flops of the new leaf `clock_leaf_eco1_1`, over the
+  plan's 55 ps budget (sign-off's limit, 60 ps, passes). The fix, resizing the six new leaf buffers in place in
+  the repair stage, was not run. Until it is, release 1.3 is not signed off and release 1.2 stays the release
+  (`signoff/pending`, `runs/eco1.rst`).
+- Release 1.3's hold at FF is +3.4 ps, on a new scan hop, against release 1.2's +12.0 ps; the ECO's repair only
+  resizes, so it cannot add the margin that the base's hold buffers gave.
+- CI with ECO 1's function checks passed in rehearsals of 43 and 42 minutes, both beside the release run on a
+  loaded machine (`runs/ci_time.rst`). No rehearsal ran on a quiet machine, so the 20-minute aim is not shown to
+  hold with both sets of checks.
+- The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
+  `ECO_EDGE_NETS`, which the base leaves off and ECO 1's routes turn on; no `DRT-1231` came up in ECO 1.
 - `make trunk-spacing` fails on release 1.2's tree stage on three crowded leaves whose pin windows meet. The
   trunk pass and its repairs leave no wire below M6 there, so the check stays outside the own checks.
 - Release 1.2's skew and insertion delay at SS are 4.1 ps above release 1.1's, and its power is 0.18 mW higher,
@@ -96,6 +123,20 @@ Open:
 - Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's
   random runs, not on a proof (`runs/equivalence.rst`).
 
+## Release 1.3
+
+Release 1.3 is functional ECO 1 on release 1.2 (`runs/eco1.rst`): `OUTPUT_STALLS` and `DESCRIPTOR_STALLS`
+(`doc/interface.rst`), added as 377 cells (66 registers, 305 gates, six leaf buffers fed from the last trunk
+level, with stubs on M6 and M7) by the stages of `make eco1` on a copy of release 1.2's final database. `make
+signoff` ran in a clean clone with an empty build folder, made at 78a98ee for the base's stages and brought
+forward to 9db253c for the ECO's, which changed no input of a base stage. Its `signoff run signoff/rfs_eco1.toml
+--record` ended in SIGNOFF PASS rfs_eco1 (29 passed), with `frozen` passing, and the record was committed as
+b848019 on top of 9db253c. `signoff run signoff/rfs_eco1.toml --release` on the same build, with that record, ended in SIGNOFF PASS (30 passed, its record check comparing 22 figures). The own checks on the ECO's database pass (scan shift through the 16
+chains, now of up to 1,147 flops, four-state reset on the patched RTL, rule audit at zero, clock report, SLVT
+share, floorplan check) except the plan's clock-pin slew budget at TT, which the clock budgets' check reads at
+56.6 ps against 55 ps. Release 1.3 is therefore not signed off. Known limits beside that: hold at FF of +3.4 ps,
+DRC on 272 of 384 windows across seven draws, and the SRAM figures that rest on typical-only abstracts.
+
 ## Release 1.2
 
 Release 1.2 is the final database of `make signoff` run from a clean clone of de5a2b8 with an empty build
@@ -107,8 +148,8 @@ only stock classes (`runs/drc_seeds.rst`).
 Figures worse than release 1.1's, each with its cause in the record: hold at FF 0.014 ps lower (both end at the
 hold repair's 12 ps margin), power 0.18 mW higher (tree buffers and dummy loads of the spaced tree), SLVT share
 0.05 points higher (threshold swaps of the setup repairs and 226 fewer instances), skew and insertion delay at SS
-4.1 ps higher, and wire 1.2% longer. Known limits: SRAM figures that rest on typical-only abstracts, DRC on at most
-231 of 384 windows across three draws, three crowded leaves in the tree stage's spacing check, and an abstract that
+4.1 ps higher, and wire 1.2% longer. Known limits: SRAM figures that rest on typical-only abstracts, DRC on 179
+of 384 windows across three draws (counted since by `scripts/drc_windows.py`), three crowded leaves in the tree stage's spacing check, and an abstract that
 no SoC run has used yet. The views are built by `make views` and are not committed.
 
 ## Release 1.1
@@ -136,16 +177,18 @@ no SoC run has used yet. The views are built by `make views` and are not committ
 
 The RTL is frozen at commit fed2226, the last commit that changed `rtl/`. From freeze on, CI measures coverage
 with the bench, and an RTL change needs a reason from a report, a review row or a failing test, written in its
-commit message and in runs/.
+commit message and in runs/. ECO 1's change to the RTL is a patch (`eco/eco1/rtl.patch`) applied to a copy, so
+`rtl/` stays as released.
 
 ## Running
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys with
 slang, Verilator, Icarus Verilog, and rumur for `make model`.
 
-The test command, which CI runs:
+The test commands, which CI runs (`make test` and `make eco1-test`; the second needs `make eco1-src`):
 
     signoff run signoff/rfs.toml --only lock,design,bench,coverage,mutants
+    signoff run signoff/rfs_eco1.toml --only lock,design,bench,coverage,mutants
 
 Other targets:
 
@@ -156,7 +199,10 @@ Other targets:
 | `make check-floorplan` | utilization, aspect, macro keep-outs and orientation, pin sides, chains, layers, bands |
 | `make model` | the two Murphi models with rumur |
 | `make prove` | the splitter row-sum proof and its three runs that must fail, with SymbiYosys (outside CI) |
-| `make signoff` | every stage to GDS and views, then `signoff run --record` and the own checks (about three hours on eight threads) |
+| `make signoff` | release 1.2's and ECO 1's stages to GDS and views, then `signoff run --record` of both configurations and the own checks on both (about five and a half hours on eight threads) |
+| `make eco1` | ECO 1's stages from the base's final database: logic, add, place, clock, scan, stub, route, repair, finish, GDS and views |
+| `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis with the base's settings |
+| `make eco1-own-checks` | the own checks and the plan's clock budgets (`make eco1-clock-budgets`) on ECO 1's database |
 | `make views` | the hand-off views from the final database, each read back (`runs/views.rst`) |
 | `make layout-routed` | the routed layout picture |
 | `make own-checks` | scan shift, four-state reset, rule audit, clock report, SLVT share and floorplan check on the final database |
