@@ -124,13 +124,16 @@ eco1-route: eco1-stub
 	  AUDIT_DB=$(ECO1_ROUTE_ODB) AUDIT_REPORT=$(ECO1_REPORTS)/route_audit.rpt $(ECO1_OPENROAD) $(AUDIT_SCRIPT) && \
 	  grep -E '^(PASS|FAIL)' $(ECO1_REPORTS)/route_audit.rpt)
 
-# Timing is read on parasitics extracted from the routed database. Misses on paths through new
-# cells are repaired by sizing new cells in place, and their nets routed again.
+# Timing is read on parasitics extracted from the routed database. The new leaf buffers are sized
+# first, at TT alone, for the plan's clock-pin slew budget. Misses on paths through new cells are
+# repaired by sizing new cells in place, and the nets of every resized cell are routed again.
 eco1-repair: eco1-route
-	$(call eco1_stage,repair,$(ECO1_ROUTE_ODB) $(ECO1_DIR)/repair.tcl $(ECO_SCRIPTS),$(ECO1_REPAIR_ODB),$(ECO1_SETTINGS),\
+	$(call eco1_stage,repair,$(ECO1_ROUTE_ODB) $(ECO1_DIR)/repair.tcl $(ECO1_DIR)/leaf_size.tcl $(ECO_SCRIPTS),$(ECO1_REPAIR_ODB),$(ECO1_SETTINGS),\
 	  INPUT=$(ECO1_ROUTE_ODB) SPEF=$(ECO1_REPORTS)/repair_start.spef $(ECO1_OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && \
+	  INPUT=$(ECO1_ROUTE_ODB) SPEF=$(ECO1_REPORTS)/repair_start.spef LEAF_SIZES=$(ECO1_REPORTS)/leaf_sizes.txt \
+	    $(ECO1_ENV) $(ECO1_OPENROAD) $(ECO1_DIR)/leaf_size.tcl && \
 	  INPUT=$(ECO1_ROUTE_ODB) SPEF=$(ECO1_REPORTS)/repair_start.spef ECO_PLACED=$(ECO1_STAGES)/7_repair_placed.odb \
-	    OUTPUT=$(ECO1_REPAIR_ODB) $(ECO1_ENV) $(ECO1_OPENROAD) $(ECO1_DIR)/repair.tcl && \
+	    LEAF_SIZES=$(ECO1_REPORTS)/leaf_sizes.txt OUTPUT=$(ECO1_REPAIR_ODB) $(ECO1_ENV) $(ECO1_OPENROAD) $(ECO1_DIR)/repair.tcl && \
 	  { test -f $(ECO1_REPAIR_ODB) || ECO_ROUND=1_repair ECO_PLACED=$(ECO1_STAGES)/7_repair_placed.odb \
 	    ECO_PINS=$(ECO1_REPORTS)/repair_pins.txt OUTPUT=$(ECO1_REPAIR_ODB) $(ECO1_ENV) \
 	    $(FLOW_DIR)/scripts/eco_route.sh $(ECO1_OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl; })

@@ -1,7 +1,9 @@
 # TIMING REPAIR ON THE NEW CELLS
 # Read on parasitics extracted from the routed database. Released cells are untouchable; new cells
-# may only change size in place, so repair runs without buffering, pin swaps or cloning. A database
-# with nothing to repair is copied.
+# may only change size in place, so repair runs without buffering, pin swaps or cloning. The new
+# leaf buffers first take the sizes that leaf_size.tcl chose at TT (LEAF_SIZES); they keep their
+# origin, stay locked through legalization and are left alone by repair. A database with nothing to
+# repair and no leaf to resize is copied.
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -18,6 +20,26 @@ foreach inst [$block getInsts] {
   if {[odb::dbBoolProperty_find $inst eco1] ne "NULL"} { lappend new $inst } else { lappend released $inst }
 }
 set new_pins [get_pins -of_objects [get_cells eco1_logic_*]]
+set masters {}
+foreach inst $new { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# LEAF BUFFER SIZES
+set leaves {}
+set file [open $::env(LEAF_SIZES)]
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name size
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $size]
+  if {$inst eq "NULL" || $master eq "NULL" || $inst ni $new} { error "leaf sizes: no new buffer $name or master $size" }
+  lappend leaves $inst
+  dict set leaf_origins $name [$inst getLocation]
+  if {[[$inst getMaster] getName] eq $size} continue
+  puts "eco1 repair: $name [[$inst getMaster] getName] -> $size (clock-pin slew at TT)"
+  $inst swapMaster $master
+  if {[$inst getLocation] ne [dict get $leaf_origins $name]} { error "$name moved on resizing" }
+}
+close $file
 
 proc misses {} {
   set setup [sta::worst_slack -max]
@@ -33,7 +55,8 @@ report_checks -path_delay min -through $new_pins -format end -group_path_count 5
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_check_types -max_slew -max_capacitance -violators
-if {![misses]} {
+set leaves_resized [lmap inst $leaves {expr {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ? $inst : [continue]}}]
+if {![misses] && $leaves_resized eq ""} {
   puts "eco1 repair: nothing to repair"
   file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
@@ -41,9 +64,7 @@ if {![misses]} {
 file delete -force $::env(OUTPUT)
 
 # SIZING
-set masters {}
-foreach inst $new { dict set masters [$inst getName] [[$inst getMaster] getName] }
-foreach inst $released { $inst setDoNotTouch 1 }
+foreach inst [concat $released $leaves] { $inst setDoNotTouch 1 }
 set trunk [trunk_nets {clk pclk}]
 foreach net $trunk { $net setSpecial }
 global_route -start_incremental
@@ -66,6 +87,7 @@ proc stronger {master} {
 for {set round 1} {$round <= 4} {incr round} {
   set sized 0
   foreach inst $new {
+    if {$inst in $leaves} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set worst 0.0
@@ -95,7 +117,7 @@ puts "eco1 repair: [llength $resized] new cells resized"
 # Only resized cells may move; their nets lose their wires and are routed again by eco_route.tcl.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || $inst in $resized} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ($inst in $resized && $inst ni $leaves)} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -114,7 +136,10 @@ foreach inst $resized {
 }
 global_route -end_incremental
 foreach net $trunk { $net clearSpecial }
-foreach inst $released { $inst setDoNotTouch 0 }
+foreach inst [concat $released $leaves] { $inst setDoNotTouch 0 }
+foreach inst $leaves {
+  if {[$inst getLocation] ne [dict get $leaf_origins [$inst getName]]} { error "[$inst getName] moved in legalization" }
+}
 misses
 puts "eco1 repair: [dict size $changed] nets on resized cells to be routed again"
 write_db $::env(ECO_PLACED)
