@@ -31,11 +31,11 @@ rfs_eco1,core_area_um2,35777.6
 rfs_eco1,die_area_um2,37464.2
 rfs_eco1,excepted_endpoints,58662
 rfs_eco1,exceptions,18
-rfs_eco1,hold_slack_ns,0.003416
+rfs_eco1,hold_slack_ns,0.005701
 rfs_eco1,max_delays_ns,11.25
 rfs_eco1,period_ns,1.25
-rfs_eco1,power_mw,103.333
+rfs_eco1,power_mw,103.334
 rfs_eco1,setup_slack_ns,0.009993
 rfs_eco1,synth_cells,96290
 rfs_eco1,timed_endpoints,95918
-rfs_eco1,wire_length_um,763260
+rfs_eco1,wire_length_um,763266
