@@ -158,10 +158,12 @@ the requirements and the whole plan for faults of the ECO. Every fix is part of 
      - The ECO adds six leaf buffers of its own, each a copy of the nearest ungated leaf buffer and fed from that
        buffer's net of the last trunk level, so that every sink keeps its depth. Each new trunk stub runs on M6
        and M7, routed alone with the trunk's wires held, and the existing trunk wires are compared before and
-       after.
-     - ECO 1's clock stage (the clock budgets on placement estimates) and stub stage (trunk digest). On the
-       ECO's final database: the project's clock report at SS and FF in both modes, clock-pin slew at every
-       sink, and the rule audit.
+       after. The repair stage sizes a new leaf buffer up in place, into free sites only and with the same input
+       pin, where its clock-pin slew at TT comes within 10% of the plan's 55 ps budget on extracted parasitics.
+     - ECO 1's clock stage (the clock budgets on placement estimates), stub stage (trunk digest) and repair stage
+       (leaf sizes at TT). On the ECO's final database: the project's clock report at SS and FF in both modes,
+       the plan's clock budgets (``make eco1-clock-budgets``), sign-off's clock-pin slew at every sink, and the
+       rule audit.
    * - 21
      - Stitching the 66 new flops into the nearest one or two chains makes those the longest, lengthens every
        pattern's shift by that many cycles and changes the chain lengths that integration relies on.

@@ -222,3 +222,9 @@ in 2,508 s (41.8 min): synthesis alone took 18 minutes there, release 1.2's func
 minutes and ECO 1's after 42. On a loaded machine neither layout meets the 20-minute aim. The checks of both
 sets together are about twice those of one, which took 12.9 minutes with the machine to itself, and no
 rehearsal on a quiet machine was run, so the aim is not shown to hold.
+
+CI on the host for 700356c (both sets side by side beside the flow to placement, as above) passed in 1,598 s
+(26.6 minutes), over the 20-minute aim. Its log was not kept, so where that time went was not read; in the loaded
+rehearsal of 7593867 above, each set's longest chain was its mutants check (the command's mutation of the
+design, then the build and runs of the mutated bench: 1,679 s for release 1.2's set and 2,503 s for ECO 1's),
+and no quiet rehearsal with both sets has been run. The aim stays open.

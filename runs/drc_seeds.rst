@@ -198,11 +198,12 @@ Every rule is one of those that release 1.1's draws hit. Release 1.1's default d
 rules. The counts differ by rule between the two databases and between draws, and the cause of each difference
 was not read. The three draws of release 1.2 together cover at most 231 of the 384 windows.
 
-Release 1.3
------------
+Release 1.3, first build
+------------------------
 
-Further draws ran on release 1.3's final database, in the build folder of its clean-checkout run, beside that
-run's later stages, each with its own output folder:
+Further draws ran on the final database of release 1.3's first build (``runs/eco1.rst``), which was not
+released, in the build folder of its clean-checkout run, beside that run's later stages, each with its own
+output folder:
 
 .. code-block:: text
 
@@ -242,10 +243,10 @@ run, and every marker lies in a stock class. The 19 rules hit across the seven d
 
 ``scripts/drc_windows.py`` reads the windows that each draw ran from the centres of its window clips (the median
 of the box centres of the clip's layers with a hundred shapes or more, on the die's grid of 24 by 16). Each draw
-reads 77 windows. The seven draws of release 1.3 together read 272 of the 384 windows; release 1.2's three
+reads 77 windows. The seven draws of that build together read 272 of the 384 windows; release 1.2's three
 (seeds 4 and 5 and the default) read 179, not the 231 that was given as an upper bound before. The map below
-shows the windows read on release 1.3 (``#``), top row first. The remaining 112 windows have not been checked by
-the deck, and where they cluster was not read against the floorplan.
+shows the windows read on that build (``#``), top row first. The remaining 112 windows were not checked by the
+deck on it; the next section reads where they lie against the floorplan.
 
 .. code-block:: text
 
@@ -265,3 +266,75 @@ the deck, and where they cluster was not read against the floorplan.
    #.#########.###########.
    #############.###.#####.
    #######.###.#########.##
+
+Release 1.3
+-----------
+
+The released database of release 1.3 (the second build, with the leaf buffers sized at TT) got eleven further
+draws in its release build, beside that build's sign-off runs, each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/rfs_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc13b_seedN   (N = 12 to 22)
+
+Every draw ended ``PASS  drc  3 of 3 items passed`` (1,166 to 1,514 s), as did the default draw of the record run
+and of the release run, which read the same 77 windows. Every marker lies in a stock class: 32,817 to 36,648
+stock markers a draw in 17 to 19 rules, and the 19 rules hit across the draws are the 19 that the first build's
+draws hit.
+
+``scripts/drc_windows.py`` now also reads where the windows lie against the floorplan: given the final DEF and
+the SRAMs' LEFs (``--def``), it lays the macros' outlines over the grid and counts the windows by how much of
+them an SRAM covers. It stops with ``FAIL drc_windows: no block macro with a size in the LEFs`` when given a
+standard-cell LEF in place of the SRAMs', which was run once to see it fail.
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py --def build/eco1/final/rfs.def fakeram_32x46.lef fakeram_256x64.lef \
+       build/signoff/rfs_eco1 build/signoff/release_eco1 build/signoff/drc13b_seed12 ... drc13b_seed22
+
+The twelve distinct draws (the record and release runs read the same windows) read 317 of the 384 windows. In the map, top row first, ``#`` is a window read and ``.`` one
+not read; ``M`` and ``m`` mark windows that an SRAM covers by more than half (unread and read), ``P`` and ``p``
+windows that one covers in part:
+
+.. code-block:: text
+
+   ########################
+   ##########ppppppPppp####
+   ##########mMpMMpMpMM.###
+   ##########mMpMMpMPMM####
+   ##########MMpMMpMpMM####
+   ##########mMpMMpMpMM####
+   #####Pp###ppppppPppP####
+   #####mM###MMpmMpMpMM####
+   #####mm###MMPMMpMpMM####
+   ##########MMPMMpMpMM####
+   ##########MMPmMPMPMM####
+   ##########pppPpppppp####
+   ########################
+   ########################
+   ################.#######
+   .####################.##
+
+.. list-table:: Windows read on release 1.3, by SRAM cover
+   :header-rows: 1
+
+   * - Windows
+     - Read
+     - Not read
+   * - no SRAM
+     - 264
+     - 4
+   * - part SRAM
+     - 45
+     - 11
+   * - more than half SRAM
+     - 8
+     - 52
+
+The draws seldom take a window that an SRAM covers by more than half: 8 of 60 were read in twelve draws, where
+the windows without an SRAM were read at 264 of 268. The same held on the first build (5 of 60 read in seven
+draws). How the command picks its windows was not read. Over an SRAM the GDS holds only the block's own routing
+and supply straps, since the fakeram macros have no layout; those windows are what remains unread, and further
+draws would reach them slowly at this rate. Four windows without an SRAM and eleven in part covered have not been
+read either. The first build's draws are not counted here, since its database differs from the release's in
+three leaf buffers, nine filler cells and the wires of 439 nets.

@@ -42,8 +42,9 @@ Stages
      - ``route.tcl``, base ``eco_route.sh``
      - routes the nets on new cells with the trunk held; ends on the rule audit
    * - repair
-     - ``repair.tcl``
-     - on extracted parasitics, sizes new cells only, and routes their nets again
+     - ``leaf_size.tcl``, ``repair.tcl``
+     - on parasitics extracted from the routed database: sizes the new leaf buffers at TT for the plan's
+       clock-pin slew budget, then sizes new logic cells only, and routes the nets of every resized cell again
    * - finish, gds, views
      - base ``finish.tcl``, KLayout, base view scripts
      - fill, final database, netlist, SPEF, GDS and every hand-off view with its read-back
@@ -93,8 +94,8 @@ below was read from the tools' reports and fixed in the script before the releas
   escaped names of generate blocks (``STA-0349 instance ... not found``) and ran for minutes. It now sets the
   database's do-not-touch flag on every released cell.
 
-Release run
------------
+First release build
+-------------------
 
 ``make signoff`` ran in a clean clone with an empty build folder. The clone was made at 78a98ee and ran
 ``make views`` there, which built release 1.2 as above. It was then brought forward to 9db253c, which changes
@@ -128,80 +129,189 @@ violations after its first pass to 0 in its ninth, and the route of the 12 nets 
 also in nine passes. Which nets besides the new ones the router took up to clear them was not read; sign-off's
 ``nets_rerouted`` counts every net whose wire changed.
 
-Sign-off
-~~~~~~~~
+Sign-off of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/rfs_eco1.toml --record`` ended in ``SIGNOFF PASS rfs_eco1: 29 passed; not applicable:
-antenna, rebuilt, levels, faults, record`` (check lines in ``runs/signoff_release_1_3.txt``). ``frozen`` compared
-the final database with release 1.2's and found 0 changes in ports, pins, pin order, outline and placement. Its
+``signoff run signoff/rfs_eco1.toml --record`` ended in ``SIGNOFF PASS rfs_eco1: 29 passed``, with ``frozen``
+finding 0 changes in ports, pins, pin order, outline and placement against release 1.2's final database. Its
 record was committed as b848019, and ``signoff run signoff/rfs_eco1.toml --release`` on the same build ended in
-``SIGNOFF PASS rfs_eco1: 30 passed``, its record check comparing 22 figures.
+``SIGNOFF PASS rfs_eco1: 30 passed``. The clock budgets' check (``make eco1-clock-budgets``), added to the own
+checks after that run had read the Makefile and run by hand on the same build, read clock-pin slew at TT of
+56.6 ps on the 12 flops of ``clock_leaf_eco1_1`` (``clock budget: clock-pin slew 56.6 ps at most ... 12 over 55
+ps``), over the plan's 55 ps budget, as sign-off's clocks check did (56.57 ps, within its 60 ps). The clock stage
+had read 49.8 ps on placement estimates. So the first build was not released.
 
-.. list-table:: Release 1.2 and release 1.3, both from the same clean-checkout run
+Leaf buffers sized at TT
+------------------------
+
+Cause. The six new leaf buffers are BUFx2, copies of their released neighbours, and their registers lie further
+apart than most released leaves' do, since the place stage puts them near the logic that they read. The 3,327
+released ``clk`` leaves read 5.5 to 39.9 ps of clock-pin slew at TT (median 23.3) on the first build's own
+extraction. Read at TT on the first build's sign-off parasitics, the new leaves gave 47.5, 56.6, 27.1, 52.1, 47.6 and 51.4 ps (``clock_leaf_eco1_0`` to ``_5``). The worst hold path of the
+build, 3.4 ps at FF, also ended on a flop of ``clock_leaf_eco1_1``: a released flop on an early gated leaf
+(129.4 ps) launching into the new flop, whose slow leaf put its clock at 165.7 ps.
+
+Trial. A TT session and an FF session on the first build's final database, with sign-off's parasitics and the
+shift mode's constraints, swapped the six leaves in memory to BUFx3 and to BUFx4 and read the leaves' sinks again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Worst clock-pin slew at TT (ps)
+     - Arrival of ``clock_leaf_eco1_1``'s sinks at TT (ps)
+     - Worst hold into a new flop at FF, change (ps)
+     - Worst hold out of a new flop at FF, change (ps)
+   * - BUFx2 (first build)
+     - 56.6
+     - 210.2
+     - 0
+     - 0
+   * - BUFx3
+     - 39.9
+     - 201.9
+     - +7.2
+     - +0.2
+   * - BUFx4
+     - 33.3
+     - 206.1
+     - +2.4
+     - -0.9
+
+BUFx4 loads the trunk more and arrives later than BUFx3. The trial's absolute hold figures did not match
+sign-off's (11.4 ps against 3.4 on the same path), and why was not read; only the changes between sizes were used.
+
+Change (cc1d31c). The repair stage first runs ``leaf_size.tcl`` in a session of its own with only the TT
+libraries loaded, on the parasitics extracted from the routed database. A new leaf whose worst clock-pin slew is
+within 10% of the 55 ps budget (over 49.5 ps, the same 10% that the stage already keeps to the library's slew
+limit for logic) takes the next of BUFx3, BUFx4 and BUFx5, which have BUFx2's input pin shapes exactly (the
+script stops if they differ), so that the trunk stub's via stack still lands on it. The buffer keeps its origin
+and orientation and grows to the right only into free sites that keep two sites from the reserved M7 bands and
+1 um from the other cells of its trunk net. ``repair.tcl`` swaps the listed sizes, holds the leaves with the
+do-not-touch flag through timing repair and locked through legalization (and stops if one moved), and routes
+their output nets again with the nets of the other resized cells. The trunk nets stay special, so their wires
+are not touched.
+
+Second release build
+~~~~~~~~~~~~~~~~~~~~
+
+The release build's clone was brought forward from 9db253c to cc1d31c, which changes only the repair stage's
+inputs, and ``make signoff`` ran again at eight threads. Every base stage and the ECO's stages through route
+printed ``inputs unchanged``; repair, finish, GDS and views ran.
+
+.. code-block:: text
+
+   eco1 leaf: clock_leaf_eco1_0 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_L, clock-pin slew at TT 47.5 -> 47.5 ps
+   eco1 leaf: clock_leaf_eco1_1 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, clock-pin slew at TT 56.3 -> 39.7 ps
+   eco1 leaf: clock_leaf_eco1_2 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_L, clock-pin slew at TT 26.9 -> 26.9 ps
+   eco1 leaf: clock_leaf_eco1_3 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, clock-pin slew at TT 50.8 -> 36.5 ps
+   eco1 leaf: clock_leaf_eco1_4 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_L, clock-pin slew at TT 47.0 -> 47.0 ps
+   eco1 leaf: clock_leaf_eco1_5 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, clock-pin slew at TT 51.4 -> 36.0 ps
+   eco1 repair: 7 new cells resized
+   setup 10.0 ps, hold 18.0 ps (slow) 5.7 ps (fast), slew violations 0
+   eco1 repair: 15 nets on resized cells to be routed again
+   trunk wires unchanged by the ECO route
+
+The route of the 15 nets went from 756 violations after its first pass to 0. Against the first build's final
+database, ``scripts/database_digest.tcl`` lists three instances with a new master (the three leaves, at the same
+place and orientation), nine filler cells changed, and 439 nets with other wires: 203 nets of the ECO and 236
+released nets that the router took up to clear its violations. The supply nets' wires are unchanged.
+
+``make signoff`` ended with both configurations passing and every own check of both passing:
+
+- ``signoff run signoff/rfs.toml --record``: ``SIGNOFF PASS rfs: 28 passed``, ``runs/signoff.csv`` unchanged for
+  release 1.2.
+- ``signoff run signoff/rfs_eco1.toml --record``: ``SIGNOFF PASS rfs_eco1: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record``, ``frozen`` with 0 changes in ports, pins, pin order, outline and placement;
+  ``cells_moved`` 0, ``cells_removed`` 0, ``cells_added`` 377, ``nets_rerouted`` 1,008. The record was committed
+  as 1bb15f5.
+- ``make eco1-own-checks``: scan shift through the 16 chains, four-state reset on the patched RTL, rule audit
+  (0.00 um of trunk below M6), clock report, SLVT share, floorplan check, and the clock budgets:
+  ``clock budget: clock-pin slew 47.5 ps at most (u_csr/descriptor_stalls[31]$_SDFF_PP0_/CLK) on 17374 pins, 0
+  over 55 ps``, ``insertion 291.3 ps (budget 320), skew 46.3 ps (budget 60) over 17222 clk pins``, met at TT and
+  at SS. All passed (``own checks: 0 failed``, and the budgets' check exit 0).
+
+``signoff run signoff/rfs_eco1.toml --release`` on the same build, with the record of 1bb15f5 and the checkout at
+7ba6977 (which only empties the pending list, where the first build's miss had stood), ended in
+``SIGNOFF PASS rfs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its record check comparing
+22 figures (check lines of all three runs in ``runs/signoff_release_1_3.txt``). Release 1.3 is signed off.
+
+.. list-table:: Release 1.2 and the two builds of release 1.3, all from the same clean-checkout build
    :header-rows: 1
 
    * - Figure
      - Release 1.2
+     - Release 1.3, first build
      - Release 1.3
    * - Setup, func, SS / TT / FF (ps)
      - +10.0 / +209.5 / +292.9
      - +10.0 / +209.0 / +292.8
-   * - Hold, func and shift, SS / FF (ps)
-     - +24.7 / +12.0
-     - +8.3 / +3.4
+     - +10.0 / +209.3 / +293.8
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +24.7 / +18.0 / +12.0
+     - +8.3 / +6.6 / +3.4
+     - +18.0 / +11.2 / +5.7
    * - Clock-pin slew at TT (ps, sign-off)
      - 39.9
-     - 56.6 (new leaf ``clock_leaf_eco1_1``)
+     - 56.6 (``clock_leaf_eco1_1``)
+     - 47.5 (``clock_leaf_eco1_0``)
    * - ``clk`` skew (ps, sign-off)
+     - 40.9
      - 40.9
      - 40.9
    * - Port register skew (ps)
      - 24.5
      - 24.3
+     - 24.3
    * - Insertion delay at SS, own report (ps)
      - 245.0 to 291.3
-     - 245.0 to 291.3 ps
+     - 245.0 to 291.3
+     - 245.0 to 291.3
    * - Skew at SS, own report (ps)
      - 46.3
-     - 46.3 ps
+     - 46.3
+     - 46.3
    * - Placed cells, cell area (um2)
      - 107,180, 15,335
+     - 107,557, 15,387
      - 107,557, 15,387
    * - Wire (um), vias
      - 755,959, 1,218,695
      - 763,260, 1,230,228
+     - 763,266, 1,230,216
    * - Power on the workload, TT (mW)
      - 103.26
+     - 103.33
      - 103.33
    * - SLVT share
      - 10.86%
      - 10.83%
+     - 10.83%
    * - IR drop, VDD / VSS
+     - 1.55% / 1.42%
      - 1.55% / 1.42%
      - 1.55% / 1.42%
    * - Scan flops, longest chain
      - 17,134, 1,137
      - 17,200, 1,147
+     - 17,200, 1,147
 
-The hold figures fell because the new scan hops cross from the new leaves to leaves whose clock comes later; the
-worst hop, 3.4 ps at FF, is one the scan stage estimated at a few ps without credit for the common clock path.
-The repair stage cannot add hold buffers, since timing repair on the ECO only resizes new cells.
+The worst hold path is now ``u_csr/access_rdata[6]`` into the new ``u_csr/output_stalls[18]`` (on
+``clock_leaf_eco1_0``, left at BUFx2 at 47.5 ps), 5.7 ps at FF against release 1.2's 12.0. The repair stage
+cannot add hold buffers, since timing repair on the ECO only resizes new cells.
 
 What failed or went unchecked
 -----------------------------
 
-- The plan's budget for clock-pin slew at TT, 55 ps, is missed on the 12 flops of ``clock_leaf_eco1_1``: 56.6 ps
-  by sign-off and by ``make eco1-clock-budgets`` on the project's own extraction (``clock budget: clock-pin slew
-  56.6 ps at most ... 12 over 55 ps``). The clock stage read 49.8 ps on placement estimates. Sign-off's limit of
-  60 ps passes. The fix is to resize the six leaf buffers in place in the repair stage (BUFx2 is the copy of
-  their neighbours), which also moves their insertion; it was not run, so release 1.3 is not signed off and the
-  miss stands in ``signoff/pending``.
-- The clock budgets' check was added to ``make eco1-own-checks`` after the release run had read the Makefile, so
-  the run's own checks did not include it; it was run afterwards by hand in the same build with the same scripts.
-- ``nets_rerouted`` is 1,005: the 441 nets on new cells, 12 more in the repair stage, and the nets that the
-  router took up to clear its violations. Which nets those were was not listed.
+- Hold at FF is 5.7 ps, below release 1.2's 12.0 ps, on a scan hop into a new flop. It passes; the margin that
+  the base's hold buffers gave is not restored, since the ECO's repair only resizes.
+- ``nets_rerouted`` is 1,008: the 441 nets on new cells, the 15 nets of resized cells, and the nets that the
+  router took up to clear its violations. Which released nets those were was listed only between the two builds
+  of release 1.3 (236 nets, above).
+- The leaf sizing reads the extracted parasitics of the routed database before the leaves' nets are routed
+  again; the final figure is sign-off's and the clock budgets' check's on the final database.
 - The bench cannot see the one-cycle lag of the counters at the ports, so a counter without its event register
   would pass it (bench patch's own notes). The counters' upper bits and their wrap are not reached by the bench.
-- CI rehearsals with ECO 1's function checks passed in 43 and 42 minutes, both beside the release run
-  (``runs/ci_time.rst``); none ran on a quiet machine, so the 20-minute aim is not shown to hold.
-- 112 of the die's 384 windows have not been read by the DRC deck on release 1.3 (``runs/drc_seeds.rst``).
+- CI with ECO 1's function checks ran on the CI host in 1,598 s (26.6 minutes) for the last landing, over the
+  20-minute aim (``runs/ci_time.rst``).
+- Windows of the die that no DRC draw on release 1.3 has read are listed in ``runs/drc_seeds.rst``.

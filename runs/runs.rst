@@ -299,14 +299,26 @@ estimates.
      - 245.0 to 291.3 (own report, SS)
      - 46.3 (own report, SS)
      - eco1.rst
-   * - release-1.3 (ECO 1, clean checkout)
+   * - release-1.3-first (ECO 1, clean checkout)
      - 9db253c on the rebuilt release 1.2; record committed as b848019
-     - sign-off, SIGNOFF PASS (29 passed, frozen included); own clock budget missed (TT slew 56.6 ps)
+     - sign-off, SIGNOFF PASS (29 passed, frozen included); own clock budget missed (TT slew 56.6 ps), not released
      - +10.0 (sign-off)
      - 0 (sign-off)
      - +3.4 (sign-off)
      - 0, trunk 0
-     - 0 router markers; deck: none beyond stock classes in five draws
+     - 0 router markers; deck: none beyond stock classes in seven draws
+     - 15,387
+     - 245.0 to 291.3 (own report, SS)
+     - 46.3 (own report, SS)
+     - eco1.rst
+   * - release-1.3 (ECO 1, same build)
+     - cc1d31c (leaf buffers sized at TT), stages from repair on; record committed as 1bb15f5; release run at 7ba6977
+     - sign-off, SIGNOFF PASS (29 passed, frozen included), ``--release`` SIGNOFF PASS (30 passed, record 22 of 22); every own check passes (TT slew 47.5 ps)
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes in twelve draws (317 of 384 windows)
      - 15,387
      - 245.0 to 291.3 (own report, SS)
      - 46.3 (own report, SS)

@@ -9,31 +9,32 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-Release 1.3 is functional ECO 1 on release 1.2: two registers, `OUTPUT_STALLS` (0x018) and
-`DESCRIPTOR_STALLS` (0x01C), added to release 1.2's routed database by scripted stages (`eco/eco1`,
-`runs/eco1.rst`), with release 1.2's cells, pins and outline kept. `make signoff` run in a clean clone with an
-empty build folder rebuilt release 1.2 and built the ECO. Its `signoff run signoff/rfs_eco1.toml --record`
-ended in **SIGNOFF PASS rfs_eco1: 29 passed**, with `frozen` passing (no cell moved or removed, 377 added), and
-the rebuilt base's `signoff run signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 28 passed** with the record's
-figures unchanged to the last digit. One of the project's own checks on the ECO misses the plan's budget:
-clock-pin slew at TT reads 56.6 ps on the new flops against the plan's 55 ps (sign-off's limit is 60 ps and
-passes). Release 1.3 is therefore **not yet signed off**, and **release 1.2 stays the signed-off release**
-(`runs/release_1_2.rst`), until the new leaf buffers are resized in place (see Open).
+Release 1.3 is functional ECO 1 on release 1.2: two registers, `OUTPUT_STALLS` (0x018) and `DESCRIPTOR_STALLS`
+(0x01C), added to release 1.2's routed database by scripted stages (`eco/eco1`, `runs/eco1.rst`), with release
+1.2's cells, pins and outline kept. **Release 1.3 is signed off**: in the release build, a clean clone begun with
+an empty build folder and brought forward to cc1d31c, `make signoff` ended with `signoff run signoff/rfs_eco1.toml
+--record` in **SIGNOFF PASS rfs_eco1: 29 passed** (`frozen` passing: no cell moved or removed, 377 added), the
+rebuilt base's `signoff run signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 28 passed** with its record
+unchanged to the last digit, and every own check of both passing, the plan's clock budgets included. The record
+was committed as 1bb15f5, and `signoff run signoff/rfs_eco1.toml --release` on the same build, at 7ba6977 (the
+pending list emptied), ended in **SIGNOFF PASS rfs_eco1: 30 passed**, its record check comparing 22 figures. A
+first build of release 1.3 had missed the plan's TT clock-pin slew budget on one new leaf (56.6 ps against 55);
+the repair stage now sizes the new leaf buffers at TT, and the release reads 47.5 ps.
 
-Release 1.2, the base, is the final database of `make signoff` from a clean clone of de5a2b8: its
-`signoff run --record` ended in SIGNOFF PASS rfs (28 passed), `signoff run --release` in SIGNOFF PASS (29 passed),
-every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6. Main rebuilds it: the
-final database of the clean clone above is byte for byte release 1.2's (`runs/eco1.rst`).
+Release 1.2, the base of release 1.3, is the final database of `make signoff` from a clean clone of de5a2b8:
+its `signoff run --record` ended in SIGNOFF PASS rfs (28 passed), `signoff run --release` in SIGNOFF PASS (29
+passed), every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6. Main rebuilds it:
+the final database of the release build above is byte for byte release 1.2's (`runs/eco1.rst`).
 
 The picture above is release 1.3's routed layout; the supply grid at the tag cluster is in
 `runs/grid_tag_cluster.svg`.
 
 ## Targets and measured results
 
-"Sign-off" is each release's `signoff run ... --record` in the clean-checkout run of release 1.3 (release 1.2's
-figures equal those of its own run at de5a2b8 to the last digit; check lines in `runs/signoff_release_1_3.txt`,
-figures in `runs/signoff.csv`), "own" the project's checks (`make own-checks`, `make eco1-own-checks`) on the
-same databases.
+"Sign-off" is each release's `signoff run ... --record` in the second `make signoff` of release 1.3's release
+build at cc1d31c (release 1.2's figures equal those of its own run at de5a2b8 to the last digit; check lines in
+`runs/signoff_release_1_3.txt`, figures in `runs/signoff.csv` as committed at 1bb15f5), "own" the project's checks
+(`make own-checks`, `make eco1-own-checks`) in the same run on the same databases.
 
 | Target | Specification | Release 1.2 | Release 1.3 (ECO 1) | Source |
 |---|---|---|---|---|
@@ -45,16 +46,16 @@ same databases.
 | Cells (ceiling 100,000 synthesized) | about 97,000 at `WINDOW_DEPTH` 24 | 96,737 synthesized | 96,290 synthesized | sign-off, size |
 | Outline | 235.98 x 158.76 um, at most 37,470 um2 | 37,464 um2 | 37,464 um2, unchanged | sign-off, placement, frozen |
 | Final netlist against the RTL | proved | 4 of 53,668 points on random runs | 4 of 17,608 registers on random runs | sign-off, rtl |
-| Setup, SS, func | met | +10.0 ps (TT +209.5, FF +292.9) | +10.0 ps (TT +209.0, FF +292.8) | sign-off, slack |
-| Hold, func and shift, SS / FF | met | +24.7 / +12.0 ps | +8.3 / +3.4 ps | sign-off, slack |
+| Setup, SS, func | met | +10.0 ps (TT +209.5, FF +292.9) | +10.0 ps (TT +209.3, FF +293.8) | sign-off, slack |
+| Hold, func and shift, SS / FF | met | +24.7 / +12.0 ps | +18.0 / +5.7 ps | sign-off, slack |
 | Slew, capacitance, port buffers | Liberty's | met | met | sign-off, electrical |
 | `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.0 to 291.3 ps | 245.0 to 291.3 ps | own clock report |
 | `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 46.3 ps (sign-off 40.9) | 46.3 ps (sign-off 40.9) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.9 ps | **56.6 ps, over the plan's budget** | sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.9 ps | 47.5 ps (own budget check 47.5 ps) | sign-off, clocks; own clock budgets |
 | Port register skew | within 62.5 ps of the mean | 24.5 ps | 24.3 ps | sign-off, clocks |
 | SLVT share | at most 25% of instances | 10.86% | 10.83% (11,645 of 107,557) | own SLVT check |
 | Static IR drop | 3% per rail | 1.55% VDD, 1.42% VSS | 1.55% VDD, 1.42% VSS | sign-off, ir |
-| DRC | no class beyond a stock block's | none | none in the default draw and six more (`runs/drc_seeds.rst`) | sign-off, drc |
+| DRC | no class beyond a stock block's | none | none in the default draw and eleven more, 317 of 384 windows read (`runs/drc_seeds.rst`) | sign-off, drc |
 | LVS (metal traced to cell pins) | clean | clean | clean | sign-off, lvs |
 | Rule audit | zero | 0.00 um below M6 | 0.00 um below M6 | own rule audit |
 | Scan shift through 16 chains | every chain | pass, 17,134 scan flops | pass, 17,200 scan flops, chains of up to 1,147 | own scan shift |
@@ -69,8 +70,8 @@ final database:
 | `cells_moved` | 0 | 0 |
 | `cells_removed` | 0 | 0 |
 | `cells_added` | at most 400 (estimate 377) | 377 (66 registers, 305 gates, 6 leaf buffers) |
-| `cells_resized` | recorded | 0 (the repair stage resized four new cells, which count as added) |
-| `nets_rerouted` | recorded | 1,005 |
+| `cells_resized` | recorded | 0 (the repair stage resized seven new cells, three leaf buffers among them, which count as added) |
+| `nets_rerouted` | recorded | 1,008 |
 | Frozen ports, pins, pin order, outline, placement | no change | 0 changes each |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
@@ -86,21 +87,21 @@ placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built
 trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
 the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
 10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
-check that applies. Functional ECO 1 is closed as far as its stages, its sign-off run (SIGNOFF PASS with
-`frozen` passing) and every own check but one: the RTL and bench patches, the specification's rows, the
-patched synthesis, the scripted layout stages on the base's final database, `signoff/rfs_eco1.toml` and the
-review table's rows 20 and 21. CI runs the function checks of both configurations (`runs/ci_time.rst`).
+check that applies. Functional ECO 1 is closed and released as 1.3: the RTL and bench patches, the
+specification's rows, the patched synthesis, the scripted layout stages on the base's final database (the new
+leaf buffers sized at TT in the repair stage), `signoff/rfs_eco1.toml` with its record and release runs (SIGNOFF
+PASS with `frozen` passing), every own check with the plan's clock budgets, and the review table's rows 20 and
+21. CI runs the function checks of both configurations (`runs/ci_time.rst`).
 
 Open:
-- Release 1.3's clock-pin slew at TT is 56.6 ps on the 12 flops of the new leaf `clock_leaf_eco1_1`, over the
-  plan's 55 ps budget (sign-off's limit, 60 ps, passes). The fix, resizing the six new leaf buffers in place in
-  the repair stage, was not run. Until it is, release 1.3 is not signed off and release 1.2 stays the release
-  (`signoff/pending`, `runs/eco1.rst`).
-- Release 1.3's hold at FF is +3.4 ps, on a new scan hop, against release 1.2's +12.0 ps; the ECO's repair only
-  resizes, so it cannot add the margin that the base's hold buffers gave.
-- CI with ECO 1's function checks passed in rehearsals of 43 and 42 minutes, both beside the release run on a
-  loaded machine (`runs/ci_time.rst`). No rehearsal ran on a quiet machine, so the 20-minute aim is not shown to
-  hold with both sets of checks.
+- Release 1.3's hold at FF is +5.7 ps, on a scan hop into a new flop, against release 1.2's +12.0 ps; the
+  ECO's repair only resizes, so it cannot add the margin that the base's hold buffers gave.
+- CI with ECO 1's function checks took 1,598 s (26.6 minutes) on the CI host at the last landing, over the
+  20-minute aim (`runs/ci_time.rst`). The host's log was not kept; in the loaded rehearsals each set's mutant
+  chain (the command's mutation of the design, then the build of the mutated bench) was the longest, and the two
+  sets run side by side with the flow to placement.
+- DRC draws on release 1.3 have read 317 of the die's 384 windows; the draws almost never take a window
+  that an SRAM covers by more than half (`runs/drc_seeds.rst`).
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
   `ECO_EDGE_NETS`, which the base leaves off and ECO 1's routes turn on; no `DRT-1231` came up in ECO 1.
 - `make trunk-spacing` fails on release 1.2's tree stage on three crowded leaves whose pin windows meet. The
@@ -127,15 +128,20 @@ Open:
 
 Release 1.3 is functional ECO 1 on release 1.2 (`runs/eco1.rst`): `OUTPUT_STALLS` and `DESCRIPTOR_STALLS`
 (`doc/interface.rst`), added as 377 cells (66 registers, 305 gates, six leaf buffers fed from the last trunk
-level, with stubs on M6 and M7) by the stages of `make eco1` on a copy of release 1.2's final database. `make
-signoff` ran in a clean clone with an empty build folder, made at 78a98ee for the base's stages and brought
-forward to 9db253c for the ECO's, which changed no input of a base stage. Its `signoff run signoff/rfs_eco1.toml
---record` ended in SIGNOFF PASS rfs_eco1 (29 passed), with `frozen` passing, and the record was committed as
-b848019 on top of 9db253c. `signoff run signoff/rfs_eco1.toml --release` on the same build, with that record, ended in SIGNOFF PASS (30 passed, its record check comparing 22 figures). The own checks on the ECO's database pass (scan shift through the 16
-chains, now of up to 1,147 flops, four-state reset on the patched RTL, rule audit at zero, clock report, SLVT
-share, floorplan check) except the plan's clock-pin slew budget at TT, which the clock budgets' check reads at
-56.6 ps against 55 ps. Release 1.3 is therefore not signed off. Known limits beside that: hold at FF of +3.4 ps,
-DRC on 272 of 384 windows across seven draws, and the SRAM figures that rest on typical-only abstracts.
+level, with stubs on M6 and M7) by the stages of `make eco1` on a copy of release 1.2's final database. The
+release build is a clean clone made at 78a98ee with an empty build folder, where `make views` rebuilt release 1.2
+byte for byte; it was brought forward to 9db253c for a first build of the ECO, whose clock-pin slew at TT missed
+the plan's budget on one leaf, and then to cc1d31c, which changes only the repair stage (the leaf buffers sized at
+TT). `make signoff` there reran the repair stage and those after it, and printed `inputs unchanged` for every base
+stage and every earlier ECO stage. Its `signoff run signoff/rfs_eco1.toml --record` ended in SIGNOFF PASS rfs_eco1
+(29 passed) with `frozen` passing, the record was committed as 1bb15f5, and `signoff run signoff/rfs_eco1.toml
+--release` on the same build, with that record and at 7ba6977 (the pending list emptied), ended in SIGNOFF PASS
+rfs_eco1 (30 passed, its record check comparing 22 figures). Every own check on the ECO's database passes: scan
+shift through the 16 chains (up to 1,147 flops), four-state reset on the patched RTL, rule audit at zero, clock
+report, SLVT share, floorplan check and the plan's clock budgets (TT clock-pin slew 47.5 ps against 55, SS
+insertion 291.3 ps against 320 and skew 46.3 ps against 60). Known limits: hold at FF of +5.7 ps, DRC on 317 of
+384 windows across twelve draws, and the SRAM figures that rest on typical-only abstracts. The views are built by
+`make eco1` and are not committed.
 
 ## Release 1.2
 
