@@ -228,3 +228,15 @@ CI on the host for 700356c (both sets side by side beside the flow to placement,
 rehearsal of 7593867 above, each set's longest chain was its mutants check (the command's mutation of the
 design, then the build and runs of the mutated bench: 1,679 s for release 1.2's set and 2,503 s for ECO 1's),
 and no quiet rehearsal with both sets has been run. The aim stays open.
+
+A rehearsal on a clean clone of fbd6dd9 (release 1.3 as released), with an empty ``HOME`` and the machine to
+itself, ended ``5 passed, 0 failed`` in 1,828 s (30.5 minutes). The flow to placement ended after 18 minutes
+(synthesis 6, place 11.5) and the early checks soon after; release 1.2's function checks took 14.5 minutes (bench
+349 s, coverage 379 s, mutants 860 s). ECO 1's took 30.4 minutes, bench 907 s, coverage 924 s and mutants
+1,824 s, and set the time. Their files show why: Verilator turns the patched testbench's main ``initial`` block
+into one C++ file of 16.0 MB, against 10.0 MB for release 1.2's, so each build of the ECO's bench takes about
+2.5 times as long (the mutated bench built for about 13 minutes), and the command's mutation of the patched design
+took 13.1 minutes against 4.7. The 20-minute aim is therefore not met with ECO 1's checks, on a quiet machine
+either. The fix would lie in the ECO's bench patch, reshaped so that Verilator emits less code into that file; how
+much each part of the patch adds to it was not read. That would change the bench that release 1.3 was signed off
+with and need its own bench, coverage and mutant runs; it was not tried.

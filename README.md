@@ -96,10 +96,11 @@ PASS with `frozen` passing), every own check with the plan's clock budgets, and 
 Open:
 - Release 1.3's hold at FF is +5.7 ps, on a scan hop into a new flop, against release 1.2's +12.0 ps; the
   ECO's repair only resizes, so it cannot add the margin that the base's hold buffers gave.
-- CI with ECO 1's function checks took 1,598 s (26.6 minutes) on the CI host at the last landing, over the
-  20-minute aim (`runs/ci_time.rst`). The host's log was not kept; in the loaded rehearsals each set's mutant
-  chain (the command's mutation of the design, then the build of the mutated bench) was the longest, and the two
-  sets run side by side with the flow to placement.
+- CI with ECO 1's function checks took 1,598 s (26.6 minutes) on the CI host at the last landing, and a
+  rehearsal of fbd6dd9 with the machine to itself 1,828 s (30.5 minutes), over the 20-minute aim
+  (`runs/ci_time.rst`). ECO 1's set sets the time: Verilator makes one 16.0 MB C++ file of its patched bench
+  (10.0 MB for release 1.2's), so its bench, coverage and mutant builds each take about 2.5 times as long.
+  Reshaping the ECO's bench patch so that less code is emitted is the fix; it was not tried.
 - DRC draws on release 1.3 have read 317 of the die's 384 windows; the draws almost never take a window
   that an SRAM covers by more than half (`runs/drc_seeds.rst`).
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
