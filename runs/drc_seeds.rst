@@ -270,12 +270,12 @@ deck on it; the next section reads where they lie against the floorplan.
 Release 1.3
 -----------
 
-The released database of release 1.3 (the second build, with the leaf buffers sized at TT) got eleven further
-draws in its release build, beside that build's sign-off runs, each with its own output folder:
+The released database of release 1.3 (the second build, with the leaf buffers sized at TT) got fifteen further
+draws in its release build, beside that build's sign-off runs and after them, each with its own output folder:
 
 .. code-block:: text
 
-   signoff run signoff/rfs_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc13b_seedN   (N = 12 to 22)
+   signoff run signoff/rfs_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc13b_seedN   (N = 12 to 26)
 
 Every draw ended ``PASS  drc  3 of 3 items passed`` (1,166 to 1,514 s), as did the default draw of the record run
 and of the release run, which read the same 77 windows. Every marker lies in a stock class: 32,817 to 36,648
@@ -290,30 +290,30 @@ standard-cell LEF in place of the SRAMs', which was run once to see it fail.
 .. code-block:: text
 
    $PYTHON_EXE scripts/drc_windows.py --def build/eco1/final/rfs.def fakeram_32x46.lef fakeram_256x64.lef \
-       build/signoff/rfs_eco1 build/signoff/release_eco1 build/signoff/drc13b_seed12 ... drc13b_seed22
+       build/signoff/rfs_eco1 build/signoff/release_eco1 build/signoff/drc13b_seed12 ... drc13b_seed26
 
-The twelve distinct draws (the record and release runs read the same windows) read 317 of the 384 windows. In the map, top row first, ``#`` is a window read and ``.`` one
-not read; ``M`` and ``m`` mark windows that an SRAM covers by more than half (unread and read), ``P`` and ``p``
-windows that one covers in part:
+The sixteen distinct draws (the record and release runs read the same windows) read 327 of the 384 windows. In
+the map, top row first, ``#`` is a window read and ``.`` one not read; ``M`` and ``m`` mark windows that an SRAM
+covers by more than half (unread and read), ``P`` and ``p`` windows that one covers in part:
 
 .. code-block:: text
 
    ########################
    ##########ppppppPppp####
-   ##########mMpMMpMpMM.###
-   ##########mMpMMpMPMM####
-   ##########MMpMMpMpMM####
    ##########mMpMMpMpMM####
-   #####Pp###ppppppPppP####
+   ##########mMpMMpMpMM####
+   ##########MmpMMpMpMM####
+   ##########mMpMMpMpMM####
+   #####pp###ppppppPppp####
    #####mM###MMpmMpMpMM####
    #####mm###MMPMMpMpMM####
-   ##########MMPMMpMpMM####
-   ##########MMPmMPMPMM####
+   ##########MmPMMpMpMM####
+   ##########MMPmMPMpMM####
    ##########pppPpppppp####
    ########################
    ########################
-   ################.#######
-   .####################.##
+   ########################
+   ########################
 
 .. list-table:: Windows read on release 1.3, by SRAM cover
    :header-rows: 1
@@ -322,19 +322,19 @@ windows that one covers in part:
      - Read
      - Not read
    * - no SRAM
-     - 264
-     - 4
+     - 268
+     - 0
    * - part SRAM
-     - 45
-     - 11
+     - 49
+     - 7
    * - more than half SRAM
-     - 8
-     - 52
+     - 10
+     - 50
 
-The draws seldom take a window that an SRAM covers by more than half: 8 of 60 were read in twelve draws, where
-the windows without an SRAM were read at 264 of 268. The same held on the first build (5 of 60 read in seven
-draws). How the command picks its windows was not read. Over an SRAM the GDS holds only the block's own routing
-and supply straps, since the fakeram macros have no layout; those windows are what remains unread, and further
-draws would reach them slowly at this rate. Four windows without an SRAM and eleven in part covered have not been
-read either. The first build's draws are not counted here, since its database differs from the release's in
-three leaf buffers, nine filler cells and the wires of 439 nets.
+Every window without an SRAM has been read. The draws seldom take a window that an SRAM covers by more than
+half: 10 of 60 were read in sixteen draws, and the same held on the first build (5 of 60 in seven draws). How the
+command picks its windows was not read. Over an SRAM the GDS holds only the block's own routing and supply straps,
+since the fakeram macros have no layout; those 50 windows and seven windows in part covered by an SRAM are what
+the deck has not read on release 1.3, and further draws would reach them slowly at this rate. The first build's
+draws are not counted here, since its database differs from the release's in three leaf buffers, nine filler
+cells and the wires of 439 nets.

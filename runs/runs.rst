@@ -318,7 +318,7 @@ estimates.
      - 0 (sign-off)
      - +5.7 (sign-off)
      - 0, trunk 0
-     - 0 router markers; deck: none beyond stock classes in twelve draws (317 of 384 windows)
+     - 0 router markers; deck: none beyond stock classes in sixteen draws (327 of 384 windows)
      - 15,387
      - 245.0 to 291.3 (own report, SS)
      - 46.3 (own report, SS)
