@@ -101,8 +101,8 @@ Open:
   (`runs/ci_time.rst`). ECO 1's set sets the time: Verilator makes one 16.0 MB C++ file of its patched bench
   (10.0 MB for release 1.2's), so its bench, coverage and mutant builds each take about 2.5 times as long.
   Reshaping the ECO's bench patch so that less code is emitted is the fix; it was not tried.
-- DRC draws on release 1.3 have read 327 of the die's 384 windows, every window without an SRAM among them; the draws seldom take a window
-  that an SRAM covers by more than half (`runs/drc_seeds.rst`).
+- DRC draws on release 1.3 have read 327 of the die's 384 windows, every window without an SRAM among them; the
+  draws seldom take a window that an SRAM covers by more than half (`runs/drc_seeds.rst`).
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
   `ECO_EDGE_NETS`, which the base leaves off and ECO 1's routes turn on; no `DRT-1231` came up in ECO 1.
 - `make trunk-spacing` fails on release 1.2's tree stage on three crowded leaves whose pin windows meet. The
@@ -140,7 +140,8 @@ stage and every earlier ECO stage. Its `signoff run signoff/rfs_eco1.toml --reco
 rfs_eco1 (30 passed, its record check comparing 22 figures). Every own check on the ECO's database passes: scan
 shift through the 16 chains (up to 1,147 flops), four-state reset on the patched RTL, rule audit at zero, clock
 report, SLVT share, floorplan check and the plan's clock budgets (TT clock-pin slew 47.5 ps against 55, SS
-insertion 291.3 ps against 320 and skew 46.3 ps against 60). Known limits: hold at FF of +5.7 ps, DRC on 327 of 384 windows across sixteen draws, and the SRAM figures that rest on typical-only abstracts. The views are built by
+insertion 291.3 ps against 320 and skew 46.3 ps against 60). Known limits: hold at FF of +5.7 ps, DRC on 327 of
+384 windows across sixteen draws, and the SRAM figures that rest on typical-only abstracts. The views are built by
 `make eco1` and are not committed.
 
 ## Release 1.2
