@@ -1,8 +1,7 @@
 diff --git a/tb/rfs_tb.sv b/tb/rfs_tb.sv
-index 33ce2dd..1e41ef9 100644
 --- a/tb/rfs_tb.sv
 +++ b/tb/rfs_tb.sv
-@@ -130,6 +130,7 @@ module rfs_tb;
+@@ -130,6 +130,7 @@
    bit pclk_sync2 = 1'b1;
    bit reset_seen = 1'b0;
    bit port_garbage = 1'b0;                       // drive random inputs while in reset
@@ -10,7 +9,7 @@ index 33ce2dd..1e41ef9 100644
    int clk_resets = 0;
    int apb_resets = 0;
  
-@@ -396,7 +397,7 @@ module rfs_tb;
+@@ -396,7 +397,7 @@
          pu_valid = 1'b1;
          pu_data = pack_unit(pu_current.unit);
        end else if (port_garbage && !clk_sync2) begin
@@ -19,7 +18,7 @@ index 33ce2dd..1e41ef9 100644
          pu_data = {$urandom, $urandom, $urandom, $urandom};
        end else begin
          pu_valid = 1'b0;
-@@ -637,6 +638,52 @@ module rfs_tb;
+@@ -637,6 +638,52 @@
      pclk_sync1 <= presetn;
    end
  
@@ -72,7 +71,7 @@ index 33ce2dd..1e41ef9 100644
    // AXI MEMORY
    typedef struct {
      bit          busy;
-@@ -837,9 +884,49 @@ module rfs_tb;
+@@ -837,9 +884,49 @@
    bit      apb_busy = 1'b0;
    realtime apb_setup_time = 0.0;
  
@@ -122,7 +121,7 @@ index 33ce2dd..1e41ef9 100644
      while (apb_busy) @(posedge pclk);
      apb_busy = 1'b1;
      if (verbose) $display("%0.2f APB start write %0d address %h", $realtime, write, address);
-@@ -851,6 +938,8 @@ module rfs_tb;
+@@ -851,6 +938,8 @@
      #(SKEW);
      apb_psel = 1'b1;
      apb_setup_time = $realtime;
@@ -131,7 +130,7 @@ index 33ce2dd..1e41ef9 100644
      apb_penable = 1'b0;
      apb_pwrite = write;
      apb_paddr = 10'(address >> 2);
-@@ -878,6 +967,9 @@ module rfs_tb;
+@@ -878,6 +967,9 @@
          break;
        end
      end
@@ -141,7 +140,7 @@ index 33ce2dd..1e41ef9 100644
      #(SKEW);
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -1054,6 +1146,202 @@ module rfs_tb;
+@@ -1054,6 +1146,202 @@
      reg_write('h014, 0);
    endtask
  
@@ -344,7 +343,7 @@ index 33ce2dd..1e41ef9 100644
    // WORKLOAD
    localparam int SCALE_2_1 = 32768;
    localparam int SCALE_1_1 = 16384;
-@@ -1169,6 +1457,7 @@ module rfs_tb;
+@@ -1169,6 +1457,7 @@
      wait_drained(60000, "miss-heavy phase");
      $display("FIGURE miss_end_ns %0d", longint'($realtime));
      $display("FIGURE cycles %0d", cycle);
@@ -352,7 +351,7 @@ index 33ce2dd..1e41ef9 100644
      if (outstanding_peak < 16) fail($sformatf("miss-heavy phase reached only %0d outstanding reads", outstanding_peak));
    endtask
  
-@@ -1277,7 +1566,7 @@ module rfs_tb;
+@@ -1277,7 +1566,7 @@
    endtask
  
    // RESET OF THE CLK DOMAIN
@@ -361,7 +360,7 @@ index 33ce2dd..1e41ef9 100644
      unit_t probe;
      bit early;
      logic [31:0] value;
-@@ -1292,9 +1581,9 @@ module rfs_tb;
+@@ -1292,9 +1581,9 @@
          wait_clk_out_of_reset();
          wait_pclk_out_of_reset();
          early = reset_end_window();
@@ -374,7 +373,7 @@ index 33ce2dd..1e41ef9 100644
          end
        end
        begin
-@@ -1333,13 +1622,14 @@ module rfs_tb;
+@@ -1333,13 +1622,14 @@
        port_garbage = 1'b1;
        reset_clk_domain(rst_min());
        pu_queue = {};
@@ -390,7 +389,7 @@ index 33ce2dd..1e41ef9 100644
      end
  
      // Reset in a cycle with every handshake pending: AR refused, beats refused, window
-@@ -1379,6 +1669,7 @@ module rfs_tb;
+@@ -1379,6 +1669,7 @@
        progress(1, 20);
        random_units(10, 0, 1800, 1000);
        wait_drained(20000, "traffic after reset with handshakes pending");
@@ -398,7 +397,7 @@ index 33ce2dd..1e41ef9 100644
      end
  
      // rst_n falling just before the edge of a descriptor handshake and of an APB write
-@@ -1410,6 +1701,7 @@ module rfs_tb;
+@@ -1410,6 +1701,7 @@
    // RESET OF THE PCLK HALF, AND BOTH
    task automatic test_reset_apb();
      logic [31:0] value;
@@ -406,7 +405,7 @@ index 33ce2dd..1e41ef9 100644
      bit slverr;
      bit aborted;
      define_slot(0, 7680, 4320);
-@@ -1420,6 +1712,7 @@ module rfs_tb;
+@@ -1420,6 +1712,7 @@
      set_config(32'h61);
  
      // presetn alone in mid-traffic: the clk side carries on and keeps its registers
@@ -414,7 +413,7 @@ index 33ce2dd..1e41ef9 100644
      for (int round = 0; round < 6; round++) begin
        random_units(25, round % 2 == 0 ? 0 : 3, 500, 250);
        fork
-@@ -1439,14 +1732,17 @@ module rfs_tb;
+@@ -1439,14 +1732,17 @@
            presetn = 1'b1;
            // first access in the first pclk cycle after the reset ends
            wait_pclk_out_of_reset();
@@ -433,7 +432,7 @@ index 33ce2dd..1e41ef9 100644
  
      // presetn falling just before a pclk edge of an APB write
      for (int round = 0; round < 12; round++) begin
-@@ -1505,11 +1801,12 @@ module rfs_tb;
+@@ -1505,11 +1801,12 @@
          end
        join
        pu_queue = {};
@@ -447,7 +446,7 @@ index 33ce2dd..1e41ef9 100644
      end
    endtask
  
-@@ -2049,6 +2346,110 @@ module rfs_tb;
+@@ -2049,6 +2346,110 @@
      end
    endtask
  
@@ -558,7 +557,7 @@ index 33ce2dd..1e41ef9 100644
    // REGISTERS
    task automatic test_registers();
      logic [31:0] value;
-@@ -2066,6 +2467,8 @@ module rfs_tb;
+@@ -2066,6 +2467,8 @@
      reg_expect('h00C, 32'h0, "AXI_ERRORS reset value");
      reg_expect('h010, 32'h0, "HIT_LINES reset value");
      reg_expect('h014, 32'h0, "MISS_LINES reset value");
@@ -567,7 +566,7 @@ index 33ce2dd..1e41ef9 100644
      for (int s = 0; s < 16; s++) begin
        for (int k = 0; k < 6; k++) reg_expect('h100 + 32 * s + 4 * k, 32'h0, "slot register reset value");
      end
-@@ -2099,7 +2502,7 @@ module rfs_tb;
+@@ -2099,7 +2502,7 @@
      progress(9, 3);
      reg_expect('h114 + 32 * 9, 32'h8000_0003 | (dut_gen[9] << 16), "SLOT_PROGRESS after a lower count");
  
@@ -576,7 +575,7 @@ index 33ce2dd..1e41ef9 100644
      foreach (unmapped[i]) begin
        apb_access(1'b0, unmapped[i], 0, value, slverr, aborted);
        if (!slverr || value != 0) fail($sformatf("read of unmapped %h: error %0d data %h", unmapped[i], slverr, value));
-@@ -2144,6 +2547,7 @@ module rfs_tb;
+@@ -2144,6 +2547,7 @@
        reg_expect('h010, 0, "HIT_LINES after a clearing write");
        reg_write('h014, 0);
        reg_expect('h014, 0, "MISS_LINES after a clearing write");
@@ -584,7 +583,7 @@ index 33ce2dd..1e41ef9 100644
      end
    endtask
  
-@@ -2251,6 +2655,7 @@ module rfs_tb;
+@@ -2251,6 +2655,7 @@
      define_slot(1, 1920, 1080);
      define_slot(2, 1000, 600);
      bring_up();
@@ -592,7 +591,7 @@ index 33ce2dd..1e41ef9 100644
      for (int round = 0; round < 6; round++) begin
        int slot;
        slot = round % 3;
-@@ -2272,15 +2677,19 @@ module rfs_tb;
+@@ -2272,15 +2677,19 @@
        progress(1, 511);
        progress(2, 511);
        wait_drained(30000, "random traffic");
@@ -612,7 +611,7 @@ index 33ce2dd..1e41ef9 100644
    endtask
  
    // START STATE
-@@ -2311,6 +2720,13 @@ module rfs_tb;
+@@ -2311,9 +2720,28 @@
      ip_held = 1'b0;
      ar_waiting = 1'b0;
      r_presenting = 1'b0;
@@ -626,3 +625,147 @@ index 33ce2dd..1e41ef9 100644
    endfunction
  
    // RUN SELECTION
++  // Each test runs in a process of its own, which starts once the run's settings are read. The
++  // compiled bench then has one coroutine for each test, and not one that holds every test and
++  // every task that they call, which the C++ compiler builds far more slowly.
++  bit settings_read = 1'b0;
++
++  task automatic end_run();
++    wait_cycles(50);
++    if (!drained()) fail("pieces left at the end of the run");
++    if (current_open || pending.size() != 0) fail("beats missing at the end of the run");
++    finish_run();
++  endtask
++
+   initial begin
+     clear_bench();
+     void'($value$plusargs("test=%s", test_name));
+@@ -2322,25 +2750,111 @@
+       int seed;
+       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+     end
++    settings_read = 1'b1;
+     case (test_name)
+-      "workload":      test_workload();
+-      "vectors":       test_vectors();
+-      "reset_clk":     test_reset_clk();
+-      "reset_apb":     test_reset_apb();
+-      "reset_sweep":   test_reset_sweep();
+-      "hazards":       test_hazards();
+-      "errors":        test_errors();
+-      "tables":        test_tables();
+-      "restart":       test_restart();
+-      "registers":     test_registers();
+-      "restore_race":  test_restore_race();
+-      "random":        test_random();
+-      default:         fail($sformatf("unknown test %s", test_name));
++      "workload", "vectors", "reset_clk", "reset_apb", "reset_sweep", "hazards", "errors", "tables",
++      "restart", "registers", "restore_race", "random": ;
++      default: begin
++        fail($sformatf("unknown test %s", test_name));
++        end_run();
++      end
+     endcase
+-    wait_cycles(50);
+-    if (!drained()) fail("pieces left at the end of the run");
+-    if (current_open || pending.size() != 0) fail("beats missing at the end of the run");
+-    finish_run();
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "workload") begin
++      test_workload();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "vectors") begin
++      test_vectors();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "reset_clk") begin
++      test_reset_clk();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "reset_apb") begin
++      test_reset_apb();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "reset_sweep") begin
++      test_reset_sweep();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "hazards") begin
++      test_hazards();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "errors") begin
++      test_errors();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "tables") begin
++      test_tables();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "restart") begin
++      test_restart();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "registers") begin
++      test_registers();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "restore_race") begin
++      test_restore_race();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (settings_read);
++    if (test_name == "random") begin
++      test_random();
++      end_run();
++    end
+   end
+ 
+ endmodule
