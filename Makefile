@@ -43,8 +43,9 @@ layout-picture: place
 # three bench builds (bench, coverage and the mutated design) four cores, and starts a build while
 # one core is free, so release 1.2's set takes nine cores, which start its three builds of about
 # five minutes at once. ECO 1's builds take about two minutes, and its set gets the rest beside one
-# core for the flow, whose longest steps run one thread. The two placed-design checks then run side
-# by side. A target that cannot run because place failed counts as failed.
+# core for the flow, whose longest steps run one thread. Both sets run at a lower priority, since the
+# flow to placement and its two checks are the longer half ("CI time" in the runs). The two placed-design
+# checks then run side by side. A target that cannot run because place failed counts as failed.
 CI_CORES ?= $(shell nproc)
 CI_TEST_CORES = $(shell c=$(CI_CORES); t=$$(( c - 4 < 9 ? c - 4 : 9 )); echo $$(( t > 2 ? t : 2 )))
 CI_ECO1_TEST_CORES = $(shell echo $$(( $(CI_CORES) - $(CI_TEST_CORES) - 1 > 2 ? $(CI_CORES) - $(CI_TEST_CORES) - 1 : 2 )))
@@ -53,9 +54,9 @@ ci:
 	@mkdir -p build/ci; rm -f build/ci/*.status; \
 	passed=0; failed=0; \
 	count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
-	{ $(MAKE) --no-print-directory test TEST_CORES=$(CI_TEST_CORES) > build/ci/test.log 2>&1; echo $$? > build/ci/test.status; } & \
+	{ nice -n 10 $(MAKE) --no-print-directory test TEST_CORES=$(CI_TEST_CORES) > build/ci/test.log 2>&1; echo $$? > build/ci/test.status; } & \
 	  test_job=$$!; \
-	{ $(MAKE) --no-print-directory eco1-test TEST_CORES=$(CI_ECO1_TEST_CORES) > build/ci/test_eco1.log 2>&1; \
+	{ nice -n 10 $(MAKE) --no-print-directory eco1-test TEST_CORES=$(CI_ECO1_TEST_CORES) > build/ci/test_eco1.log 2>&1; \
 	  echo $$? > build/ci/test_eco1.status; } & eco1_job=$$!; \
 	$(MAKE) --no-print-directory place; place_status=$$?; count place $$place_status; \
 	if [ $$place_status -eq 0 ]; then \
