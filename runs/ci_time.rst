@@ -240,3 +240,69 @@ took 13.1 minutes against 4.7. The 20-minute aim is therefore not met with ECO 1
 either. The fix would lie in the ECO's bench patch, reshaped so that Verilator emits less code into that file; how
 much each part of the patch adds to it was not read. That would change the bench that release 1.3 was signed off
 with and need its own bench, coverage and mutant runs; it was not tried.
+
+ECO 1's bench reshaped
+----------------------
+
+Two readings above were wrong, and the logs of that rehearsal show why. The command's mutation of the patched
+design did not take 13.1 minutes: it ran in about a minute on its own (``--only mutants`` on the same clone, -j 4)
+and then waited for cores. The command gives each bench build four cores and starts one only while a core is
+free, so at ``-j 7`` the bench and coverage builds held the set's cores and the mutated design's build started
+when the bench build ended (its files are dated 03:11, the bench's end). ECO 1's mutant chain was therefore
+two of its 13-minute builds, one after the other.
+
+The builds were slow because the patched bench's main ``initial`` block held every test and every task that
+they call, inlined: 292 copies of ``apb_access`` (237 in release 1.2's bench), each with the ECO's stall check
+inlined too. Trials on copies of the patched bench, each built as the command builds a bench (Verilator with its
+flags, then ``make -j 4`` at ``-O1``), three of them side by side beside two DRC draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Largest C++ file
+     - Build
+   * - release 1.2's
+     - 10.0 MB
+     - 311 s
+   * - ECO 1's as released with 1.3
+     - 16.0 MB
+     - 771 s
+   * - the stall bookkeeping moved into a class, whose methods are not inlined
+     - 12.1 MB
+     - 628 s
+   * - each test in a process of its own (the change below, on its own)
+     - 3.4 MB
+     - 71 s
+
+Verilator's ``no_inline_task`` pragma was tried first and refused: a task that it does not inline may not read
+the module's variables (``IMPURE``). The class trial gave the same logs as the released bench but saved little,
+and was dropped.
+
+The change is in the run selection of ECO 1's bench patch. The main ``initial`` block reads the run's settings
+and sets ``settings_read``; each of the twelve tests is an ``initial`` block of its own that waits for it and
+runs its test if the run names it, then the end-of-run checks that the main block ran before. An unknown test
+still fails (``BENCH FAIL unknown test bogus``). Verilator then builds one coroutine for each test, which it
+splits over several files.
+
+The new bench behaves as the released one:
+
+- All twelve runs print the same logs as the released bench's, paths, wall times and simulation speeds aside,
+  and so do all twelve with ``+verbose``, which prints every APB access with its time (1,819 to 14,440 lines a
+  run).
+- ``make eco1-test`` (-j 9) passed lock, design, bench, coverage and mutants in about 6 minutes with the same
+  figures as before: lines and branches 100%, mutants 29 of 30 with the same survivor and 20 of 20 in control
+  logic, each mutant with the same verdict, and the same bench figures (``bench_cycles`` 12,873). Which run
+  caught a mutant first differs for some mutants; the verdicts do not.
+- A whole ``signoff run signoff/rfs_eco1.toml`` on release 1.3's database with the new bench is in
+  ``runs/eco1.rst``.
+
+Cores for the function checks
+-----------------------------
+
+``make ci`` now gives release 1.2's set nine cores, the fewest at which the command starts its three builds
+together, and ECO 1's set the rest but one (five on the host). A rehearsal on a clean clone of 2fd012c, with an
+empty ``HOME`` and the machine to itself, ended ``5 passed, 0 failed`` in 1,161 s (19.4 minutes). ECO 1's set
+ended after 7.8 minutes and release 1.2's after 11.2; the flow half set the time: synthesis 6.1 minutes,
+floorplan 0.5, place 10.0 and the early checks 2.7. The rehearsals of 21c8fa5 and 8b21aeb, with release 1.2's
+set alone beside the flow, took 12.2 and 12.9 minutes in all.

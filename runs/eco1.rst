@@ -300,6 +300,18 @@ The worst hold path is now ``u_csr/access_rdata[6]`` into the new ``u_csr/output
 ``clock_leaf_eco1_0``, left at BUFx2 at 47.5 ps), 5.7 ps at FF against release 1.2's 12.0. The repair stage
 cannot add hold buffers, since timing repair on the ECO only resizes new cells.
 
+Bench reshaped after release 1.3
+--------------------------------
+
+After release 1.3, ECO 1's bench patch was changed in its run selection only: each test runs in an ``initial``
+block of its own, so that Verilator builds a coroutine for each test and the bench builds in about a minute in
+place of thirteen (``runs/ci_time.rst``). The twelve runs print the same logs as the released bench's, with
+``+verbose`` too. The release build was brought forward to 2fd012c; ``make eco1-src`` remade the patched copy,
+and no later stage reads the bench. ``signoff run signoff/rfs_eco1.toml -j 8 --out
+build/signoff/rfs_eco1_bench2`` on release 1.3's final database, without ``--record``, ended in **SIGNOFF PASS
+rfs_eco1: 30 passed** (bench 16 of 16, gatesim 24 of 24, coverage, mutants, power and record 22 of 22 among
+them). Its 114 figures equal the release run's, but for ``rtl_simulation_s`` (11.06 and 11.69 s of wall time).
+
 What failed or went unchecked
 -----------------------------
 
@@ -312,6 +324,7 @@ What failed or went unchecked
   again; the final figure is sign-off's and the clock budgets' check's on the final database.
 - The bench cannot see the one-cycle lag of the counters at the ports, so a counter without its event register
   would pass it (bench patch's own notes). The counters' upper bits and their wrap are not reached by the bench.
-- CI with ECO 1's function checks ran on the CI host in 1,598 s (26.6 minutes) for the last landing, over the
-  20-minute aim (``runs/ci_time.rst``).
+- CI with ECO 1's function checks ran on the CI host in 1,598 s (26.6 minutes) at release 1.3's landing, over
+  the 20-minute aim. The bench reshaped above, and the cores that CI now gives each set, bring it within the aim
+  (``runs/ci_time.rst``).
 - Windows of the die that no DRC draw on release 1.3 has read are listed in ``runs/drc_seeds.rst``.
