@@ -306,3 +306,41 @@ empty ``HOME`` and the machine to itself, ended ``5 passed, 0 failed`` in 1,161 
 ended after 7.8 minutes and release 1.2's after 11.2; the flow half set the time: synthesis 6.1 minutes,
 floorplan 0.5, place 10.0 and the early checks 2.7. The rehearsals of 21c8fa5 and 8b21aeb, with release 1.2's
 set alone beside the flow, took 12.2 and 12.9 minutes in all.
+
+CI on the host for 2f6a412 (release 1.3 as landed, before these changes) passed in 1,769 s (29.5 minutes).
+
+The function checks then ran at the flow's priority. Since the flow half is the longer one, ``make ci`` now runs
+both sets at ``nice -n 10``. A rehearsal on a clean clone of 90ea566, with an empty ``HOME`` and the machine to
+itself, ended ``5 passed, 0 failed`` in 1,048 s (17.5 minutes), within the 20-minute aim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 2fd012c, same priority
+     - 90ea566, function checks at nice 10
+   * - ECO 1's function checks (5 cores)
+     - 7.8 min
+     - 7.0 min
+   * - release 1.2's function checks (9 cores)
+     - 11.2 min
+     - 10.1 min
+   * - synthesis
+     - 6.1 min
+     - 5.6 min
+   * - floorplan
+     - 0.5 min
+     - 0.3 min
+   * - place
+     - 10.0 min
+     - 9.0 min
+   * - early checks and floorplan check, side by side
+     - 2.7 min
+     - 2.5 min
+   * - total
+     - 1,161 s (19.4 min)
+     - 1,048 s (17.5 min)
+
+The flow half still sets the time, and placement stays slower than in the rehearsal of 99a08bc (6.7 minutes on
+seven cores): until the function checks end, the mutant runs fill the machine. The host's time for this layout
+is not known until CI runs it there.

@@ -323,3 +323,15 @@ estimates.
      - 245.0 to 291.3 (own report, SS)
      - 46.3 (own report, SS)
      - eco1.rst
+   * - release-1.3-bench (ECO 1's bench reshaped, same build)
+     - 2fd012c on release 1.3's final database; no stage after ``eco1-src`` reran
+     - sign-off without ``--record``, SIGNOFF PASS (30 passed, record 22 of 22); 114 figures as the release run's
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes in twenty-two draws (333 of 384 windows)
+     - 15,387
+     - 245.0 to 291.3 (own report, SS, release run)
+     - 46.3 (own report, SS, release run)
+     - eco1.rst

@@ -19,7 +19,11 @@ unchanged to the last digit, and every own check of both passing, the plan's clo
 was committed as 1bb15f5, and `signoff run signoff/rfs_eco1.toml --release` on the same build, at 7ba6977 (the
 pending list emptied), ended in **SIGNOFF PASS rfs_eco1: 30 passed**, its record check comparing 22 figures. A
 first build of release 1.3 had missed the plan's TT clock-pin slew budget on one new leaf (56.6 ps against 55);
-the repair stage now sizes the new leaf buffers at TT, and the release reads 47.5 ps.
+the repair stage now sizes the new leaf buffers at TT, and the release reads 47.5 ps. Since the release, ECO 1's
+bench patch runs each test in a process of its own, which makes its bench build in about a minute and brings CI
+within its aim; the runs print the same logs, and `signoff run signoff/rfs_eco1.toml` with it on release 1.3's
+final database (release build brought forward to 2fd012c) ended in **SIGNOFF PASS rfs_eco1: 30 passed** with
+the release run's figures (`runs/eco1.rst`).
 
 Release 1.2, the base of release 1.3, is the final database of `make signoff` from a clean clone of de5a2b8:
 its `signoff run --record` ended in SIGNOFF PASS rfs (28 passed), `signoff run --release` in SIGNOFF PASS (29
@@ -90,17 +94,13 @@ the hand-off views with their read-back (`make views`). Static IR drop is closed
 check that applies. Functional ECO 1 is closed and released as 1.3: the RTL and bench patches, the
 specification's rows, the patched synthesis, the scripted layout stages on the base's final database (the new
 leaf buffers sized at TT in the repair stage), `signoff/rfs_eco1.toml` with its record and release runs (SIGNOFF
-PASS with `frozen` passing), every own check with the plan's clock budgets, and the review table's rows 20 and
-21. CI runs the function checks of both configurations (`runs/ci_time.rst`).
+PASS with `frozen` passing), every own check with the plan's clock budgets, and the review table's rows 20
+and 21. CI runs the function checks of both configurations; a rehearsal of 90ea566 with the machine to itself
+ended 5 passed in 1,048 s (17.5 minutes), within the 20-minute aim (`runs/ci_time.rst`).
 
 Open:
 - Release 1.3's hold at FF is +5.7 ps, on a scan hop into a new flop, against release 1.2's +12.0 ps; the
   ECO's repair only resizes, so it cannot add the margin that the base's hold buffers gave.
-- CI with ECO 1's function checks took 1,598 s (26.6 minutes) on the CI host at the last landing, and a
-  rehearsal of fbd6dd9 with the machine to itself 1,828 s (30.5 minutes), over the 20-minute aim
-  (`runs/ci_time.rst`). ECO 1's set sets the time: Verilator makes one 16.0 MB C++ file of its patched bench
-  (10.0 MB for release 1.2's), so its bench, coverage and mutant builds each take about 2.5 times as long.
-  Reshaping the ECO's bench patch so that less code is emitted is the fix; it was not tried.
 - DRC draws on release 1.3 have read 327 of the die's 384 windows, every window without an SRAM among them; the
   draws seldom take a window that an SRAM covers by more than half (`runs/drc_seeds.rst`).
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
