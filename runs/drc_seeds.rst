@@ -338,3 +338,18 @@ since the fakeram macros have no layout; those 50 windows and seven windows in p
 the deck has not read on release 1.3, and further draws would reach them slowly at this rate. The first build's
 draws are not counted here, since its database differs from the release's in three leaf buffers, nine filler
 cells and the wires of 439 nets.
+
+Draws after seed 26
+~~~~~~~~~~~~~~~~~~~
+
+Draws of seeds 27 to 46 were started on the same released database in the release build, with the same command
+and their own output folders. The machine that held that build was shut down while the last five were running,
+and its build folder, with release 1.3's final database and every draw's report, did not survive. The logs of
+seeds 27 to 41, read before the shutdown, each ended ``PASS  drc  3 of 3 items passed`` with only stock classes,
+and ``scripts/drc_windows.py`` on the draws through seed 41 then counted 340 of 384 windows read (unread: none
+without an SRAM, one in part under an SRAM and 43 more than half under one). None of their reports is kept, so
+they are not counted here: the windows read on release 1.3 stay at the 327 of 384 above.
+
+No further draw can be made on release 1.3's database, since main's rebuild on a newly started machine is not that
+database (``runs/eco1.rst``, "Rebuild on a new machine"). A draw on the rebuild would read another
+layout's windows, so none was counted toward release 1.3.

@@ -312,6 +312,71 @@ build/signoff/rfs_eco1_bench2`` on release 1.3's final database, without ``--rec
 rfs_eco1: 30 passed** (bench 16 of 16, gatesim 24 of 24, coverage, mutants, power and record 22 of 22 among
 them). Its 114 figures equal the release run's, but for ``rtl_simulation_s`` (11.06 and 11.69 s of wall time).
 
+Rebuild on a new machine
+------------------------
+
+The machine that held the release build was shut down, and its build folder, with release 1.2's and release
+1.3's final databases, did not survive; the releases are kept as their records (``runs/signoff.csv``), check
+lines and pictures. Later, on a newly started machine, ``make eco1`` ran in a clean clone of
+08822cc with an empty build folder at eight threads (4 h 48 min, base stages included). Whether that machine's
+processor, libraries or tool builds differ from the earlier machine's was not read, since the release build
+kept no record of its machine beyond the tools' versions in its logs, which were lost with it. 08822cc
+changes no input of a base or ECO layout stage since the release build's last step (cc1d31c); the bench patch,
+which changed, is read by no layout stage.
+
+.. list-table:: Stage figures of the rebuild against the release build's
+   :header-rows: 1
+
+   * - Stage
+     - Release build (release 1.2, release 1.3)
+     - Rebuild of 08822cc
+   * - Base: global route WNS; trunk repairs
+     - -30.4 ps; 104 nets below M6, then 66, 38, 18, 6, 2, 1 and 0
+     - the same
+   * - Base: clock ECO, extracted
+     - SS insertion 291.3 ps, skew 46.3 ps
+     - SS insertion 292.2 ps, skew 47.3 ps
+   * - Base: first ECO round
+     - setup -17.2 ps at its start, 48 hold buffers, 193 nets routed again
+     - setup -13.9 ps, 43 hold buffers, 135 nets routed again
+   * - Base: later rounds
+     - second and third nothing to repair, fourth 4 cells resized and 1 hold buffer, ending at +10.0 ps
+     - second 1 hold buffer, third 1 cell resized (slew), fourth ending at +11.0 ps by its reading
+   * - ECO 1: add, place, clock (placement estimates)
+     - 371 cells; step 15.0 um; TT clock-pin slew 49.8 ps, SS insertion 299.2 ps, skew 40.5 ps
+     - the same
+   * - ECO 1: route of the 441 new nets
+     - 3,019 violations after the first pass, 0 in the ninth
+     - 2,989 after the first pass, 0 in the eighth
+   * - ECO 1: leaf sizing at TT
+     - leaves 1, 3 and 5 to BUFx3 (56.3, 50.8, 51.4 -> 39.7, 36.5, 36.0 ps)
+     - leaves 1, 3 and 5 to BUFx3 (57.0, 51.1, 52.9 -> 40.5, 36.4, 37.4 ps)
+   * - ECO 1: repair
+     - 7 cells resized; setup 10.0 ps, hold 18.0 ps (SS) and 5.7 ps (FF); 15 nets from 756 violations to 0
+     - 7 cells resized; setup 10.9 ps, hold 17.4 ps (SS) and 5.7 ps (FF); 15 nets from 410 violations to 0
+
+The figures agree through the base's global route and trunk repairs and differ from the clock ECO stage on,
+whose figures read the detailed route of the whole design; the ECO's stages then start from another base
+database. So main's rebuild on this machine is not release 1.2 or release 1.3, and the byte-for-byte rebuild of
+release 1.2 above holds for the machine of the release build only.
+
+Determinism on one machine. To tell a run that does not repeat from a machine that differs, the base's route
+stage ran again on the same machine, in a second clone of 08822cc with a copy of the rebuild's stages up to the
+clock tree (every earlier stage printed ``inputs unchanged``), at eight threads beside other work.
+It wrote the same fourteen databases (global route, trunk pass, its repairs and the full route), each
+equal to the rebuild's under ``md5sum``. The route stage repeats byte for byte on one machine at eight threads,
+so the rebuild's difference from the release build follows the machine; what differs between the two machines
+was not found.
+
+Sign-off of the rebuild. ``signoff run signoff/rfs_eco1.toml -j 7 --out build/signoff/rfs_eco1_rebuild`` on the
+rebuild, without ``--record``, ended in **SIGNOFF PASS rfs_eco1: 30 passed** (58 minutes), ``frozen`` against the
+rebuilt base and ``record`` 22 of 22 within the record's tolerance among them. Against release 1.3's record:
+setup +10.9 ps (+10.0), hold +5.7 ps (5.716 against 5.701 ps), power 103.331 mW (103.334), cell area 15,386.5
+um2 (15,386.8), wire 763,242 um (763,266); ``cells_added`` 377, ``cells_moved`` and ``cells_removed`` 0 as
+released, ``nets_rerouted`` 955 (1,008). The DRC check's default draw on the rebuild passed with 35,150 stock
+markers in 17 rules; it reads another layout than release 1.3's and is not counted in ``runs/drc_seeds.rst``.
+The own checks were not run on the rebuild, and the base's sign-off configuration was not run on it.
+
 What failed or went unchecked
 -----------------------------
 

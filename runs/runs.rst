@@ -330,8 +330,20 @@ estimates.
      - 0 (sign-off)
      - +5.7 (sign-off)
      - 0, trunk 0
-     - 0 router markers; deck: none beyond stock classes in twenty-two draws (333 of 384 windows)
+     - 0 router markers; deck: none beyond stock classes in the sixteen counted draws (327 of 384 windows)
      - 15,387
      - 245.0 to 291.3 (own report, SS, release run)
      - 46.3 (own report, SS, release run)
+     - eco1.rst
+   * - rebuild-08822cc (ECO 1, clean clone, new machine)
+     - 08822cc, every base and ECO stage from an empty build folder; not release 1.2 or 1.3 (figures differ from the clock ECO on)
+     - sign-off without ``--record``, SIGNOFF PASS (30 passed, frozen included, record 22 of 22 within tolerance); own checks not run
+     - +10.9 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (sign-off)
+     - 0, trunk 0
+     - default draw only, none beyond stock classes (35,150 markers, 17 rules); not counted for release 1.3
+     - 15,387
+     - not read
+     - not read
      - eco1.rst

@@ -27,8 +27,12 @@ the release run's figures (`runs/eco1.rst`).
 
 Release 1.2, the base of release 1.3, is the final database of `make signoff` from a clean clone of de5a2b8:
 its `signoff run --record` ended in SIGNOFF PASS rfs (28 passed), `signoff run --release` in SIGNOFF PASS (29
-passed), every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6. Main rebuilds it:
-the final database of the release build above is byte for byte release 1.2's (`runs/eco1.rst`).
+passed), every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6. Main rebuilt it
+on the release build's machine: the final database of the release build above is byte for byte release 1.2's
+(`runs/eco1.rst`). That machine was later shut down and both releases' databases were lost with its build folder.
+A clean rebuild of main (08822cc) on a newly started machine printed the release build's figures through the
+base's trunk repairs and others from the clock ECO on, so it is neither release 1.2 nor release 1.3 (`runs/eco1.rst`,
+"Rebuild on a new machine").
 
 The picture above is release 1.3's routed layout; the supply grid at the tag cluster is in
 `runs/grid_tag_cluster.svg`.
@@ -102,7 +106,16 @@ Open:
 - Release 1.3's hold at FF is +5.7 ps, on a scan hop into a new flop, against release 1.2's +12.0 ps; the
   ECO's repair only resizes, so it cannot add the margin that the base's hold buffers gave.
 - DRC draws on release 1.3 have read 327 of the die's 384 windows, every window without an SRAM among them; the
-  draws seldom take a window that an SRAM covers by more than half (`runs/drc_seeds.rst`).
+  draws seldom take a window that an SRAM covers by more than half (`runs/drc_seeds.rst`). Draws of seeds 27 to
+  41 ended in PASS too, but their reports were lost with the release build's folder, so they are not counted,
+  and release 1.3's database can no longer be drawn on, since main's rebuild is another layout.
+- Main does not rebuild release 1.2 or 1.3 byte for byte on a newly started machine: a clean rebuild of 08822cc
+  agrees with the release build through the base's trunk repairs and differs from the detailed route on (SS
+  insertion 292.2 ps against 291.3 at the clock ECO, ECO 1's repair reading setup 10.9 ps against 10.0). The
+  route stage repeats byte for byte on the new machine, so the difference follows the machine; what differs was
+  not found. `signoff run signoff/rfs_eco1.toml` on the rebuild ended in SIGNOFF PASS rfs_eco1 (30 passed, record
+  22 of 22 within its tolerance). The release databases survive only as their records, check lines and pictures
+  (`runs/eco1.rst`).
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
   `ECO_EDGE_NETS`, which the base leaves off and ECO 1's routes turn on; no `DRT-1231` came up in ECO 1.
 - `make trunk-spacing` fails on release 1.2's tree stage on three crowded leaves whose pin windows meet. The
