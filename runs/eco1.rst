@@ -369,7 +369,8 @@ so the rebuild's difference from the release build follows the machine; what dif
 was not found.
 
 Sign-off of the rebuild. ``signoff run signoff/rfs_eco1.toml -j 7 --out build/signoff/rfs_eco1_rebuild`` on the
-rebuild, without ``--record``, ended in **SIGNOFF PASS rfs_eco1: 30 passed** (58 minutes), ``frozen`` against the
+rebuild, without ``--record``, ended in **SIGNOFF PASS rfs_eco1: 30 passed** (58 minutes; check lines in
+``runs/signoff_rebuild_08822cc.txt``), ``frozen`` against the
 rebuilt base and ``record`` 22 of 22 within the record's tolerance among them. Against release 1.3's record:
 setup +10.9 ps (+10.0), hold +5.7 ps (5.716 against 5.701 ps), power 103.331 mW (103.334), cell area 15,386.5
 um2 (15,386.8), wire 763,242 um (763,266); ``cells_added`` 377, ``cells_moved`` and ``cells_removed`` 0 as
