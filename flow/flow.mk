@@ -37,6 +37,29 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WOR
 # pin at a gcell edge (eco_route.tcl). Release 1.2 was routed without it, so the base keeps it off.
 OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) $(TRUNK_SETTINGS) ECO_EDGE_NETS=0 openroad -exit -no_init -threads $(NUM_CORES)
 
+# MACHINE RECORD
+# Each make run that reaches a stage first writes the record of its machine into the build folder
+# (scripts/machine_record.sh), and each stage that runs stores the record's digest beside its stamp
+# (STAGE.machine), so that a build names the machine of every stage. The record is not an input of
+# any stage.
+BUILD_DIR := $(abspath $(WORK_HOME)/..)
+MACHINE_RECORD := $(BUILD_DIR)/machine.txt
+
+.PHONY: machine-record
+machine-record:
+	@$(DESIGN_ROOT)/scripts/machine_record.sh $(BUILD_DIR)
+
+# STAGE DIGESTS
+# After a stage, and when its inputs are unchanged, scripts/stage_digests.py writes the SHA-256 of
+# each database that the stage saved beside it (FILE.sha256) and prints it; 'make digests' prints
+# the build's whole list, and scripts/stage_digests.py compare names the first stage whose digest
+# differs from a committed list. $(1): level, $(2): stage, $(3): the level's work folder
+stage_digest = python3 $(DESIGN_ROOT)/scripts/stage_digests.py write $(1) $(2) $(3)
+
+.PHONY: digests
+digests:
+	@python3 $(DESIGN_ROOT)/scripts/stage_digests.py list $(BUILD_DIR)
+
 # CONTENT STAMPS
 # A stage runs again only when the hash of its inputs' content (and settings) differs from the
 # one stored beside its result, or the result is missing. File dates are never compared.
@@ -46,11 +69,13 @@ define stage
 	if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  rm -f $(STAMPS)/$(1); \
+	  rm -f $(STAMPS)/$(1) $(STAMPS)/$(1).machine; \
 	  echo "$(1): running, log in $(STAGES)/$(1).log"; \
 	  ( $(5) ) > $(STAGES)/$(1).log 2>&1 || { tail -20 $(STAGES)/$(1).log; exit 1; }; \
 	  echo $$hash > $(STAMPS)/$(1); \
-	fi
+	  { sha256sum < $(MACHINE_RECORD) 2>/dev/null || echo "no machine record"; } | cut -c1-64 > $(STAMPS)/$(1).machine; \
+	fi; \
+	$(call stage_digest,base,$(1),$(WORK_HOME))
 endef
 
 # SYNTHESIS
@@ -58,7 +83,7 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/synth
 SYNTH_NETLIST := $(SYNTH_RESULTS)/1_2_yosys.v
 
 .PHONY: synth
-synth:
+synth: machine-record
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),$(DONT_USE_CELLS) $(FLOW_HOME),\
 	  $(ORFS) clean_synth && $(ORFS) synth)
 

@@ -16,11 +16,13 @@ define eco1_stage
 	if [ -f $(3) ] && [ "$$(cat $(ECO1_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco1 $(1): inputs unchanged"; \
 	else \
-	  rm -f $(ECO1_STAMPS)/$(1); \
+	  rm -f $(ECO1_STAMPS)/$(1) $(ECO1_STAMPS)/$(1).machine; \
 	  echo "eco1 $(1): running, log in $(ECO1_STAGES)/$(1).log"; \
 	  ( $(5) ) > $(ECO1_STAGES)/$(1).log 2>&1 || { tail -20 $(ECO1_STAGES)/$(1).log; exit 1; }; \
 	  echo $$hash > $(ECO1_STAMPS)/$(1); \
-	fi
+	  { sha256sum < $(MACHINE_RECORD) 2>/dev/null || echo "no machine record"; } | cut -c1-64 > $(ECO1_STAMPS)/$(1).machine; \
+	fi; \
+	$(call stage_digest,eco1,$(1),$(ECO1_BUILD))
 endef
 
 # PATCHED SOURCES
@@ -56,7 +58,7 @@ ECO1_LOGIC_INPUTS := $(ECO1_DIR)/stall_counters.sv $(ECO1_DIR)/synth_logic.sh $(
 ECO1_CELLS := $(ECO1_STAGES)/cells.tcl
 
 .PHONY: eco1-logic
-eco1-logic:
+eco1-logic: machine-record
 	$(call eco1_stage,logic,$(ECO1_LOGIC_INPUTS),$(ECO1_CELLS),$(FLOW_HOME),\
 	  LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM ECO1_DIR=$(ECO1_DIR) WORK=$(ECO1_STAGES)/logic \
 	    OUTPUT=$(ECO1_STAGES)/logic.json $(ECO1_DIR)/synth_logic.sh && \
