@@ -80,6 +80,9 @@ clean:
 # sign-off command and the project's own checks on both. Release 1.2's sign-off runs beside the
 # ECO's stages, which need only its final database. Every part always runs; the target fails if
 # any fails, or if the checks' make file is missing.
+# SIGNOFF_JOBS sets the jobs of both sign-off runs, so that they can share the machine with other
+# runs; by default they take every core.
+SIGNOFF_JOBS ?= $(shell nproc)
 CHECKS_MK := $(DESIGN_ROOT)/scripts/checks.mk
 -include $(CHECKS_MK)
 SIGNOFF_STATUS := $(WORK_HOME)/status
@@ -90,11 +93,11 @@ ECO1_CHECKS := FINAL_DB=$(ECO1_FINAL_ODB) CHECKS_OUT=$(ECO1_BUILD)/checks TREE_D
 signoff: gds views
 	@test -f $(CHECKS_MK) || { echo "signoff: $(CHECKS_MK) is missing"; exit 1; }
 	@mkdir -p $(SIGNOFF_STATUS)
-	{ signoff run signoff/rfs.toml --record > $(SIGNOFF_STATUS)/rfs.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rfs; } & \
+	{ signoff run signoff/rfs.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_STATUS)/rfs.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rfs; } & \
 	  $(MAKE) --no-print-directory eco1; echo $$? > $(SIGNOFF_STATUS)/eco1_build; wait
 	@tail -3 $(SIGNOFF_STATUS)/rfs.log
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_STATUS)/rfs_own_checks
-	signoff run signoff/rfs_eco1.toml --record; echo $$? > $(SIGNOFF_STATUS)/rfs_eco1
+	signoff run signoff/rfs_eco1.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $(SIGNOFF_STATUS)/rfs_eco1
 	$(MAKE) --no-print-directory eco1-own-checks; echo $$? > $(SIGNOFF_STATUS)/rfs_eco1_own_checks
 	@failed=0; for part in rfs rfs_own_checks eco1_build rfs_eco1 rfs_eco1_own_checks; do \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 || { echo "signoff: $$part failed"; failed=1; }; \
