@@ -13,7 +13,8 @@
 LEVEL is base (work folder BUILD/rfs) or eco1 (BUILD/eco1). A database's digest is the SHA-256 of its file: on
 one machine the flow writes a stage's database byte for byte again (the route stage's repeat in the
 rebuild record), so a file digest that differs names a stage whose result differs. A parasitics
-file's digest leaves out its *DATE line. The GDS files are left out, since they carry the time of
+file's digest leaves out its *DATE line, and a netlist's its source attributes (`(* src = ... *)`),
+which name the RTL by its path from the checkout, so that checkouts in two places compare. The GDS files are left out, since they carry the time of
 writing, and so is the DEF, which the finish stage writes from the digested database.
 
 The list is a record for comparing two builds, not a pass or fail check: compare exits 0 when it
@@ -60,6 +61,7 @@ STAGES = {
     ],
 }
 WORK = {"base": "rfs", "eco1": "eco1"}
+SOURCE_ATTRIBUTE = re.compile(rb'\(\* src = "[^"]*" \*\) ?')
 LINE = re.compile(r"^(base|eco1) (\S+) (\S+) ([0-9a-f]{64})$")
 
 
@@ -70,6 +72,9 @@ def digest(path):
             for line in f:
                 if not line.startswith(b"*DATE "):
                     sha.update(line)
+        elif path.endswith(".v"):
+            for line in f:
+                sha.update(SOURCE_ATTRIBUTE.sub(b"", line))
         else:
             for block in iter(lambda: f.read(1 << 20), b""):
                 sha.update(block)
