@@ -41,6 +41,9 @@ record=$(mktemp)
   echo "flags: $(cpuinfo flags)"
   echo "logical CPUs online: $(getconf _NPROCESSORS_ONLN)"
   echo "affinity mask: $(awk '/^Cpus_allowed_list/ {print $2}' /proc/self/status) ($(nproc) CPUs)"
+  # OpenROAD is built with GPU support; a GPU that it could find would be a machine difference.
+  gpus=$(ls /dev/nvidia[0-9]* /dev/dri/renderD* /dev/kfd 2>/dev/null | tr '\n' ' ')
+  echo "GPU devices: ${gpus:-none (no /dev/nvidia*, /dev/dri/renderD* or /dev/kfd)}"
   echo "[memory]"
   echo "total: $(awk '/^MemTotal/ {print $2, $3}' /proc/meminfo)"
   echo "[kernel]"
