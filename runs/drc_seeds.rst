@@ -353,3 +353,67 @@ they are not counted here: the windows read on release 1.3 stay at the 327 of 38
 No further draw can be made on release 1.3's database, since main's rebuild on a newly started machine is not that
 database (``runs/eco1.rst``, "Rebuild on a new machine"). A draw on the rebuild would read another
 layout's windows, so none was counted toward release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4's final ECO database (``runs/rebuild.rst``) is another layout than release 1.3's, so its windows are
+counted afresh. Its record and release runs read the default draw (35,150 stock markers in 17 rules, both runs the
+same 77 windows), and further draws ran in its release build beside and after the release runs, each with its own
+output folder, at most two at a time beside the trials and the release runs:
+
+.. code-block:: text
+
+   signoff run signoff/rfs_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc14_seedN
+
+Each draw's report lines (the drc check's line and its note of stock markers):
+
+.. code-block:: text
+
+   seed 12: PASS drc 3 of 3 items passed, 910 s; 32938 markers lie in 17 rules that stock blocks break too
+   seed 13: PASS drc 3 of 3 items passed, 942 s; 33687 markers lie in 18 rules that stock blocks break too
+   seed 14: PASS drc 3 of 3 items passed, 879 s; 36494 markers lie in 18 rules that stock blocks break too
+   seed 15: PASS drc 3 of 3 items passed, 848 s; 33446 markers lie in 19 rules that stock blocks break too
+   seed 16: PASS drc 3 of 3 items passed, 832 s; 34498 markers lie in 18 rules that stock blocks break too
+   seed 17: PASS drc 3 of 3 items passed, 900 s; 34572 markers lie in 18 rules that stock blocks break too
+   seed 18: PASS drc 3 of 3 items passed, 832 s; 35262 markers lie in 17 rules that stock blocks break too
+   seed 19: PASS drc 3 of 3 items passed, 875 s; 35168 markers lie in 18 rules that stock blocks break too
+   seed 20: PASS drc 3 of 3 items passed, 878 s; 36164 markers lie in 19 rules that stock blocks break too
+   seed 21: PASS drc 3 of 3 items passed, 825 s; 35545 markers lie in 18 rules that stock blocks break too
+   seed 22: PASS drc 3 of 3 items passed, 804 s; 33607 markers lie in 18 rules that stock blocks break too
+   seed 27: PASS drc 3 of 3 items passed, 812 s; 34853 markers lie in 19 rules that stock blocks break too
+   seed 28: PASS drc 3 of 3 items passed, 816 s; 34125 markers lie in 18 rules that stock blocks break too
+   seed 29: PASS drc 3 of 3 items passed, 819 s; 33040 markers lie in 17 rules that stock blocks break too
+
+Every draw ended ``PASS``, so every marker lies in a class that stock blocks break too.
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py --def build/eco1/final/rfs.def fakeram_32x46.lef fakeram_256x64.lef \
+       build/signoff/rfs_eco1 build/signoff/release_eco1 build/signoff/drc14_seedN ...
+
+The 15 distinct draws read 322 of the 384 windows, 264 of the 268 windows without an SRAM among them. In
+the map, top row first, ``#`` is a window read, ``.`` one not read, and ``M``, ``m``, ``P`` and ``p`` as above:
+
+.. code-block:: text
+
+   ########################
+   ##########pppppppppp####
+   ##########mMpMMpMpMM.###
+   ##########mMpMMpMpMM####
+   ##########MMpMMpMpMM####
+   ##########mMpMMpMpMM####
+   #####pp###pppppppppP####
+   #####mM###MMpmMpMpMM####
+   #####mm###MMPMMpMpMM####
+   ##########MMPMMpMpMM####
+   ##########MMPmMPMPMM####
+   ##########pppppppppp####
+   ########################
+   ########################
+   ################.#######
+   .####################.##
+
+The four windows without an SRAM that no draw has read yet lie at the die's edge or beside the data banks: row 3,
+column 21; row 15, column 17; and row 16, columns 1 and 22 (rows from the top, columns from the left). More
+draws ran on after these counts; those not in the list above are not counted.

@@ -376,7 +376,9 @@ setup +10.9 ps (+10.0), hold +5.7 ps (5.716 against 5.701 ps), power 103.331 mW 
 um2 (15,386.8), wire 763,242 um (763,266); ``cells_added`` 377, ``cells_moved`` and ``cells_removed`` 0 as
 released, ``nets_rerouted`` 955 (1,008). The DRC check's default draw on the rebuild passed with 35,150 stock
 markers in 17 rules; it reads another layout than release 1.3's and is not counted in ``runs/drc_seeds.rst``.
-The own checks were not run on the rebuild, and the base's sign-off configuration was not run on it.
+The own checks were not run on the rebuild, and the base's sign-off configuration was not run on it, at that
+point. Both ran later, when the rebuild, brought forward with every layout stage unchanged, was signed off as
+release 1.4 (``runs/rebuild.rst``).
 
 What failed or went unchecked
 -----------------------------

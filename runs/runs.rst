@@ -347,3 +347,51 @@ estimates.
      - not read
      - not read
      - eco1.rst
+   * - trials-clock-eco (rebuild of 08822cc, one machine)
+     - a clone of main, layout inputs as 08822cc's; the base's clock ECO stage from the rebuild's route database, six runs (plain, taskset, C library routines, OpenMP, ASLR, malloc)
+     - clock ECO stage; every run's outputs the same as the plain repeat's and the rebuild's
+     - -13.9 (stage's SS reading)
+     - not read
+     - not read
+     - not routed anew
+     - not read
+     - not read
+     - 244.9 to 292.2 (stage's SS reading)
+     - 47.3
+     - rebuild.rst
+   * - trials-full-route (rebuild of 08822cc, one machine)
+     - a clone of main, layout inputs as 08822cc's; the route stage's full detailed route from the tenth trunk repair, eight runs
+     - full detailed route; every run with an output wrote the rebuild's ``5_route.odb`` byte for byte; the OpenMP run with dynamic threads stopped with ``DRT-0623``, the first malloc run was killed by the OOM killer
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+     - not read
+     - not read
+     - not read
+     - not read
+     - rebuild.rst
+   * - release-1.4 base (release 1.2's design)
+     - rebuild of 08822cc brought forward to 1701903, every layout stage unchanged; record 03b604d
+     - sign-off, ``--record`` SIGNOFF PASS (28 passed), ``--release`` SIGNOFF PASS (29 passed); own checks pass
+     - +11.0 (sign-off)
+     - 0 (sign-off)
+     - +24.0 / +12.0 (sign-off)
+     - 0, trunk 0
+     - default draw none beyond stock classes (34,153 markers, 17 rules)
+     - 15,335
+     - 245.0 to 292.2 (own report, SS)
+     - 47.3 (own report, SS)
+     - rebuild.rst
+   * - release-1.4 (ECO 1, same build)
+     - as the base; record 03b604d
+     - sign-off, ``--record`` SIGNOFF PASS (29 passed, frozen included), ``--release`` SIGNOFF PASS (30 passed, record 22 of 22); own checks and clock budgets pass
+     - +10.9 (sign-off)
+     - 0 (sign-off)
+     - +17.4 / +5.7 (sign-off)
+     - 0, trunk 0
+     - 0 router markers; deck: none beyond stock classes in fifteen draws (322 of 384 windows)
+     - 15,387
+     - 245.0 to 292.2 (own report, SS)
+     - 47.2 (own report, SS)
+     - rebuild.rst, drc_seeds.rst

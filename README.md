@@ -9,42 +9,43 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-Release 1.3 is functional ECO 1 on release 1.2: two registers, `OUTPUT_STALLS` (0x018) and `DESCRIPTOR_STALLS`
-(0x01C), added to release 1.2's routed database by scripted stages (`eco/eco1`, `runs/eco1.rst`), with release
-1.2's cells, pins and outline kept. **Release 1.3 is signed off**: in the release build, a clean clone begun with
-an empty build folder and brought forward to cc1d31c, `make signoff` ended with `signoff run signoff/rfs_eco1.toml
---record` in **SIGNOFF PASS rfs_eco1: 29 passed** (`frozen` passing: no cell moved or removed, 377 added), the
-rebuilt base's `signoff run signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 28 passed** with its record
-unchanged to the last digit, and every own check of both passing, the plan's clock budgets included. The record
-was committed as 1bb15f5, and `signoff run signoff/rfs_eco1.toml --release` on the same build, at 7ba6977 (the
-pending list emptied), ended in **SIGNOFF PASS rfs_eco1: 30 passed**, its record check comparing 22 figures. A
-first build of release 1.3 had missed the plan's TT clock-pin slew budget on one new leaf (56.6 ps against 55);
-the repair stage now sizes the new leaf buffers at TT, and the release reads 47.5 ps. Since the release, ECO 1's
-bench patch runs each test in a process of its own, which makes its bench build in about a minute and brings CI
-within its aim; the runs print the same logs, and `signoff run signoff/rfs_eco1.toml` with it on release 1.3's
-final database (release build brought forward to 2fd012c) ended in **SIGNOFF PASS rfs_eco1: 30 passed** with
-the release run's figures (`runs/eco1.rst`).
+Release 1.4 is release 1.3's design, functional ECO 1 on release 1.2's base, rebuilt from a clean checkout on
+the machine the project now has and signed off at both levels (`runs/rebuild.rst`). Nothing in the design
+changed. Its build is main's clean rebuild of 08822cc, made with an empty build folder, kept whole, and brought
+forward to 1701903, where `make signoff` printed `inputs unchanged` for every base and ECO layout stage. That
+run ended with `signoff run signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 28 passed**, `signoff run
+signoff/rfs_eco1.toml --record` in **SIGNOFF PASS rfs_eco1: 29 passed** (`frozen` passing against the same
+build's base: no cell moved or removed, 377 added), and every own check of both passing, the plan's clock budgets
+included. The record was committed as 03b604d, and on the same build at that commit `signoff run signoff/rfs.toml
+--release` ended in **SIGNOFF PASS rfs: 29 passed** and `signoff run signoff/rfs_eco1.toml --release` in **SIGNOFF
+PASS rfs_eco1: 30 passed**, each record check comparing 22 figures. The build's machine record
+(`runs/machine_release_1_4.txt`) and the digests of its 53 saved stage files (`runs/digests_release_1_4.txt`) are
+committed with it, so that a later rebuild names the first stage where it departs (`scripts/stage_digests.py
+compare`). Trials on the build's machine varied the CPUs visible, the C library's CPU-specific routines,
+OpenMP's settings, address-space randomization and malloc's arenas, on the clock ECO stage and on the full
+detailed route (malloc's arenas on the clock ECO stage only, since the route's run did not finish in time). None
+changed a stage's output, so nothing is pinned, and why main's builds depart from the earlier release build is
+still open. OpenMP's dynamic threads stop the detailed router with `DRT-0623`, listed as open below.
 
-Release 1.2, the base of release 1.3, is the final database of `make signoff` from a clean clone of de5a2b8:
-its `signoff run --record` ended in SIGNOFF PASS rfs (28 passed), `signoff run --release` in SIGNOFF PASS (29
-passed), every own check passed, and the rule audit reads 0.00 um of `clk` trunk wire below M6. Main rebuilt it
-on the release build's machine: the final database of the release build above is byte for byte release 1.2's
-(`runs/eco1.rst`). That machine was later shut down and both releases' databases were lost with its build folder.
-A clean rebuild of main (08822cc) on a newly started machine printed the release build's figures through the
-base's trunk repairs and others from the clock ECO on, so it is neither release 1.2 nor release 1.3 (`runs/eco1.rst`,
-"Rebuild on a new machine").
+Releases 1.2 and 1.3 were signed off on an earlier machine, which was later shut down, and their databases were
+lost with its build folder. **Main no longer builds their databases**: on the machine of release 1.4's build it
+builds release 1.4's, which agree with theirs through the base's global route and trunk repairs and differ from
+the detailed route on; on another machine, `scripts/stage_digests.py compare` names the first stage that differs
+from release 1.4. Releases 1.2 and 1.3 stay below as history, with their records (`runs/signoff_release_1_3.txt`,
+and `runs/signoff.csv` as committed at 1bb15f5).
 
-The picture above is release 1.3's routed layout; the supply grid at the tag cluster is in
-`runs/grid_tag_cluster.svg`.
+The picture above is release 1.4's routed layout (the ECO's final database); the supply grid at the tag cluster
+is in `runs/grid_tag_cluster.svg`.
 
 ## Targets and measured results
 
-"Sign-off" is each release's `signoff run ... --record` in the second `make signoff` of release 1.3's release
-build at cc1d31c (release 1.2's figures equal those of its own run at de5a2b8 to the last digit; check lines in
-`runs/signoff_release_1_3.txt`, figures in `runs/signoff.csv` as committed at 1bb15f5), "own" the project's checks
-(`make own-checks`, `make eco1-own-checks`) in the same run on the same databases.
+"Sign-off" is each configuration's `signoff run ... --record` in release 1.4's `make signoff` (check lines in
+`runs/signoff_release_1_4.txt`, figures in `runs/signoff.csv` as committed at 03b604d), and "own" is the project's
+checks (`make own-checks`, `make eco1-own-checks`) in the same run, on the same databases. The base column is
+release 1.2's design as rebuilt in release 1.4's build, and the ECO column is release 1.3's design in the same
+build.
 
-| Target | Specification | Release 1.2 | Release 1.3 (ECO 1) | Source |
+| Target | Specification | Release 1.4, base | Release 1.4, ECO 1 | Source |
 |---|---|---|---|---|
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | 1000 | sign-off, goals |
 | First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | 12 | sign-off, goals |
@@ -53,36 +54,38 @@ build at cc1d31c (release 1.2's figures equal those of its own run at de5a2b8 to
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | 96.7%, 100% (the same survivor) | sign-off, mutants |
 | Cells (ceiling 100,000 synthesized) | about 97,000 at `WINDOW_DEPTH` 24 | 96,737 synthesized | 96,290 synthesized | sign-off, size |
 | Outline | 235.98 x 158.76 um, at most 37,470 um2 | 37,464 um2 | 37,464 um2, unchanged | sign-off, placement, frozen |
-| Final netlist against the RTL | proved | 4 of 53,668 points on random runs | 4 of 17,608 registers on random runs | sign-off, rtl |
-| Setup, SS, func | met | +10.0 ps (TT +209.5, FF +292.9) | +10.0 ps (TT +209.3, FF +293.8) | sign-off, slack |
-| Hold, func and shift, SS / FF | met | +24.7 / +12.0 ps | +18.0 / +5.7 ps | sign-off, slack |
+| Final netlist against the RTL | proved | 4 of 53,668 points on random runs | 4 of 53,866 points on random runs | sign-off, rtl |
+| Setup, SS, func | met | +11.0 ps (TT +210.1, FF +289.3) | +10.9 ps (TT +208.7, FF +289.6) | sign-off, slack |
+| Hold, func and shift, SS / FF | met | +24.0 / +12.0 ps | +17.4 / +5.7 ps | sign-off, slack |
 | Slew, capacitance, port buffers | Liberty's | met | met | sign-off, electrical |
-| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.0 to 291.3 ps | 245.0 to 291.3 ps | own clock report |
-| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 46.3 ps (sign-off 40.9) | 46.3 ps (sign-off 40.9) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.9 ps | 47.5 ps (own budget check 47.5 ps) | sign-off, clocks; own clock budgets |
-| Port register skew | within 62.5 ps of the mean | 24.5 ps | 24.3 ps | sign-off, clocks |
-| SLVT share | at most 25% of instances | 10.86% | 10.83% (11,645 of 107,557) | own SLVT check |
+| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.0 to 292.2 ps | 245.0 to 292.2 ps | own clock report |
+| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 47.3 ps (sign-off 41.8) | 47.2 ps (sign-off 41.8) | own clock report; sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 40.2 ps | 49.0 ps (own budget check 49.0 ps) | sign-off, clocks; own clock budgets |
+| Port register skew | within 62.5 ps of the mean | 25.2 ps | 25.1 ps | sign-off, clocks |
+| SLVT share | at most 25% of instances | 10.87% | 10.83% | own SLVT check |
 | Static IR drop | 3% per rail | 1.55% VDD, 1.42% VSS | 1.55% VDD, 1.42% VSS | sign-off, ir |
-| DRC | no class beyond a stock block's | none | none in the default draw and fifteen more, 327 of 384 windows read (`runs/drc_seeds.rst`) | sign-off, drc |
+| DRC | no class beyond a stock block's | none in the default draw | none in the default draw and fourteen more; 322 of 384 windows read, 264 of the 268 without an SRAM (`runs/drc_seeds.rst`) | sign-off, drc |
 | LVS (metal traced to cell pins) | clean | clean | clean | sign-off, lvs |
 | Rule audit | zero | 0.00 um below M6 | 0.00 um below M6 | own rule audit |
 | Scan shift through 16 chains | every chain | pass, 17,134 scan flops | pass, 17,200 scan flops, chains of up to 1,147 | own scan shift |
 | Four-state reset simulation | no control output unknown | pass | pass (patched RTL) | own four-state check |
 | Power on the workload, TT | reported | 103.3 mW (75.5 in SRAMs, estimate) | 103.3 mW | sign-off, power |
 
-ECO 1's own targets (`signoff/rfs_eco1.toml`, each derived there) and the frozen comparison with release 1.2's
-final database:
+ECO 1's own targets (`signoff/rfs_eco1.toml`, each derived there) and the frozen comparison with the base's
+final database of the same build:
 
-| Figure | Goal | Release 1.3 |
+| Figure | Goal | Release 1.4 |
 |---|---|---|
 | `cells_moved` | 0 | 0 |
 | `cells_removed` | 0 | 0 |
 | `cells_added` | at most 400 (estimate 377) | 377 (66 registers, 305 gates, 6 leaf buffers) |
 | `cells_resized` | recorded | 0 (the repair stage resized seven new cells, three leaf buffers among them, which count as added) |
-| `nets_rerouted` | recorded | 1,008 |
+| `nets_rerouted` | recorded | 955 |
 | Frozen ports, pins, pin order, outline, placement | no change | 0 changes each |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
+Release 1.3's figures, for comparison: setup +10.0 ps, hold +18.0 / +5.7 ps, clock-pin slew 47.5 ps, insertion
+up to 291.3 ps and skew 46.3 ps, `nets_rerouted` 1,008 (`runs/rebuild.rst` sets both releases side by side).
 
 ## What is closed and what is open
 
@@ -95,27 +98,38 @@ placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built
 trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
 the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
 10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
-check that applies. Functional ECO 1 is closed and released as 1.3: the RTL and bench patches, the
-specification's rows, the patched synthesis, the scripted layout stages on the base's final database (the new
-leaf buffers sized at TT in the repair stage), `signoff/rfs_eco1.toml` with its record and release runs (SIGNOFF
-PASS with `frozen` passing), every own check with the plan's clock budgets, and the review table's rows 20
-and 21. CI runs the function checks of both configurations; a rehearsal of 90ea566 with the machine to itself
-ended 5 passed in 1,048 s (17.5 minutes), within the 20-minute aim (`runs/ci_time.rst`).
+check that applies. Functional ECO 1 is closed: the RTL and bench patches, the specification's rows, the patched
+synthesis, the scripted layout stages on the base's final database (the new leaf buffers sized at TT in the
+repair stage), `signoff/rfs_eco1.toml`, every own check with the plan's clock budgets, and the review table's
+rows 20 and 21. Release 1.4 is signed off at both levels (`--record` and `--release` runs, SIGNOFF PASS at rfs
+and at rfs_eco1), with every own check of both passing. Every build writes a record of its machine and a digest
+beside each saved stage database, and release 1.4's are committed (`runs/rebuild.rst`). CI runs the function checks of both configurations; a rehearsal of 90ea566 with
+the machine to itself ended 5 passed in 1,048 s (17.5 minutes), within the 20-minute aim (`runs/ci_time.rst`).
 
 Open:
-- Release 1.3's hold at FF is +5.7 ps, on a scan hop into a new flop, against release 1.2's +12.0 ps; the
-  ECO's repair only resizes, so it cannot add the margin that the base's hold buffers gave.
-- DRC draws on release 1.3 have read 327 of the die's 384 windows, every window without an SRAM among them; the
-  draws seldom take a window that an SRAM covers by more than half (`runs/drc_seeds.rst`). Draws of seeds 27 to
-  41 ended in PASS too, but their reports were lost with the release build's folder, so they are not counted,
-  and release 1.3's database can no longer be drawn on, since main's rebuild is another layout.
-- Main does not rebuild release 1.2 or 1.3 byte for byte on a newly started machine: a clean rebuild of 08822cc
-  agrees with the release build through the base's trunk repairs and differs from the detailed route on (SS
-  insertion 292.2 ps against 291.3 at the clock ECO, ECO 1's repair reading setup 10.9 ps against 10.0). The
-  route stage repeats byte for byte on the new machine, so the difference follows the machine; what differs was
-  not found. `signoff run signoff/rfs_eco1.toml` on the rebuild ended in SIGNOFF PASS rfs_eco1 (30 passed, record
-  22 of 22 within its tolerance). The release databases survive only as their records, check lines and pictures
-  (`runs/eco1.rst`).
+- The ECO's hold margin at FF is +5.7 ps (5.716 ps in release 1.4, 5.701 in release 1.3), on a scan hop into a
+  new flop, against +12.0 ps in release 1.2 and in release 1.4's base. The ECO's repair only resizes, so it
+  cannot add the margin that the base's hold buffers gave.
+- DRC draws on release 1.4's final database have read 322 of the die's 384 windows, 264 of the 268 without an
+  SRAM, in fifteen distinct draws that all passed with stock classes only. Four windows without an SRAM, at the
+  die's edge or beside the data banks, are not yet read, and the draws seldom take a window that an SRAM covers
+  by more than half (`runs/drc_seeds.rst`). Release 1.3's 327 windows were read on its own database, which is
+  lost.
+- Main's build on release 1.4's machine departs from the earlier release build from the base's detailed route
+  on, and why is not known. Trials on release 1.4's machine varied, one at a time, the CPUs in the
+  affinity mask, the C library's CPU-specific routines, OpenMP's settings, address-space randomization and
+  malloc's arenas, on the clock ECO stage and on the full detailed route (the route's malloc trial was killed by
+  the OOM killer once and did not finish its second run in time); none changed the output, so nothing is pinned
+  (`runs/rebuild.rst`). The earlier machine kept no record, so what differed between the machines cannot
+  be read now; a later rebuild names its first differing stage against `runs/digests_release_1_4.txt`.
+- With `OMP_DYNAMIC=true` in the environment, the detailed router stopped at its start with `DRT-0623` ("OMP
+  threading is not working") on the loaded machine, since OpenMP may then give fewer threads than asked. The
+  flow passes the caller's OpenMP settings on to every tool; the stage fails, so no other layout can come of it,
+  and the setting is not pinned, since no trial showed it to change an output.
+- ECO 1's synthesized netlist names the patched RTL by its path from the checkout, which runs through the build
+  link's target, so a checkout at another path with the same build folder synthesizes a netlist with other
+  source attributes, and ECO 1's add stage and those after it run again. The stage digests leave the attributes
+  out.
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
   `ECO_EDGE_NETS`, which the base leaves off and ECO 1's routes turn on; no `DRT-1231` came up in ECO 1.
 - `make trunk-spacing` fails on release 1.2's tree stage on three crowded leaves whose pin windows meet. The
@@ -138,6 +152,23 @@ Open:
 - Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's
   random runs, not on a proof (`runs/equivalence.rst`).
 
+## Release 1.4
+
+Release 1.4 is release 1.3's design rebuilt on the machine the project now has (`runs/rebuild.rst`). Its build
+is main's clean rebuild of 08822cc: a clean clone with an empty build folder, `make eco1` at eight threads
+(4 h 48 min), kept whole and brought forward to 1701903, where `make signoff` printed `inputs unchanged` for
+every base and ECO layout stage (ECO 1's copy and synthesis ran again, since the copied flow folder changed,
+and wrote the same netlist byte for byte; the base's GDS and views ran for the first time in that build). Its
+`--record` runs ended in SIGNOFF PASS rfs (28 passed) and SIGNOFF PASS rfs_eco1 (29 passed, `frozen` passing
+against the same build's base), every own check of both passed, the record was committed as 03b604d, and the
+`--release` runs at that commit ended in SIGNOFF PASS rfs (29 passed) and SIGNOFF PASS rfs_eco1 (30 passed). Its
+machine record and stage digests are committed (`runs/machine_release_1_4.txt`, `runs/digests_release_1_4.txt`).
+Against release 1.3, the ECO reads setup +10.9 ps (+10.0), hold at SS +17.4 ps (+18.0) and at FF +5.7 ps (the
+same), TT clock-pin slew 49.0 ps (47.5), SS insertion up to 292.2 ps (291.3) and skew 47.2 ps (46.3), five
+fewer hold buffers in the base, and 955 nets rerouted by the ECO (1,008). Known limits: hold at FF of +5.7 ps,
+DRC on 322 of 384 windows (264 of the 268 without an SRAM) across fifteen draws, the SRAM figures that rest on typical-only abstracts, and the open cause of the departure from the
+earlier release build. The views are built by `make eco1` and are not committed.
+
 ## Release 1.3
 
 Release 1.3 is functional ECO 1 on release 1.2 (`runs/eco1.rst`): `OUTPUT_STALLS` and `DESCRIPTOR_STALLS`
@@ -155,7 +186,8 @@ shift through the 16 chains (up to 1,147 flops), four-state reset on the patched
 report, SLVT share, floorplan check and the plan's clock budgets (TT clock-pin slew 47.5 ps against 55, SS
 insertion 291.3 ps against 320 and skew 46.3 ps against 60). Known limits: hold at FF of +5.7 ps, DRC on 327 of
 384 windows across sixteen draws, and the SRAM figures that rest on typical-only abstracts. The views are built by
-`make eco1` and are not committed.
+`make eco1` and are not committed. Release 1.3's database was lost with the machine of its release build, and
+main no longer builds it: on the machine of release 1.4's build, main builds release 1.4.
 
 ## Release 1.2
 
@@ -170,7 +202,9 @@ hold repair's 12 ps margin), power 0.18 mW higher (tree buffers and dummy loads 
 0.05 points higher (threshold swaps of the setup repairs and 226 fewer instances), skew and insertion delay at SS
 4.1 ps higher, and wire 1.2% longer. Known limits: SRAM figures that rest on typical-only abstracts, DRC on 179
 of 384 windows across three draws (counted since by `scripts/drc_windows.py`), three crowded leaves in the tree stage's spacing check, and an abstract that
-no SoC run has used yet. The views are built by `make views` and are not committed.
+no SoC run has used yet. The views are built by `make views` and are not committed. Release 1.2's database was
+lost with the machine of release 1.3's build, and main no longer builds it: release 1.4's base is main's build
+of the same design.
 
 ## Release 1.1
 
@@ -219,7 +253,10 @@ Other targets:
 | `make check-floorplan` | utilization, aspect, macro keep-outs and orientation, pin sides, chains, layers, bands |
 | `make model` | the two Murphi models with rumur |
 | `make prove` | the splitter row-sum proof and its three runs that must fail, with SymbiYosys (outside CI) |
-| `make signoff` | release 1.2's and ECO 1's stages to GDS and views, then `signoff run --record` of both configurations and the own checks on both (about five and a half hours on eight threads) |
+| `make signoff` | release 1.2's and ECO 1's stages to GDS and views, then `signoff run --record` of both configurations (at `SIGNOFF_JOBS` jobs, every core by default) and the own checks on both (about five and a half hours on eight threads in release 1.3's build) |
+| `make digests` | the SHA-256 of every saved stage database of the build, in flow order; `scripts/stage_digests.py compare runs/digests_release_1_4.txt build` names the first stage that differs from release 1.4's |
+| `make machine-record` | the record of the machine in `build/machine.txt` (every make run that reaches a stage writes it) |
+| `scripts/stage_trial.sh` | the clock ECO stage or the full detailed route again from a build's databases, under one varied setting, with the digest of its outputs (`runs/rebuild.rst`) |
 | `make eco1` | ECO 1's stages from the base's final database: logic, add, place, clock, scan, stub, route, repair, finish, GDS and views |
 | `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis with the base's settings |
 | `make eco1-own-checks` | the own checks and the plan's clock budgets (`make eco1-clock-budgets`) on ECO 1's database |
