@@ -344,3 +344,8 @@ itself, ended ``5 passed, 0 failed`` in 1,048 s (17.5 minutes), within the 20-mi
 The flow half still sets the time, and placement stays slower than in the rehearsal of 99a08bc (6.7 minutes on
 seven cores): until the function checks end, the mutant runs fill the machine. The host's time for this layout
 is not known until CI runs it there.
+
+Machine record and stage digests in CI. From 80cc14d on, ``make place`` first writes the machine record (about
+three to five seconds) and prints each stage's digest; CI gains no check from them. A rehearsal of 1af6069 with
+an empty HOME, run beside a detailed route and DRC draws, so not a timing figure, ended ``5 passed, 0 failed`` in
+774 s (12.9 minutes).

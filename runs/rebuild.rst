@@ -232,7 +232,9 @@ Item by item, the release build and its runs:
   synthesized netlist was byte for byte the rebuild's (SHA-256 ``85f77166...`` before and after), so ECO 1's add
   stage and every stage after it printed ``inputs unchanged``. The base's GDS and view stages ran for the first
   time in this build, since ``make eco1`` had not needed them, on the unchanged final database; their read-back
-  ended ``readback: 0 failed``. A first attempt, from a clone at another path, had written ECO 1's netlist with
+  ended ``readback: 0 failed``. Those stages and ECO 1's ``src`` and ``synth`` store the digest of the machine
+  record's first form (``83a852e4...``), written before the record named the GPU devices; the build keeps both
+  forms in ``build/machine/``, and they differ only in that line. A first attempt, from a clone at another path, had written ECO 1's netlist with
   other source attributes (above) and was stopped before any layout stage; the rebuild's netlist was put back.
 - ``make signoff SIGNOFF_JOBS=7`` (both sign-off runs at seven jobs, beside the trials):
   ``signoff run signoff/rfs.toml -j 7 --record`` ended **SIGNOFF PASS rfs: 28 passed** (2,769 s), ``make
