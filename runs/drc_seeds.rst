@@ -381,9 +381,14 @@ Each draw's report lines (the drc check's line and its note of stock markers):
    seed 20: PASS drc 3 of 3 items passed, 878 s; 36164 markers lie in 19 rules that stock blocks break too
    seed 21: PASS drc 3 of 3 items passed, 825 s; 35545 markers lie in 18 rules that stock blocks break too
    seed 22: PASS drc 3 of 3 items passed, 804 s; 33607 markers lie in 18 rules that stock blocks break too
+   seed 23: PASS drc 3 of 3 items passed, 828 s; 36046 markers lie in 18 rules that stock blocks break too
+   seed 24: PASS drc 3 of 3 items passed, 844 s; 33575 markers lie in 18 rules that stock blocks break too
    seed 27: PASS drc 3 of 3 items passed, 812 s; 34853 markers lie in 19 rules that stock blocks break too
    seed 28: PASS drc 3 of 3 items passed, 816 s; 34125 markers lie in 18 rules that stock blocks break too
    seed 29: PASS drc 3 of 3 items passed, 819 s; 33040 markers lie in 17 rules that stock blocks break too
+   seed 30: PASS drc 3 of 3 items passed, 826 s; 35161 markers lie in 19 rules that stock blocks break too
+   seed 31: PASS drc 3 of 3 items passed, 841 s; 32190 markers lie in 18 rules that stock blocks break too
+   seed 32: PASS drc 3 of 3 items passed, 821 s; 34289 markers lie in 17 rules that stock blocks break too
 
 Every draw ended ``PASS``, so every marker lies in a class that stock blocks break too.
 
@@ -392,28 +397,27 @@ Every draw ended ``PASS``, so every marker lies in a class that stock blocks bre
    $PYTHON_EXE scripts/drc_windows.py --def build/eco1/final/rfs.def fakeram_32x46.lef fakeram_256x64.lef \
        build/signoff/rfs_eco1 build/signoff/release_eco1 build/signoff/drc14_seedN ...
 
-The 15 distinct draws read 322 of the 384 windows, 264 of the 268 windows without an SRAM among them. In
+The 20 distinct draws read 332 of the 384 windows, every one of the 268 windows without an SRAM among them. In
 the map, top row first, ``#`` is a window read, ``.`` one not read, and ``M``, ``m``, ``P`` and ``p`` as above:
 
 .. code-block:: text
 
    ########################
    ##########pppppppppp####
-   ##########mMpMMpMpMM.###
+   ##########mMpMMpMpMM####
    ##########mMpMMpMpMM####
    ##########MMpMMpMpMM####
    ##########mMpMMpMpMM####
-   #####pp###pppppppppP####
-   #####mM###MMpmMpMpMM####
+   #####pp###pppppppppp####
+   #####mM###mMpmMpMpMM####
    #####mm###MMPMMpMpMM####
-   ##########MMPMMpMpMM####
-   ##########MMPmMPMPMM####
+   ##########MmPMMpMpMM####
+   ##########mMpmMPMpMM####
    ##########pppppppppp####
    ########################
    ########################
-   ################.#######
-   .####################.##
+   ########################
+   ########################
 
-The four windows without an SRAM that no draw has read yet lie at the die's edge or beside the data banks: row 3,
-column 21; row 15, column 17; and row 16, columns 1 and 22 (rows from the top, columns from the left). More
-draws ran on after these counts; those not in the list above are not counted.
+Unread are 3 windows that an SRAM covers in part and 49 that one covers by more than half. Draws of seeds 33
+and 34 were stopped unfinished and are not counted; seeds 25 and 26 were not run.

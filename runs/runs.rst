@@ -390,7 +390,7 @@ estimates.
      - 0 (sign-off)
      - +17.4 / +5.7 (sign-off)
      - 0, trunk 0
-     - 0 router markers; deck: none beyond stock classes in fifteen draws (322 of 384 windows)
+     - 0 router markers; deck: none beyond stock classes in twenty draws (332 of 384 windows, all 268 without an SRAM)
      - 15,387
      - 245.0 to 292.2 (own report, SS)
      - 47.2 (own report, SS)

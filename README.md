@@ -64,7 +64,7 @@ build.
 | Port register skew | within 62.5 ps of the mean | 25.2 ps | 25.1 ps | sign-off, clocks |
 | SLVT share | at most 25% of instances | 10.87% | 10.83% | own SLVT check |
 | Static IR drop | 3% per rail | 1.55% VDD, 1.42% VSS | 1.55% VDD, 1.42% VSS | sign-off, ir |
-| DRC | no class beyond a stock block's | none in the default draw | none in the default draw and fourteen more; 322 of 384 windows read, 264 of the 268 without an SRAM (`runs/drc_seeds.rst`) | sign-off, drc |
+| DRC | no class beyond a stock block's | none in the default draw | none in the default draw and nineteen more; 332 of 384 windows read, every one of the 268 without an SRAM (`runs/drc_seeds.rst`) | sign-off, drc |
 | LVS (metal traced to cell pins) | clean | clean | clean | sign-off, lvs |
 | Rule audit | zero | 0.00 um below M6 | 0.00 um below M6 | own rule audit |
 | Scan shift through 16 chains | every chain | pass, 17,134 scan flops | pass, 17,200 scan flops, chains of up to 1,147 | own scan shift |
@@ -110,11 +110,9 @@ Open:
 - The ECO's hold margin at FF is +5.7 ps (5.716 ps in release 1.4, 5.701 in release 1.3), on a scan hop into a
   new flop, against +12.0 ps in release 1.2 and in release 1.4's base. The ECO's repair only resizes, so it
   cannot add the margin that the base's hold buffers gave.
-- DRC draws on release 1.4's final database have read 322 of the die's 384 windows, 264 of the 268 without an
-  SRAM, in fifteen distinct draws that all passed with stock classes only. Four windows without an SRAM, at the
-  die's edge or beside the data banks, are not yet read, and the draws seldom take a window that an SRAM covers
-  by more than half (`runs/drc_seeds.rst`). Release 1.3's 327 windows were read on its own database, which is
-  lost.
+- DRC draws on release 1.4's final database have read 332 of the die's 384 windows, every one of the 268
+  without an SRAM among them, in twenty distinct draws that all passed with stock classes only. The 52 unread
+  windows lie under SRAMs (3 in part, 49 by more than half), which the draws seldom take (`runs/drc_seeds.rst`).
 - Main's build on release 1.4's machine departs from the earlier release build from the base's detailed route
   on, and why is not known. Trials on release 1.4's machine varied, one at a time, the CPUs in the
   affinity mask, the C library's CPU-specific routines, OpenMP's settings, address-space randomization and
@@ -166,7 +164,7 @@ machine record and stage digests are committed (`runs/machine_release_1_4.txt`, 
 Against release 1.3, the ECO reads setup +10.9 ps (+10.0), hold at SS +17.4 ps (+18.0) and at FF +5.7 ps (the
 same), TT clock-pin slew 49.0 ps (47.5), SS insertion up to 292.2 ps (291.3) and skew 47.2 ps (46.3), five
 fewer hold buffers in the base, and 955 nets rerouted by the ECO (1,008). Known limits: hold at FF of +5.7 ps,
-DRC on 322 of 384 windows (264 of the 268 without an SRAM) across fifteen draws, the SRAM figures that rest on typical-only abstracts, and the open cause of the departure from the
+DRC on 332 of 384 windows (all 268 without an SRAM) across twenty draws, the SRAM figures that rest on typical-only abstracts, and the open cause of the departure from the
 earlier release build. The views are built by `make eco1` and are not committed.
 
 ## Release 1.3
