@@ -196,9 +196,9 @@ outputs under every setting that let them finish: the same parasitics, leaf repo
 from the clock ECO stage, and the same ``5_route.odb``, byte for byte, from the full route, with four of fifteen
 CPUs visible, with the C library held to routines without AVX, AVX2 or FMA, without address-space
 randomization, and with OpenMP's thread count, binding and places changed. The full route's malloc trial has
-not finished (table), so malloc's arenas are tried on the clock ECO stage only. So none of the settings tried here makes the rebuild's route depart from
-another machine's, and nothing is pinned in ``flow/flow.mk``. The cause of the departure from the earlier release
-build is still open.
+not finished (table), so malloc's arenas are tried on the clock ECO stage only. So none of the settings tried
+here makes the rebuild's route depart from another machine's, and nothing is pinned in ``flow/flow.mk``. The
+cause of the departure from the earlier release build is still open.
 
 One setting stops the flow instead. The first OpenMP trial set the thread count, binding, places and dynamic
 threads together, and the detailed router stopped seven seconds into its session with ``[ERROR DRT-0623] OMP
@@ -208,10 +208,10 @@ held the main thread to one CPU, as ``/proc`` showed) the router wrote the rebui
 ``OMP_DYNAMIC=true`` alone it stopped again with ``DRT-0623``, after six seconds. With dynamic threads on,
 OpenMP may give a parallel region fewer threads than asked, by the machine's load (a load average of 11.9 on 15
 CPUs at the second start, and 17.3 five minutes before the first); how the router's check reads that was not
-looked into, and neither setting was tried on an idle machine. The flow passes the caller's
-OpenMP settings on to every tool, so an environment with ``OMP_DYNAMIC=true`` can fail the route stage on a
-loaded machine. It fails loudly and writes no database, so no other layout can come of it; since no trial
-showed it to change an output, it is listed as open (README) and not pinned.
+looked into, and neither setting was tried on an idle machine. The flow passes the caller's OpenMP settings on
+to every tool, so an environment with ``OMP_DYNAMIC=true`` can fail the route stage on a loaded machine. It
+fails loudly and writes no database, so no other layout can come of it; since no trial showed it to change an
+output, it is listed as open (README) and not pinned.
 
 Release 1.4
 -----------
@@ -223,8 +223,8 @@ Item by item, the release build and its runs:
   machine"). The record was written later, in the same boot of the same machine (it had started two minutes
   before the build), since the build predates the script. In between, the package log shows no install after the
   machine's set-up (08:28, the build began at 08:30), and no file of the platform, the flow's scripts or the
-  sign-off command is newer than the build's start; the tool binaries carry no dates to read. The build's 53 stage digests are
-  ``runs/digests_release_1_4.txt``, listed by ``make digests`` on the build.
+  sign-off command is newer than the build's start; the tool binaries carry no dates to read. The build's 53
+  stage digests are ``runs/digests_release_1_4.txt``, listed by ``make digests`` on the build.
 - Brought forward. The clone was laid again at the same path with the same build folder and brought to
   1701903. ``make finish`` and then ``make signoff`` printed ``inputs unchanged`` for every base stage (synthesis
   to finish) and every ECO stage from logic to views. ECO 1's ``src`` and ``synth`` stages ran again, since the
@@ -234,8 +234,10 @@ Item by item, the release build and its runs:
   time in this build, since ``make eco1`` had not needed them, on the unchanged final database; their read-back
   ended ``readback: 0 failed``. Those stages and ECO 1's ``src`` and ``synth`` store the digest of the machine
   record's first form (``83a852e4...``), written before the record named the GPU devices; the build keeps both
-  forms in ``build/machine/``, and they differ only in that line. A first attempt, from a clone at another path, had written ECO 1's netlist with
-  other source attributes (above) and was stopped before any layout stage; the rebuild's netlist was put back.
+  forms in ``build/machine/``, and they differ only in that line. A first attempt, from a clone at another path,
+  ran only ECO 1's ``src`` and ``synth`` stages (``make eco1-synth``) and wrote ECO 1's netlist with other source
+  attributes (above); the rebuild's netlist was put back from a copy, and synthesis ran again at the rebuild's
+  path.
 - ``make signoff SIGNOFF_JOBS=7`` (both sign-off runs at seven jobs, beside the trials):
   ``signoff run signoff/rfs.toml -j 7 --record`` ended **SIGNOFF PASS rfs: 28 passed** (2,769 s), ``make
   own-checks`` ``own checks: 0 failed``, ``signoff run signoff/rfs_eco1.toml -j 7 --record`` **SIGNOFF PASS
