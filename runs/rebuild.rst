@@ -169,10 +169,9 @@ full detailed route, whose output is the database that those figures read.
    * - full route
      - malloc's arenas, run again
      - ``env MALLOC_ARENA_MAX=1``
-     - not finished when this record was written; its first optimization iterations ran about four times slower
-       than the plain repeat's (36.9 against 9.5 minutes)
-     - none yet
-     - not known
+     - 8,725
+     - ``fa02d68c``
+     - yes
    * - full route
      - OpenMP's thread count, binding and places
      - ``env OMP_NUM_THREADS=3 OMP_PROC_BIND=true OMP_PLACES=cores``
@@ -195,8 +194,8 @@ What the trials found. On this machine the clock ECO stage and the full detailed
 outputs under every setting that let them finish: the same parasitics, leaf reports and SS insertion of 292.2 ps
 from the clock ECO stage, and the same ``5_route.odb``, byte for byte, from the full route, with four of fifteen
 CPUs visible, with the C library held to routines without AVX, AVX2 or FMA, without address-space
-randomization, and with OpenMP's thread count, binding and places changed. The full route's malloc trial has
-not finished (table), so malloc's arenas are tried on the clock ECO stage only. So none of the settings tried
+randomization, with OpenMP's thread count, binding and places changed, and with malloc held to one arena (its
+second run, after the OOM killer ended the first, took about five times the plain repeat's time). So none of the settings tried
 here makes the rebuild's route depart from another machine's, and nothing is pinned in ``flow/flow.mk``. The
 cause of the departure from the earlier release build is still open.
 

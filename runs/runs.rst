@@ -360,8 +360,8 @@ estimates.
      - 47.3
      - rebuild.rst
    * - trials-full-route (rebuild of 08822cc, one machine)
-     - a clone of main, layout inputs as 08822cc's; the route stage's full detailed route from the tenth trunk repair, eight runs and a ninth (malloc again) unfinished
-     - full detailed route; every run with an output wrote the rebuild's ``5_route.odb`` byte for byte; the OpenMP run with dynamic threads stopped with ``DRT-0623``, the first malloc run was killed by the OOM killer
+     - a clone of main, layout inputs as 08822cc's; the route stage's full detailed route from the tenth trunk repair, nine runs
+     - full detailed route; every run with an output wrote the rebuild's ``5_route.odb`` byte for byte; the OpenMP run with dynamic threads stopped with ``DRT-0623``, the first malloc run was killed by the OOM killer and its second run wrote the same database
      - not read
      - not read
      - not read

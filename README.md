@@ -23,8 +23,7 @@ PASS rfs_eco1: 30 passed**, each record check comparing 22 figures. The build's 
 committed with it, so that a later rebuild names the first stage where it departs (`scripts/stage_digests.py
 compare`). Trials on the build's machine varied the CPUs visible, the C library's CPU-specific routines,
 OpenMP's settings, address-space randomization and malloc's arenas, on the clock ECO stage and on the full
-detailed route (malloc's arenas on the clock ECO stage only, since the route's run did not finish in time). None
-changed a stage's output, so nothing is pinned, and why main's builds depart from the earlier release build is
+detailed route. None changed a stage's output, so nothing is pinned, and why main's builds depart from the earlier release build is
 still open. OpenMP's dynamic threads stop the detailed router with `DRT-0623`, listed as open below.
 
 Releases 1.2 and 1.3 were signed off on an earlier machine, which was later shut down, and their databases were
@@ -116,8 +115,7 @@ Open:
 - Main's build on release 1.4's machine departs from the earlier release build from the base's detailed route
   on, and why is not known. Trials on release 1.4's machine varied, one at a time, the CPUs in the
   affinity mask, the C library's CPU-specific routines, OpenMP's settings, address-space randomization and
-  malloc's arenas, on the clock ECO stage and on the full detailed route (the route's malloc trial was killed by
-  the OOM killer once and did not finish its second run in time); none changed the output, so nothing is pinned
+  malloc's arenas, on the clock ECO stage and on the full detailed route; none changed the output, so nothing is pinned
   (`runs/rebuild.rst`). The earlier machine kept no record, so what differed between the machines cannot
   be read now; a later rebuild names its first differing stage against `runs/digests_release_1_4.txt`.
 - With `OMP_DYNAMIC=true` in the environment, the detailed router stopped at its start with `DRT-0623` ("OMP
