@@ -151,6 +151,8 @@ module rfs
   logic [2:0]            miss_lines;
   logic                  axi_error_pulse;
   logic                  stale_pulse;
+  logic                  output_stall;
+  logic                  descriptor_stall;
 
   logic                  axi_arvalid_reg;
   logic                  axi_rready_reg;
@@ -173,6 +175,10 @@ module rfs
   assign axi_rready = axi_rready_reg & reset_n;
   assign ip_valid = ip_valid_reg & reset_n;
   assign apb_pready = apb_pready_reg & presetn_sync;
+
+  // STALL EVENTS
+  assign output_stall = ip_valid & !ip_ready;
+  assign descriptor_stall = pu_valid & !pu_ready;
 
   // UNITS
   rfs_footprint u_footprint (
@@ -378,6 +384,8 @@ module rfs
     .progress_updated(progress_updated),
     .hit_lines       (hit_lines),
     .miss_lines      (miss_lines),
+    .output_stall    (output_stall),
+    .descriptor_stall(descriptor_stall),
     .axi_error_pulse (axi_error_pulse),
     .stale_pulse     (stale_pulse)
   );
