@@ -718,3 +718,82 @@ Threshold voltages
 LVT is the main flavour, used for flops, clock buffers and clock gates. SLVT is allowed on at most 25% of
 instances, on critical paths. RVT is not used. The SLVT share is counted on the final netlist and recorded in
 the run record and the README.
+
+Spare cells
+-----------
+
+Revision B carries spare cells, so that a later fix can be made in metal only. They are placed in groups
+on a regular grid over the standard-cell area, with extra groups at the mouth of each bank channel, and are
+created after global placement, before scan stitching, repair and legalization. A script computes the plan
+from the floorplan alone (core, rows, macros and taps), so the spare stage and the spare check compute the
+same places.
+
+Group mix. ECO 1 mapped its two counters to 371 cells: 66 flops and 305 gates, of which 126 were in the
+AND and NAND family (AND3, NAND2, AND4), 68 OR and NOR (OR2 to OR5, NOR2), 73 AND-OR and OR-AND (OAI21,
+OA21, AOI21) and 38 inverters. A group of twelve keeps that share of flops and covers each family:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs tied to
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - low (D)
+     - a register, already in a ``clk`` chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - high, low
+     - any AND or OR term with the inverter
+   * - ``XOR2x1``
+     - 2
+     - low
+     - sum and compare bits, which ECO 1 built from four gates a bit
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - high
+     - the 21 and 22 forms, with an input tied
+   * - ``INVx1``, ``BUFx2``
+     - 1 each
+     - high, low
+     - polarity, drive and hold delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 
+     - the group's own ties, with 13 and 11 loads
+
+Only sizes that the flow may use are taken (no ``xp`` sizes), all LVT, so the SLVT share barely moves. Gates
+and tie cells are ``dont_touch``, and their outputs are left open. The flops are left free: the tree builder
+must be able to cluster them (a ``dont_touch`` sink stops it), so each one is a sink of the ungated ``clk``
+tree with its D tied low, and it is stitched into the nearest ``clk`` chain like any other flop. A group is
+laid in three rows, 2.59 x 0.81 um with the padding of its flops and 22 gates, so that it also fits the
+3.6 um of rows between the two bank columns.
+
+Reach and pitch. Every register outside the bank channels must lie within about 15 um of a group's centre.
+With 1 um kept for a group's shift off a tap or out of a keep-out, a grid cell's half-diagonal must be at most
+14 um. The fewest cells that meet it on the 231.66 x 154.44 um core are 12 columns by 8 rows at 19.30 um, a
+half-diagonal of 13.65 um. A grid point whose group has no legal place within 8 um of it (inside the data
+array or the tag cluster) is left out, as is one that would stand within a third of a pitch of a group
+already planned.
+
+Channels. A bank channel is the gap of at most 10 um between two banks whose pins face each other: the four
+data-pair channels (9 x 42 um) and the tag cluster's channel (6 x 24 um). Their rows are 2.16 um from the
+banks on both sides and more than 20 um from the nearest grid group, so each channel gets a group centred on
+each of its two ends, half in the channel's rows and half past them. A register in a channel must lie within
+half the channel's length of a group, taken from the centre of the channel's end, which is hypot(21, 4.5) =
+21.5 um for the data pairs.
+
+Count. The plan has 92 groups, 82 on the grid and 10 at the channel mouths: 1,104 spare cells (184 flops and
+920 gates) and 184 tie cells, 1,288 instances. That is 1.1% of the synthesized cells, 177 um2 of area and half
+a point of utilization. The 184 flops are new ``clk`` sinks spread over the die, inside the clock budgets.
+The synthesized count stays the size figure, since spares are added later.
+
+Supplies. Cells created after the floorplan get VDD and VSS from the finish stage's ``global_connect``, which
+passes over ``dont_touch`` cells, so each spare is joined to both supply nets as it is created, before
+``dont_touch`` is set.
+
+Own edits. The flow's scripts that edit the database through odb pass over spares. odb refuses to edit a
+``dont_touch`` cell, so a sweep that reached one would stop the stage. The scan restitch after the tree
+removes only the buffers of the old scan hops, and scan stitching leaves the spare tie cells alone.

@@ -31,11 +31,19 @@ SPACED_TRUNK ?= 1
 TRUNK_CROSS_NET ?= 0
 TRUNK_SETTINGS := SPACED_TRUNK=$(SPACED_TRUNK) TRUNK_CROSS_NET=$(TRUNK_CROSS_NET)
 
-ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) \
+# OPENMP
+# Every tool call of the flow runs with OMP_DYNAMIC=false, whatever the caller's environment says:
+# with OMP_DYNAMIC=true the OpenMP runtime may give a parallel region fewer threads than asked on a
+# loaded machine, and the detailed router then stops with DRT-0623. The export covers every
+# recipe, the flow's own and the checks'; the prefix below makes each tool call say so.
+OMP_SETTINGS := OMP_DYNAMIC=false
+export OMP_DYNAMIC := false
+
+ORFS := $(OMP_SETTINGS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) \
         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 # ECO_EDGE_NETS = 1 makes an ECO route destroy and route again the nets whose kept wire leaves a
 # pin at a gcell edge (eco_route.tcl). Release 1.2 was routed without it, so the base keeps it off.
-OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) $(TRUNK_SETTINGS) ECO_EDGE_NETS=0 openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD := $(OMP_SETTINGS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) $(TRUNK_SETTINGS) ECO_EDGE_NETS=0 openroad -exit -no_init -threads $(NUM_CORES)
 
 # MACHINE RECORD
 # Each make run that reaches a stage first writes the record of its machine into the build folder
@@ -99,6 +107,7 @@ floorplan: synth
 
 # PLACEMENT
 PLACE_INPUTS := $(FLOORPLAN_DB) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+                $(FLOW_DIR)/scripts/spare_plan.tcl $(FLOW_DIR)/scripts/spare_cells.tcl \
                 $(SHARED_SCRIPTS) $(FLOW_SDC)
 PLACE_ODB := $(STAGES)/3_place.odb
 
@@ -265,7 +274,7 @@ gds: finish
 	$(call stage,gds,$(FINAL_ODB) $(FINAL)/rfs.def,$(FINAL_GDS),$(FLOW_HOME),\
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FINAL)/rfs.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL) && \
-	  cd $(FINAL) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rfs -rd in_def=$(FINAL)/rfs.def \
+	  cd $(FINAL) && $(OMP_SETTINGS) GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rfs -rd in_def=$(FINAL)/rfs.def \
 	    -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$(FINAL_GDS) -rd tech_file=$(FINAL)/rfs.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
@@ -275,7 +284,7 @@ gds: finish
 # read back in a fresh session. The kit's extraction rules hold one RC corner, so the one SPEF
 # serves all three Liberty corners.
 VIEWS_THREADS := 2
-VIEWS_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+VIEWS_OPENROAD := $(OMP_SETTINGS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 VIEWS_ENV := FINAL=$(FINAL) VIEWS=$(VIEWS) SPEF=$(VIEWS)/rfs.spef
 VIEWS_CORNERS := SS TT FF
 SHIFT_SDC := $(FLOW_DIR)/rfs_shift.sdc

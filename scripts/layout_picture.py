@@ -25,6 +25,27 @@ while not layer.at_end():
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
+# MARK_BOXES names a file of "x1 y1 x2 y2" lines in um, drawn as red outlines (the spare groups).
+marks = os.environ.get("MARK_BOXES", "")
+if marks:
+    cellview = view.cellview(view.active_cellview_index())
+    layout = cellview.layout()
+    mark_layer = layout.layer(db.LayerInfo(10000, 0, "MARK"))
+    top = cellview.cell
+    with open(marks) as mark_file:
+        for line in mark_file:
+            if line.strip():
+                x1, y1, x2, y2 = [float(value) for value in line.split()]
+                for edge in (db.DBox(x1, y1, x2, y1 + 0.6), db.DBox(x1, y2 - 0.6, x2, y2),
+                             db.DBox(x1, y1, x1 + 0.6, y2), db.DBox(x2 - 0.6, y1, x2, y2)):
+                    top.shapes(mark_layer).insert(edge)
+    properties = lay.LayerPropertiesNode()
+    properties.source = "10000/0@1"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 # PICTURE_BOX, "x1 y1 x2 y2" in um, shows a part of the die instead of the whole.
 box = os.environ.get("PICTURE_BOX", "").split()
 if box:

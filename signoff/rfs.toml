@@ -8,6 +8,12 @@ synth = "build/rfs/results/asap7/rfs/base/1_2_yosys.v"
 odb = "build/rfs/final/rfs.odb"
 gds = "build/rfs/final/rfs.gds"
 
+# FROZEN INTERFACE
+[frozen]
+start = "signoff/rfs_release_1_4_interface.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision B keeps release 1.4's ports, pins, pin order and outline, since the SoC holds that abstract"
+
 # MODES
 [[mode]]
 name = "func"

@@ -73,6 +73,11 @@ foreach inst $port_drivers { $inst setDoNotTouch 0 }
 pad_masters
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# The spare groups are created at their grid points now, before scan stitching takes their flops
+# into the chains and before repair and legalization work around them.
+source $::env(FLOW_DIR)/scripts/spare_cells.tcl
+
 # SCAN STITCHING
 # Scan flops are chained by location: pclk flops form chain 15, clk flops are cut into 15 strips
 # of equal count from west to east, each walked north on its west half and south on its east

@@ -62,6 +62,31 @@ proc chain_head {chain} {
   error "no scan input behind scan_in\[$chain\]"
 }
 
+# BUFFERS OF THE OLD HOPS
+# Every buffer between a scan output and the next scan input (or a chain's tail gate), as the
+# chains stand before restitching. Only these may be swept once the chains are stitched again:
+# the spare groups' buffers have open outputs by design and are dont_touch, and odb refuses to
+# edit them (ODB-0370).
+set ::old_hop_buffers [dict create]
+proc note_hop_buffers {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} return
+    dict set ::old_hop_buffers [$inst getName] $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { note_hop_buffers [[$inst findITerm SI] getNet] }
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set tail_gate [$block findInst "scan_out_gate_$chain"]
+  if {$tail_gate ne "NULL"} { note_hop_buffers [[$tail_gate findITerm A] getNet] }
+}
+puts "buffers on the old scan hops: [dict size $::old_hop_buffers]"
+
 # CHAIN ENDS
 set heads {}
 set tails {}
@@ -146,12 +171,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 puts "scan hops: $hops, of which $leaf_hops join different leaves"
 
-# Buffers left with no load, on the old hops, are removed.
+# Buffers of the old hops left with no load are removed; no other cell is looked at.
 set removed 0
 for {set round 0} {$round < 8} {incr round} {
   set dead {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+  foreach inst [dict values $::old_hop_buffers] {
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
       lappend dead $inst
@@ -166,6 +190,7 @@ for {set round 0} {$round < 8} {incr round} {
         odb::dbNet_destroy $net
       }
     }
+    dict unset ::old_hop_buffers [$inst getName]
     odb::dbInst_destroy $inst
     incr removed
   }

@@ -113,9 +113,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   puts "scan chain $chain: [llength $chains($chain)] flops"
 }
 
-# Tie cells left without a load by the step above.
+# Tie cells left without a load by the step above. The spare groups' tie cells are dont_touch and
+# always have loads; they are passed over all the same.
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {[$inst isDoNotTouch] || [string match spare_g* [$inst getName]]} continue
   set net [[lindex [$inst getITerms] 0] getNet]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
