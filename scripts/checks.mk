@@ -9,6 +9,7 @@ SCAN_DB ?= $(FINAL_DB)
 AUDIT_DB ?= $(FINAL_DB)
 CLOCK_DB ?= $(FINAL_DB)
 SLVT_DB ?= $(FINAL_DB)
+SPARE_DB ?= $(FINAL_DB)
 TREE_DB ?= $(CHECKS_ROOT)/build/rfs/stages/4_cts.odb
 
 # Parasitics for the clock report, one file a corner; left empty, the report extracts its own.
@@ -16,11 +17,11 @@ CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
 CLOCK_SDCS ?= $(CHECKS_ROOT)/flow/rfs_func.sdc $(CHECKS_ROOT)/flow/rfs_shift.sdc
 
-.PHONY: own-checks scan-shift reset-xcheck rule-audit trunk-spacing clock-report slvt-share check-cases
+.PHONY: own-checks scan-shift reset-xcheck rule-audit trunk-spacing clock-report slvt-share spare-check check-cases
 
 own-checks:
 	@failed=0; \
-	for target in scan-shift reset-xcheck rule-audit clock-report slvt-share check-floorplan; do \
+	for target in scan-shift reset-xcheck rule-audit clock-report slvt-share spare-check check-floorplan; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { failed=$$((failed + 1)); echo "own checks: $$target failed"; }; \
 	done; \
 	echo "own checks: $$failed failed"; \
@@ -74,6 +75,16 @@ slvt-share:
 	SLVT_DB=$(SLVT_DB) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/slvt_share.tcl 2>&1 | grep -E '^(logic|PASS|FAIL)'; \
 	  exit $${PIPESTATUS[0]}
 
+# The spare check reads the flow's libraries and spare plan from this checkout.
+SPARE_ENV = FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_DIR=$(CHECKS_ROOT)/flow
+
+spare-check:
+	@mkdir -p $(CHECKS_OUT)
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(CHECKS_OUT)/spare_check.rpt $(SPARE_ENV) \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/spare_check.tcl > $(CHECKS_OUT)/spare_check.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/spare_check.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/spare_check.rpt
+
 # FAILING CASES
 # Each check runs once on its bad input from tests/cases and must fail there.
 CASE_DB ?= $(CHECKS_ROOT)/build/rfs/stages/3_place.odb
@@ -95,3 +106,11 @@ check-cases:
 	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/trunk_spacing.tcl
 	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/slvt_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/slvt_share_broken.tcl
 	! SLVT_DB=$(CASES_OUT)/slvt_broken.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/slvt_share.tcl
+	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/spare_untied.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/spare_untied.tcl
+	! SPARE_DB=$(CASES_OUT)/spare_untied.odb SPARE_REPORT=$(CASES_OUT)/spare_untied.rpt $(SPARE_ENV) \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/spare_check.tcl
+	grep '^FAIL ties' $(CASES_OUT)/spare_untied.rpt
+	INPUT=$(CASE_DB) OUTPUT=$(CASES_OUT)/spare_unpowered.odb $(CHECK_OPENROAD) $(CHECKS_ROOT)/tests/cases/spare_unpowered.tcl
+	! SPARE_DB=$(CASES_OUT)/spare_unpowered.odb SPARE_REPORT=$(CASES_OUT)/spare_unpowered.rpt $(SPARE_ENV) \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/spare_check.tcl
+	grep '^FAIL supply' $(CASES_OUT)/spare_unpowered.rpt

@@ -1,16 +1,7 @@
 # SPARE PLAN
-# The spare groups' places, worked out from the floorplan alone (core, rows, macros and the fixed
-# taps), so that the spare stage that creates them and the spare check that reads the final
-# database get the same plan (Logbook-RFS plan, Revision B: ECO 1 merged and spare cells; the
-# specification's physical part, Spare cells).
-#
-#   spare_plan            -> list of groups {index kind x_um y_um cells}, cells a list of
-#                            {name master x_dbu y_dbu orient}
-#   spare_channels        -> list of bank channels {x1 y1 x2 y2} in dbu
-#   spare_group_mix       -> the group's cells {slot master tie}, tie being the tie slot that feeds
-#                            its inputs (or "" for the tie cells themselves)
-#
-# Every spare cell is named spare_gNN_SLOT, NN being the group's index.
+# The plan is computed from the floorplan alone (core, rows, macros and taps), so that the
+# placement stage that creates the groups and the spare check that reads the final database place
+# them alike. Every spare is named spare_gNN_SLOT after its group.
 
 namespace eval spare {
   # The reach that the plan sets: every register outside the bank channels within about 15 um of
@@ -142,7 +133,7 @@ proc spare::fixed_cells {} {
   set boxes [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [spare::is_spare $inst]} continue
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
     if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     dict lappend boxes [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -189,7 +180,7 @@ proc spare::lay_group {index x y spans keepouts fixed site_width row_height} {
 
 # The nearest legal place for a group whose centre is wanted at (cx, cy), searched over rows and
 # sites outward from it, within search_um; the first found at the least distance wins, ties going
-# to the lower row and then the western site. Returns the cells or "".
+# to the western site and then the lower row. Returns the cells or "".
 proc spare::place_group {index cx cy spans keepouts fixed} {
   variable search_um
   set block [ord::get_db_block]
