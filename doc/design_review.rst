@@ -4,7 +4,9 @@ Logbook-RFS design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it, and
 then fixed. Rows 1 to 14 come from that review. Rows 15 to 19 come from a second reading of the fixed plan, and
 each of them held. Rows 20 and 21 come from the review of functional ECO 1 (the stall counters), a reading of
-the requirements and the whole plan for faults of the ECO. Every fix is part of the Logbook-RFS plan and the Logbook-RFS interface as they now stand.
+the requirements and the whole plan for faults of the ECO. Rows 22 to 26 come from the review of revision B
+(ECO 1 merged and spare cells), a reading of the requirements, the whole plan and the flow's scripts for faults
+of the revision. Every fix is part of the Logbook-RFS plan and the Logbook-RFS interface as they now stand.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +173,44 @@ the requirements and the whole plan for faults of the ECO. Every fix is part of 
      - The new flops are spread over the ``clk`` chains that pass within 40 um of them, one at a time to the
        shortest, and the new lengths are stated in the integration notes.
      - The scan shift check on the ECO's final database, whose report gives every chain's length.
+   * - 22
+     - The tree stage ends with the scan restitch, whose last loop removed every buffer with no load, to clear
+       the old scan hops' buffers. Every spare buffer's output is open, so each of them matched, and the first
+       disconnect on a ``dont_touch`` spare raised ODB-0370 and ended the stage. Without ``dont_touch`` the loop
+       would have deleted every spare buffer.
+     - serious
+     - The flow's own odb edits pass over spares. The restitch notes the buffers between each scan output and
+       the next scan input before it stitches again and sweeps only those, and scan stitching leaves the spare
+       tie cells alone.
+     - Revision B's tree stage with spares (it notes 18 buffers on the old hops and removes none that carries a
+       load), and the spare check on the final database, which finds every group's buffer in place.
+   * - 23
+     - Cells created after the floorplan get VDD and VSS only from the finish stage's ``global_connect``, which
+       passes over ``dont_touch`` cells (ODB-0383). The spare gates would have reached the final database with
+       their supply pins on no net, failing sign-off's grid check and likely LVS.
+     - serious
+     - Each spare is joined to VDD and VSS as it is created, before ``dont_touch`` is set.
+     - The spare check (both supply pins of every spare on their nets), seen to fail on a spare with its VSS
+       taken off (``tests/cases/spare_unpowered.tcl``); sign-off's grid and lvs checks on the final database.
+   * - 24
+     - Groups are kept out of halos and channels, yet the channel-exit registers and the bank input buffers lie
+       in 9 um channels beside 42 um banks, over 20 um from any place a grid group may stand.
+     - minor
+     - A group is centred on each end of every bank channel, and the reach is bounded apart inside the
+       channels (half the channel's length from the centre of its end) and outside them (15 um).
+     - The spare check's reach figures on the final database.
+   * - 25
+     - The plan had the counters clock-gated like the rest. They add 0 or 1 every cycle and have no load
+       enable, so a gate would need an RTL change beyond ECO 1's.
+     - minor
+     - The phrase is dropped: the counters are timed, hold-repaired and scanned like the rest, with no gate.
+     - The merged RTL compared with ECO 1's patched copy (no difference), and sign-off's rtl and equiv checks on
+       revision B's final netlist.
+   * - 26
+     - Spare flops created after scan stitching would stay out of the chains and leave CI's scan coverage
+       short, and stitching removes tie cells that have no load.
+     - minor
+     - Spares are created after global placement and before stitching, and every group's tie-high and tie-low
+       cell has loads (13 and 11).
+     - CI's flow to placement with the floorplan check's scan coverage (every scan flop in a chain), and the
+       spare check's tie loads.

@@ -349,3 +349,10 @@ Machine record and stage digests in CI. From 80cc14d on, ``make place`` first wr
 three to five seconds) and prints each stage's digest; CI gains no check from them. A rehearsal of 1af6069 with
 an empty HOME, run beside a detailed route and DRC draws, so not a timing figure, ended ``5 passed, 0 failed`` in
 774 s (12.9 minutes).
+
+Revision B. CI loses ECO 1's function checks, since the counters are in the sources, and gains the spare stage
+inside ``make place``. The function checks now take up to twelve cores (``CI_TEST_CORES``). A rehearsal of
+abb7d02 on a clean clone with an empty HOME (``env -i``, fifteen cores, beside revision B's release build in
+synthesis and placement, so not a clean timing figure) ended ``4 passed, 0 failed`` in 590 s (9.8 minutes): place,
+check-floorplan, early and test; the sign-off command's lock check reads not applicable in a clone without the
+shared lock.

@@ -347,3 +347,13 @@ A rebuild on a machine whose record differs from ``runs/machine_release_1_4.txt`
 clone, compared with ``scripts/stage_digests.py compare runs/digests_release_1_4.txt build``, and recorded here
 with the first stage whose digest differs and the lines in which the two machine records differ. None has been
 made yet.
+
+At the start of revision B's work (2026-12-27, 21:02 UTC) we wrote the machine record again with
+``scripts/machine_record.sh /tmp/mr`` from a shell, before any change to the flow. Its digest was
+``e786b59f...``, the same as release 1.4's, and the two records differ in no line below their headers: the
+same machine in the same boot (up 12 h 34 min). So no later-machine rebuild of release 1.4 arose, and none was
+started.
+
+The records that make writes from revision B's flow on differ from release 1.4's in one line, ``OMP_DYNAMIC:
+false`` against ``unset``, since ``flow/flow.mk`` now exports that setting to every tool call (digest
+``d3a80e89...`` for revision B's release build).

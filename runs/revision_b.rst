@@ -64,3 +64,43 @@ tasks included, took 34 s at two jobs. The wrap cover starts from a free registe
 since from reset the wrap takes 2^32 stall cycles. The read path of the two addresses and the wiring of the
 two events in ``rfs.sv`` are left to the bench, and reset is proved at the module's ``reset_n``, behind the
 reset synchronizer.
+
+Spare plan as built
+-------------------
+
+The placement stage computes the plan from the floorplan (``flow/scripts/spare_plan.tcl``) and creates the
+groups after global placement (``flow/scripts/spare_cells.tcl``). The plan's derivation is in the
+specification's physical part (Logbook-RFS plan, Spare cells). As built:
+
+::
+
+    spare plan: grid of 12 x 8 at 19.30 x 19.30 um, 92 groups (10 at channel mouths), 5 channels
+    spare cells: 1288 created in 92 groups, 184 of them scan flops
+    spare reach on global placement: outside the channels 14.3 um (u_tag_store/line_pins\[1287\]$_SDFF_PN0_),
+      inside 21.0 um (u_aligner/g_held\[0\].row_reg\[122\]$_DFF_P_), against 15.0 and 21.5 um
+
+Fourteen of the 96 grid points have no legal place for a group within 8 um (inside the data array and the tag
+cluster) or lie within a third of a pitch of a mouth group, which leaves 82 grid groups; the five channels
+give 10 mouth groups. The column gap between the two bank columns takes five grid groups, since a group of
+three rows is 2.59 um wide against the gap's 3.6 um of rows. A first plan with groups of two rows (3.9 um)
+and mouth groups outside the channels' ends, tried on release 1.4's placed database, left registers in the
+column gap and north of the array 16.8 um from a group and a channel register 21.2 um from one, which the
+final plan brings to 14.2 and 21.1 um on the same database.
+
+Placement
+---------
+
+The first placement with spares stopped nothing, but sign-off's netlist reader did: with each tie net named
+after its tie cell (``spare_g00_tiehi``), Yosys refused the final netlist (``Cannot add cell
+`\spare_g00_tiehi' because a signal with the same name was already created``), found by running sign-off's
+``equiv`` and ``rtl`` on the placed database. The tie nets are now ``spare_gNN_high`` and ``spare_gNN_low``;
+on the renamed placed database ``equiv`` passed (6 of 6 items, 38 s) and ``rtl`` passed (7 of 7 items, 301 s,
+4 of 54,014 compare points on random runs, the footprint unit's clamp bits as in every release), so the 184
+spare flops, whose D is tied and whose output feeds only a scan input, leave both comparisons whole.
+
+The placement itself reads -0.53 ps of setup slack at SS after its repair (release 1.4's base: +6.52 ps), from
+-122 ps before repair on a ``scan_en`` path that the tree stage rebuilds (release 1.4: -32 ps). Legalization
+moved cells 0.2 um on average and 11.0 um at most (10.6 um in release 1.4), and the placed wire grew from
+533,471 to 546,585 um (2.5%), with the counters' logic and the 184 tie nets. Utilization at the start is 51.7%
+before spares and the floorplan check passes, chains of 1,153 and 1,154 flops and every scan flop in a chain.
+

@@ -8,7 +8,8 @@
 #
 # STAGE is clock-eco (the base's clock ECO stage, run by make on a work folder that links the
 # source's stages up to the route and copies their stamps, so that every earlier stage prints
-# 'inputs unchanged') or route-full (the route stage's last session, the detailed route of every
+# 'inputs unchanged'), route (the whole route stage, by make in the same way from the source's
+# tree stage, so that the caller's environment reaches the flow's make file) or route-full (the route stage's last session, the detailed route of every
 # net with the trunk held, read from the source's tenth trunk repair database, with the
 # environment that the route stage gives it). SOURCE_WORK is a base work folder (build/rfs of a
 # build); TRIAL_WORK must not exist. The digest list is TRIAL_WORK/trial_digest.txt: one line for
@@ -16,7 +17,7 @@
 # the digest of the lines above it. The stage's log is TRIAL_WORK/trial.log.
 set -u
 if [ $# -lt 3 ]; then
-  echo "usage: $0 clock-eco|route-full SOURCE_WORK TRIAL_WORK [PREFIX...]" >&2
+  echo "usage: $0 clock-eco|route|route-full SOURCE_WORK TRIAL_WORK [PREFIX...]" >&2
   exit 2
 fi
 stage=$1 source=$(readlink -f "$2") trial=$3
@@ -51,6 +52,18 @@ case $stage in
              reports/back/clock_eco_leaves_TT.txt reports/back/clock_eco_leaves_SS.txt
              reports/back/clock_eco_after_TT.txt reports/back/clock_eco_after_SS.txt
              reports/back/clock_eco_audit.rpt"
+    ;;
+  route)
+    for db in 2_floorplan 3_place 4_1_tree 4_cts; do
+      test -f "$source/stages/$db.odb" || { echo "stage trial: $source/stages/$db.odb is missing" >&2; exit 2; }
+      ln -s "$source/stages/$db.odb" "$trial/stages/$db.odb"
+    done
+    for s in synth floorplan place cts; do cp "$source/stamps/$s" "$trial/stamps/$s" || exit 2; done
+    mkdir -p "$trial/results/asap7/rfs"
+    ln -s "$source/results/asap7/rfs/base" "$trial/results/asap7/rfs/base"
+    "$@" make -C "$design_root" --no-print-directory route WORK_HOME="$trial" > "$trial/trial.log" 2>&1
+    status=$?
+    outputs="stages/5_route.odb"
     ;;
   route-full)
     input=$source/stages/5_route_trunk_repair10.odb
