@@ -28,7 +28,7 @@ while not layer.at_end():
 # MARK_BOXES names a file of "x1 y1 x2 y2" lines in um, drawn as red outlines (the spare groups).
 marks = os.environ.get("MARK_BOXES", "")
 if marks:
-    cellview = view.cellview(view.active_cellview_index())
+    cellview = view.cellview(view.active_cellview_index)
     layout = cellview.layout()
     mark_layer = layout.layer(db.LayerInfo(10000, 0, "MARK"))
     top = cellview.cell

@@ -76,7 +76,7 @@ if {[info exists ::env(MAP_BOXES)]} {
       set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
       set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
     }
-    puts $boxes [format "%.3f %.3f %.3f %.3f" [expr {$x1 / $dbu - 2}] [expr {$y1 / $dbu - 2}] [expr {$x2 / $dbu + 2}] [expr {$y2 / $dbu + 2}]]
+    puts $boxes [format "%.3f %.3f %.3f %.3f" [expr {double($x1) / $dbu - 2}] [expr {double($y1) / $dbu - 2}] [expr {double($x2) / $dbu + 2}] [expr {double($y2) / $dbu + 2}]]
   }
   close $boxes
 }
