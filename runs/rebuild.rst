@@ -212,6 +212,16 @@ to every tool, so an environment with ``OMP_DYNAMIC=true`` can fail the route st
 fails loudly and writes no database, so no other layout can come of it; since no trial showed it to change an
 output, it is listed as open (README) and not pinned.
 
+From revision B on, ``flow/flow.mk`` sets ``OMP_DYNAMIC=false`` for every tool call, with ``DRT-0623`` as the
+reason: it is exported to every recipe and prefixed to each OpenROAD, ORFS and KLayout call. One trial shows the
+router running with dynamic threads asked for by the caller: ``scripts/stage_trial.sh route`` ran the whole
+route stage by make from release 2.0's tree stage, with ``env OMP_DYNAMIC=true nice -n 5 taskset -c 11-14`` in
+front of make, beside release 2.0's build (eight threads on all fifteen CPUs) on a loaded machine. ``/proc``
+showed ``OMP_DYNAMIC=true`` in make's environment and ``OMP_DYNAMIC=false`` in the router's. The stage ran
+through in 4,639 s with no ``DRT-0623``, its detailed route ended with 0 violations, and its ``5_route.odb``
+equals release 2.0's byte for byte (``14ace333...``). The machine record of that trial reads ``OMP_DYNAMIC:
+false``, since make writes it under the same export.
+
 Release 1.4
 -----------
 

@@ -104,3 +104,95 @@ moved cells 0.2 um on average and 11.0 um at most (10.6 um in release 1.4), and 
 533,471 to 546,585 um (2.5%), with the counters' logic and the 184 tie nets. Utilization at the start is 51.7%
 before spares and the floorplan check passes, chains of 1,153 and 1,154 flops and every scan flop in a chain.
 
+Clock tree
+----------
+
+The tree stage was judged with the spare flops before any full route, first in the development build (on the
+placement before the tie nets were renamed) and then in the release build, with the same figures:
+
+::
+
+    clock budget: clock-pin slew 39.2 ps at most (u_aligner/g_entry[0].g_slice[0].row_reg[21]$_DFF_P_/CLK) on 17558 pins, 0 over 55 ps
+    clock budget: clock gates' clock pins 51.3 ps at most
+    clock budget: met at TT
+    clock budget: insertion 298.6 ps (budget 320), skew 40.1 ps (budget 60) over 17406 clk pins
+    clock budget: met at SS
+
+Against release 1.4's base tree (TT slew 38.1 ps, insertion 299.2 ps, skew 41.0 ps on 17,156 ``clk`` pins),
+the 184 spare flops and the counters' 66 flops are clustered into the leaves like any sink (a spare flop sits
+296 ps down the tree at SS) and move no budget by more than 1.1 ps. The scan restitch noted 18 buffers on the
+old hops and removed none, and the stage ran through, so no sweep reached a spare. Hold repair at the tree
+stage took 7,130 buffers to reach its 15 ps margin, against 1,102 in release 1.4's base, which stopped short of
+the margin at the same 2.5% area cap (``RSZ-0064``, 5.1 ps): the worst hold at the stage's start was -45.6 ps
+here against -74.3 ps there, and the resizer chose smaller buffers.
+
+Route and ECO rounds
+--------------------
+
+The route stage ended with 0 router violations. On the extracted parasitics of the clock ECO's database, setup
+at SS read -41.4 ps, on one endpoint, ``u_window/select_valid``, the picker's valid bit (release 1.4's base:
+-13.9 ps, on ``u_window/requested``). Its path is 1,070 ps of the picker's logic launched 57 ps late: the
+launching flop sits on a leaf 277 ps down the tree and the capturing flop on one 223 ps down, and three nets on
+it drive 10 to 21 loads with 111 to 173 ps of slew. The four ECO rounds then took it as in every release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at its start (ps)
+     - Hold SS / FF at its start (ps)
+     - Work
+   * - 1, ``eco.tcl``
+     - -41.4
+     - -16.0 / -12.3
+     - 62 cells resized, 72 hold buffers
+   * - 2, ``eco.tcl``
+     - -28.3
+     - +20.3 / +10.5
+     - 52 cells resized, 1 hold buffer
+   * - 3, ``eco_drive.tcl``
+     - +2.9
+     - +20.3 / +11.8
+     - 7 drivers sized up for 28 pins over 300 ps of slew
+   * - 4, ``eco_setup.tcl``
+     - +2.9, with one net of 20 loads over the 320 ps slew limit
+     - +20.3 / +11.8
+     - 1 buffer for the slew, setup repaired to its margin
+
+The finish stage then read setup +10.3 ps at SS and hold +12.1 ps at FF (the flow's own reading), so the
+counters' hold paths reach the base's repair margin of 12 ps like the rest.
+
+Spare check on the final database
+---------------------------------
+
+``make spare-check`` on release 2.0's final database:
+
+::
+
+    PASS placement: 1288 cells in 92 groups at their planned places, masters and orientations, all FIRM or fixed
+    PASS supply: 2576 spare supply pins on VDD and VSS
+    PASS ties: 2208 spare gate inputs and flop D pins on their group's tie nets
+    PASS tie_loads: 184 tie cells each the one driver of a net with loads
+    PASS open_outputs: 920 spare gate outputs open
+    PASS dont_touch: 1288 spare gates, tie cells and tie nets dont_touch
+    PASS spare_flops: 184 spare flops free, on the ungated clk tree, on scan_en and in a scan chain
+    PASS reach_outside: 14.29 um from u_splitter/rows_left_reg\[0\]$_DFF_P_ to its nearest group, bound 15.00 um
+    PASS reach_inside: 21.09 um from u_data_store/line_data\[327\]$_DFF_P_ to its nearest group, bound 21.50 um
+
+The two planted faults of ``make check-cases`` were also run on copies of the final database, and the check
+failed on each, on its own item only (exit 1):
+
+::
+
+    spare_g00_nand2_0/A taken off spare_g00_high
+    FAIL ties: 1 of 2208 spare gate inputs and flop D pins not on their group's tie net
+      spare_g00_nand2_0/A open
+
+    spare_g00_xor2_0/VSS taken off VSS
+    FAIL supply: 1 of 2576 spare supply pins off their net
+      spare_g00_xor2_0/VSS open
+
+On release 1.4's placed database, which has no spares, every item failed. Further faults planted by hand while
+the check was written (a moved, mirrored, unfixed or resized spare, an extra spare, a driven output, a tie
+without load, an input on the other tie or on another group's tie, ``dont_touch`` cleared, a flop on ``pclk``,
+SE on ``test_mode``, an open SI or QN, a deleted group) were each caught; those are not kept as cases.

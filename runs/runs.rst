@@ -395,3 +395,27 @@ estimates.
      - 245.0 to 292.2 (own report, SS)
      - 47.2 (own report, SS)
      - rebuild.rst, drc_seeds.rst
+   * - place-revB (spares, dev build)
+     - add9892
+     - placement with 92 spare groups; sign-off's ``equiv`` and ``rtl`` on the placed database (tie nets renamed) pass
+     - -0.53
+     - -0.90
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not built
+     - not built
+     - revision_b.rst
+   * - tree-revB (spares, dev build and release 2.0 build)
+     - add9892 (dev, on the placement before the tie nets were renamed), abb7d02 (release build, 4_cts digest d7f51dfb); the same figures in both
+     - tree stage with the 184 spare flops; clock budgets met on placement estimates (TT clock-pin slew 39.2 ps, SS insertion 298.6 ps, skew 40.1 ps); 7,130 hold buffers
+     - +1.0
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - 298.6 (stage's SS reading)
+     - 40.1
+     - revision_b.rst

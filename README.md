@@ -225,41 +225,48 @@ no SoC run has used yet. The views are built by `make views` and are not committ
 
 ## RTL freeze
 
-The RTL is frozen at commit fed2226, the last commit that changed `rtl/`. From freeze on, CI measures coverage
-with the bench, and an RTL change needs a reason from a report, a review row or a failing test, written in its
-commit message and in runs/. ECO 1's change to the RTL is a patch (`eco/eco1/rtl.patch`) applied to a copy, so
-`rtl/` stays as released.
+The RTL is frozen at commit 326b73d, which merged released ECO 1's RTL and bench changes into `rtl/` and `tb/`
+(the merged files equal ECO 1's patched copy, `runs/revision_b.rst`). From freeze on, CI measures coverage with
+the bench, and an RTL change needs a reason from a report, a review row or a failing test, written in its commit
+message and in runs/. The earlier freeze was fed2226, release 1.2's RTL.
 
 ## Running
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys with
-slang, Verilator, Icarus Verilog, and rumur for `make model`.
+slang, Verilator, Icarus Verilog, SymbiYosys with z3 for `make prove`, and rumur for `make model`.
 
-The test commands, which CI runs (`make test` and `make eco1-test`; the second needs `make eco1-src`):
+The test command, which CI runs (`make test`):
 
     signoff run signoff/rfs.toml --only lock,design,bench,coverage,mutants
-    signoff run signoff/rfs_eco1.toml --only lock,design,bench,coverage,mutants
 
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
+| `make place` | synthesis, floorplan and placement with the spare groups, each stage rerun only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, aspect, macro keep-outs and orientation, pin sides, chains, layers, bands |
 | `make model` | the two Murphi models with rumur |
-| `make prove` | the splitter row-sum proof and its three runs that must fail, with SymbiYosys (outside CI) |
-| `make signoff` | release 1.2's and ECO 1's stages to GDS and views, then `signoff run --record` of both configurations (at `SIGNOFF_JOBS` jobs, every core by default) and the own checks on both (about five and a half hours on eight threads in release 1.3's build) |
-| `make digests` | the SHA-256 of every saved stage database of the build, in flow order; `scripts/stage_digests.py compare runs/digests_release_1_4.txt build` names the first stage that differs from release 1.4's |
+| `make prove` | the splitter row-sum proof and its three runs that must fail, and the stall counters' proofs with their eleven mutants that must fail, with SymbiYosys (outside CI) |
+| `make signoff` | every stage to GDS and views, then `signoff run signoff/rfs.toml --record` (at `SIGNOFF_JOBS` jobs, every core by default), the own checks and the plan's clock budgets |
+| `make own-checks` | scan shift, four-state reset, rule audit, clock report, SLVT share, spare check and floorplan check on the final database |
+| `make clock-budgets` | the plan's clock budgets (TT clock-pin slew 55 ps, SS skew 60 ps and insertion 320 ps) on parasitics extracted from the final database |
+| `make spare-check` | the spare check alone (`SPARE_DB`, the final database by default) |
+| `make spare-map` | the table of spare groups in `doc/spare_map.rst`, from the final database |
+| `make check-cases` | each own check once on its planted fault, where it must fail (`tests/cases/README.rst`) |
+| `make digests` | the SHA-256 of every saved stage database of the build, in flow order; `scripts/stage_digests.py compare LIST build` names the first stage that differs from a committed list |
 | `make machine-record` | the record of the machine in `build/machine.txt` (every make run that reaches a stage writes it) |
-| `scripts/stage_trial.sh` | the clock ECO stage or the full detailed route again from a build's databases, under one varied setting, with the digest of its outputs (`runs/rebuild.rst`) |
-| `make eco1` | ECO 1's stages from the base's final database: logic, add, place, clock, scan, stub, route, repair, finish, GDS and views |
-| `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis with the base's settings |
-| `make eco1-own-checks` | the own checks and the plan's clock budgets (`make eco1-clock-budgets`) on ECO 1's database |
+| `scripts/stage_trial.sh` | the route stage, the clock ECO stage or the full detailed route again from a build's databases, under one varied setting, with the digest of its outputs (`runs/rebuild.rst`) |
 | `make views` | the hand-off views from the final database, each read back (`runs/views.rst`) |
-| `make layout-routed` | the routed layout picture |
-| `make own-checks` | scan shift, four-state reset, rule audit, clock report, SLVT share and floorplan check on the final database |
-| `make trunk-spacing` | trunk cells of the tree stage: meeting pin windows of one net, touching allowances, trunk pins beside M5 straps (fails on release 1.2's tree and the sixth pass's on three crowded leaves, and on release 1.1's, which is not spaced) |
+| `make layout-picture`, `make layout-routed` | the placed picture with the spare groups marked, and the routed picture |
+| `make trunk-spacing` | trunk cells of the tree stage: meeting pin windows of one net, touching allowances, trunk pins beside M5 straps (outside the own checks) |
 | `make ci` | everything CI runs |
+
+Release 1.4 is built from a clean clone of its release commit, whose make file still holds ECO 1's stages:
+
+    git clone REPOSITORY rfs-1.4 && cd rfs-1.4 && git checkout 03b604d && make signoff
+
+which builds release 1.2's base and ECO 1 on it and signs off both configurations (about five and a half hours
+on eight threads).
 
 The build goes to `build/`, which may be a link to a cache folder.
