@@ -196,3 +196,149 @@ On release 1.4's placed database, which has no spares, every item failed. Furthe
 the check was written (a moved, mirrored, unfixed or resized spare, an extra spare, a driven output, a tie
 without load, an input on the other tie or on another group's tie, ``dont_touch`` cleared, a flop on ``pclk``,
 SE on ``test_mode``, an open SI or QN, a deleted group) were each caught; those are not kept as cases.
+
+Release 2.0
+-----------
+
+The release build is a clean clone of abb7d02 with an empty build folder, in which ``make signoff
+SIGNOFF_JOBS=7`` ran every stage once (synthesis to placement in 13 minutes, the tree stage, the route stage in
+39 minutes, the clock ECO, four ECO rounds, finish, GDS and views), then ``signoff run signoff/rfs.toml
+--record`` (1,917 s, SIGNOFF PASS rfs: 29 passed, ``frozen`` 4 of 4), the own checks (0 failed) and the clock
+budgets (met), with exit status 0. Its machine record differs from release 1.4's only in ``OMP_DYNAMIC``. The
+record was committed as bedca59.
+
+.. list-table:: Release 1.4 and release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, base
+     - Release 1.4, ECO 1
+     - Release 2.0
+   * - Synthesized cells
+     - 96,737
+     - 96,290
+     - 96,290 (97,578 with spares)
+   * - Placed cells (sign-off)
+     - not read
+     - not read
+     - 108,085
+   * - Cell area (um2)
+     - 15,335
+     - 15,387
+     - 15,528
+   * - Setup at SS (ps)
+     - +11.0
+     - +10.9
+     - +13.3
+   * - Hold at SS / FF (ps)
+     - +24.0 / +12.0
+     - +17.4 / +5.7
+     - +17.7 / +10.7 (counters +15.3 at FF)
+   * - TT clock-pin slew (ps)
+     - 40.2
+     - 49.0
+     - 39.5
+   * - SS insertion (ps)
+     - 245.0 to 292.2
+     - 245.0 to 292.2
+     - 245.6 to 291.5
+   * - SS skew, own / sign-off (ps)
+     - 47.3 / 41.8
+     - 47.2 / 41.8
+     - 45.9 / 41.5
+   * - Port register skew (ps)
+     - 25.2
+     - 25.1
+     - 19.6
+   * - SLVT share
+     - 10.87%
+     - 10.83%
+     - 10.41%
+   * - IR drop VDD / VSS
+     - 1.55% / 1.42%
+     - 1.55% / 1.42%
+     - 1.55% / 1.42%
+   * - Power at TT (mW)
+     - 103.256
+     - 103.331
+     - 103.532
+   * - Wire (um)
+     - 755,884
+     - not read
+     - 761,268
+   * - Longest scan chain (flops)
+     - 1,137
+     - 1,147
+     - 1,154
+
+Hold at FF. Sign-off reads +10.7 ps at FF, on 15 functional endpoints under 12 ps (12 ``beat_data`` flops fed
+from ``axi_rdata``, 3 ``corner_top`` flops fed from ``pu_data``) and 18 in the shift mode, where scan hops in the
+APB bridge join them; the counters' worst is +15.3 ps (``descriptor_stalls[7]``, a scan hop). On the worst path
+the flow's own extraction reads +12.1 ps and sign-off +10.7 ps, with the same required time (176.8 ps) and an
+arrival 1.5 ps earlier in sign-off, all of it in the clock arrival at the port's reference register
+(``u_aligner/g_entry[0].g_slice[0].row_reg[52]``, behind a leaf clock gate): 136.1 against 134.6 ps. The ECO
+rounds repair hold to 12 ps on the flow's reading, so these endpoints stop 1.3 to 1.5 ps short of it in
+sign-off. Release 1.4's base read +12.0 ps, on other endpoints.
+
+The release run on the same build at bedca59, ``signoff run signoff/rfs.toml --release``, ended in ``SIGNOFF
+PASS rfs: 30 passed``, its record check comparing 22 figures with the record run's.
+
+Hold trial: a fifth ECO round
+-----------------------------
+
+``flow/scripts/eco_hold.tcl`` repairs hold to 14 ps at the fast corner by the ECO's reading and leaves setup
+alone; it is not part of the flow. We ran it as a fifth round on release 2.0's fourth-round database, outside
+make (extraction, the round at four threads, the ECO route and the finish stage, in a trial folder), and read
+the result with ``signoff run ... --only slack`` on a copy of the configuration that points at the trial's
+final database:
+
+::
+
+    setup 10.3 ps, hold 20.3 ps (slow) 12.1 ps (fast), slew violations 0
+    [INFO RSZ-0046] Found 185 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    ECO: 185 cells added, 369 nets on added or resized cells, 369 of them without wire to be routed again
+    routing violations: 0
+    PASS  slack        36 of 36 items passed, 483 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off reading
+     - Release 2.0
+     - With the fifth round
+   * - Hold at FF, func / shift (ps)
+     - +10.7 / +10.7
+     - +12.9 / +12.9
+   * - Endpoints under 12 ps at FF, func / shift
+     - 15 / 18
+     - 0 / 0
+   * - Hold at SS, func / shift (ps)
+     - +32.5 / +17.7
+     - +32.5 / +17.5
+   * - Setup at SS (ps)
+     - +13.3
+     - +13.3
+
+So the round brings hold at FF back over the 12 ps margin in sign-off's reading, with 185 added cells and no
+loss of setup. Only the slack check ran on the trial's database; the rest of sign-off, the own checks and the GDS
+were not run on it, and the round's own log ends on ``RSZ-0064`` with a reported worst of -3.1 ps at
+``u_footprint/reference_right[19]`` that the finish stage's reading (+12.9 ps at the fast corner) does not show.
+Wiring the round into the flow means a new stage between the fourth round and the finish, and a new release
+build; that is left open.
+
+What went unchecked
+-------------------
+
+- Hold at FF stops at +10.7 ps in sign-off, short of the 12 ps margin (above); the fifth round that reached
+  +12.9 ps was read by sign-off's slack check only.
+- The spare check reads the database, not the GDS: LVS and the grid check in sign-off cover the spares' supply and
+  connections in the layout. No metal-only ECO has been made on revision B yet, so the procedure in the
+  integration notes has not been run.
+- The reach bound inside the channels is the distance from the centre of a channel's end to the farthest point of
+  its middle; no register lies in the channel's middle, and the worst reads 21.09 um against 21.5.
+- The spare flops are shifted by the scan shift check with the rest of their chains; their capture through D
+  (tied low) is not simulated apart.
+- The counter proofs cover ``rfs_csr``'s counters at the module's ``reset_n``; the register read path and the
+  event wiring in ``rfs.sv`` rest on the bench.
+- CI was rehearsed at abb7d02; the commits after it change documents, records and scripts outside CI.
