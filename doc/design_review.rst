@@ -164,7 +164,7 @@ of the revision. Every fix is part of the Logbook-RFS plan and the Logbook-RFS i
        pin, where its clock-pin slew at TT comes within 10% of the plan's 55 ps budget on extracted parasitics.
      - ECO 1's clock stage (the clock budgets on placement estimates), stub stage (trunk digest) and repair stage
        (leaf sizes at TT). On the ECO's final database: the project's clock report at SS and FF in both modes,
-       the plan's clock budgets (``make eco1-clock-budgets``), sign-off's clock-pin slew at every sink, and the
+       the plan's clock budgets (``make eco1-clock-budgets`` at release 1.4's commit 03b604d), sign-off's clock-pin slew at every sink, and the
        rule audit.
    * - 21
      - Stitching the 66 new flops into the nearest one or two chains makes those the longest, lengthens every

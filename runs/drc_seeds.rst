@@ -421,3 +421,71 @@ the map, top row first, ``#`` is a window read, ``.`` one not read, and ``M``, `
 
 Unread are 3 windows that an SRAM covers in part and 49 that one covers by more than half. Draws of seeds 33
 and 34 were stopped unfinished and are not counted; seeds 25 and 26 were not run.
+
+Release 2.0
+-----------
+
+Release 2.0's final database (revision B, ``runs/revision_b.rst``) is another layout, so its windows are counted
+afresh. Its record and release runs read the default draw (34,468 stock markers in 18 rules, both runs the same
+77 windows), and further draws ran in its release build beside and after the release run, each with its own
+output folder, at most four at a time:
+
+.. code-block:: text
+
+   signoff run signoff/rfs.toml --only drc --seed N -j 3 --out build/signoff/drc20_seedN
+
+Each draw's report lines (the drc check's line and its note of stock markers):
+
+.. code-block:: text
+
+   seed 12: PASS drc 3 of 3 items passed, 826 s; 32414 markers lie in 20 rules that stock blocks break too
+   seed 13: PASS drc 3 of 3 items passed, 849 s; 33920 markers lie in 18 rules that stock blocks break too
+   seed 14: PASS drc 3 of 3 items passed, 808 s; 35655 markers lie in 19 rules that stock blocks break too
+   seed 15: PASS drc 3 of 3 items passed, 809 s; 32715 markers lie in 19 rules that stock blocks break too
+   seed 16: PASS drc 3 of 3 items passed, 828 s; 33965 markers lie in 20 rules that stock blocks break too
+   seed 17: PASS drc 3 of 3 items passed, 848 s; 33008 markers lie in 18 rules that stock blocks break too
+   seed 18: PASS drc 3 of 3 items passed, 897 s; 33223 markers lie in 18 rules that stock blocks break too
+   seed 19: PASS drc 3 of 3 items passed, 917 s; 34038 markers lie in 19 rules that stock blocks break too
+   seed 20: PASS drc 3 of 3 items passed, 841 s; 35437 markers lie in 20 rules that stock blocks break too
+   seed 21: PASS drc 3 of 3 items passed, 829 s; 34108 markers lie in 19 rules that stock blocks break too
+   seed 22: PASS drc 3 of 3 items passed, 808 s; 33289 markers lie in 18 rules that stock blocks break too
+   seed 23: PASS drc 3 of 3 items passed, 794 s; 35927 markers lie in 19 rules that stock blocks break too
+   seed 24: PASS drc 3 of 3 items passed, 854 s; 33181 markers lie in 20 rules that stock blocks break too
+   seed 27: PASS drc 3 of 3 items passed, 818 s; 33232 markers lie in 18 rules that stock blocks break too
+   seed 28: PASS drc 3 of 3 items passed, 819 s; 33413 markers lie in 20 rules that stock blocks break too
+   seed 33: PASS drc 3 of 3 items passed, 836 s; 32099 markers lie in 19 rules that stock blocks break too
+   seed 34: PASS drc 3 of 3 items passed, 846 s; 31170 markers lie in 18 rules that stock blocks break too
+
+Every draw ended ``PASS``, so every marker lies in a class that stock blocks break too.
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py --def build/rfs/final/rfs.def fakeram_32x46.lef fakeram_256x64.lef \
+       build/signoff/rfs build/signoff/release_rfs build/signoff/drc20_seedN ...
+
+The 18 distinct draws (the default and seeds 12 to 24, 27, 28, 33 and 34) read 329 of the 384 windows, every one
+of the 268 windows without an SRAM among them. Seed 34 read no new window. The map (``#`` read without a macro,
+``m``/``p`` read with a macro over more than half or in part, ``M``/``P`` unread):
+
+.. code-block:: text
+
+   ########################
+   ##########ppppppPppp####
+   ##########mMpMMpMpMM####
+   ##########mMpMMpMpMM####
+   ##########mMpMMpMpMM####
+   ##########mMpMMpMpMM####
+   #####pp###pppppppppP####
+   #####mM###mMpmMpMpMM####
+   #####mm###MMPMMpMpMM####
+   ##########MmPMMpMpMM####
+   ##########MMPmMPMpMM####
+   ##########pppppppppp####
+   ########################
+   ########################
+   ########################
+   ########################
+
+Unread are 6 windows that an SRAM covers in part and 49 that one covers by more than half. Once every window
+without an SRAM had been read, the draws of seeds 29, 30, 35 and 36 were stopped unfinished and are not counted;
+seeds 25, 26, 31 and 32 were not run.

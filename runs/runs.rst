@@ -419,3 +419,27 @@ estimates.
      - 298.6 (stage's SS reading)
      - 40.1
      - revision_b.rst
+   * - release-2.0 (revision B)
+     - clean clone of abb7d02, empty build folder; record bedca59
+     - sign-off, ``--record`` SIGNOFF PASS (29 passed, frozen included), ``--release`` SIGNOFF PASS (30 passed, record 22 of 22); own checks, spare check and clock budgets pass
+     - +13.3 (sign-off)
+     - 0 (sign-off)
+     - +17.7 / +10.7 (sign-off)
+     - 0, trunk 0
+     - 0 router violations; deck: none beyond stock classes in eighteen draws (329 of 384 windows, all 268 without an SRAM)
+     - 15,528
+     - 245.6 to 291.5 (own report, SS)
+     - 45.9 (own report, SS)
+     - revision_b.rst, drc_seeds.rst
+   * - trial-omp-route (release 2.0's tree stage)
+     - 3d56a16, ``scripts/stage_trial.sh route`` with ``env OMP_DYNAMIC=true nice -n 5 taskset -c 11-14``
+     - route stage by make; no ``DRT-0623``; ``5_route.odb`` equal to release 2.0's
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+     - not read
+     - not read
+     - not read
+     - not read
+     - rebuild.rst

@@ -9,144 +9,133 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-Release 1.4 is release 1.3's design, functional ECO 1 on release 1.2's base, rebuilt from a clean checkout on
-the machine the project now has and signed off at both levels (`runs/rebuild.rst`). Nothing in the design
-changed. Its build is main's clean rebuild of 08822cc, made with an empty build folder, kept whole, and brought
-forward to 1701903, where `make signoff` printed `inputs unchanged` for every base and ECO layout stage. That
-run ended with `signoff run signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 28 passed**, `signoff run
-signoff/rfs_eco1.toml --record` in **SIGNOFF PASS rfs_eco1: 29 passed** (`frozen` passing against the same
-build's base: no cell moved or removed, 377 added), and every own check of both passing, the plan's clock budgets
-included. The record was committed as 03b604d, and on the same build at that commit `signoff run signoff/rfs.toml
---release` ended in **SIGNOFF PASS rfs: 29 passed** and `signoff run signoff/rfs_eco1.toml --release` in **SIGNOFF
-PASS rfs_eco1: 30 passed**, each record check comparing 22 figures. The build's machine record
-(`runs/machine_release_1_4.txt`) and the digests of its 53 saved stage files (`runs/digests_release_1_4.txt`) are
-committed with it, so that a later rebuild names the first stage where it departs (`scripts/stage_digests.py
-compare`). Trials on the build's machine varied the CPUs visible, the C library's CPU-specific routines,
-OpenMP's settings, address-space randomization and malloc's arenas, on the clock ECO stage and on the full
-detailed route. None changed a stage's output, so nothing is pinned, and why main's builds depart from the earlier release build is
-still open. OpenMP's dynamic threads stop the detailed router with `DRT-0623`, listed as open below.
+Release 2.0 is revision B (`runs/revision_b.rst`): released ECO 1's stall counters merged into the RTL (RTL freeze
+326b73d), and 92 groups of spare cells placed with the logic, so that later fixes can be made in metal only.
+Ports, pins, pin order and outline are release 1.4's, and clocks, modes, constraints, flow settings outside the
+spare stage and every target are unchanged. Its build is a clean clone of abb7d02 with an empty build folder,
+where `make signoff SIGNOFF_JOBS=7` ran every stage from synthesis to the views once and ended with `signoff run
+signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 29 passed** (`frozen` passing against release 1.4's interface),
+every own check passing (the spare check and the plan's clock budgets included) and the target's exit status 0.
+The record was committed as bedca59, and on the same build at that commit `signoff run signoff/rfs.toml
+--release` ended in **SIGNOFF PASS rfs: 30 passed**, its record check comparing 22 figures. The build's machine record (`runs/machine_release_2_0.txt`) and the digests
+of its 39 saved stage files (`runs/digests_release_2_0.txt`) are committed with it.
 
-Releases 1.2 and 1.3 were signed off on an earlier machine, which was later shut down, and their databases were
-lost with its build folder. **Main no longer builds their databases**: on the machine of release 1.4's build it
-builds release 1.4's, which agree with theirs through the base's global route and trunk repairs and differ from
-the detailed route on; on another machine, `scripts/stage_digests.py compare` names the first stage that differs
-from release 1.4. Releases 1.2 and 1.3 stay below as history, with their records (`runs/signoff_release_1_3.txt`,
-and `runs/signoff.csv` as committed at 1bb15f5).
+One figure of the job is short: hold at FF reads +10.7 ps in sign-off, against the base's repair margin of 12 ps
+(release 1.4's base: +12.0 ps). The counters' own hold paths read +15.3 ps at FF. The 15 endpoints under 12 ps
+(18 in the shift mode) are input-port paths from `axi_rdata` and `pu_data` and scan hops in the APB bridge, where
+sign-off reads the reference register's clock arrival 1.5 ps earlier than the flow's own extraction, whose repair
+stops at 12 ps (`runs/revision_b.rst`). It is listed as open below.
 
-The picture above is release 1.4's routed layout (the ECO's final database); the supply grid at the tag cluster
-is in `runs/grid_tag_cluster.svg`.
+The pictures are release 2.0's routed layout (above) and its placed layout with the spare groups marked in red
+(`runs/layout_placed.png`); the supply grid at the tag cluster is in `runs/grid_tag_cluster.svg`.
 
 ## Targets and measured results
 
-"Sign-off" is each configuration's `signoff run ... --record` in release 1.4's `make signoff` (check lines in
-`runs/signoff_release_1_4.txt`, figures in `runs/signoff.csv` as committed at 03b604d), and "own" is the project's
-checks (`make own-checks`, `make eco1-own-checks`) in the same run, on the same databases. The base column is
-release 1.2's design as rebuilt in release 1.4's build, and the ECO column is release 1.3's design in the same
-build.
+"Sign-off" is `signoff run signoff/rfs.toml --record` in release 2.0's `make signoff` (check lines in
+`runs/signoff_release_2_0.txt`, figures in `runs/signoff.csv` as committed at bedca59), and "own" is the project's
+checks (`make own-checks`, `make clock-budgets`) in the same run, on the same database. Release 1.4's column is
+its ECO 1 database (release 1.3's design), which revision B replaces.
 
-| Target | Specification | Release 1.4, base | Release 1.4, ECO 1 | Source |
+| Target | Specification | Release 2.0 | Release 1.4, ECO 1 | Source |
 |---|---|---|---|---|
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | 1000 | sign-off, goals |
 | First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | 12 | sign-off, goals |
 | Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 | 16 of 16 and 24 of 24 | sign-off, bench and gatesim |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off, coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | 96.7%, 100% (the same survivor) | sign-off, mutants |
-| Cells (ceiling 100,000 synthesized) | about 97,000 at `WINDOW_DEPTH` 24 | 96,737 synthesized | 96,290 synthesized | sign-off, size |
-| Outline | 235.98 x 158.76 um, at most 37,470 um2 | 37,464 um2 | 37,464 um2, unchanged | sign-off, placement, frozen |
-| Final netlist against the RTL | proved | 4 of 53,668 points on random runs | 4 of 53,866 points on random runs | sign-off, rtl |
-| Setup, SS, func | met | +11.0 ps (TT +210.1, FF +289.3) | +10.9 ps (TT +208.7, FF +289.6) | sign-off, slack |
-| Hold, func and shift, SS / FF | met | +24.0 / +12.0 ps | +17.4 / +5.7 ps | sign-off, slack |
+| Counter proofs (count, write, wrap, reset, lag) | proved | 6 tasks proved, 11 mutants fail | not proved (bench only) | `make prove` |
+| Cells (ceiling 100,000 synthesized) | about 97,000 at `WINDOW_DEPTH` 24 | 96,290 synthesized; 97,578 with the 1,288 spare cells | 96,290 synthesized | sign-off, size |
+| Outline, pins, pin order | 235.98 x 158.76 um, at most 37,470 um2; release 1.4's | 37,464 um2; unchanged | 37,464 um2 | sign-off, placement, frozen |
+| Final netlist against the RTL | proved | 4 of 53,990 points on random runs | 4 of 53,866 points on random runs | sign-off, rtl |
+| Setup, SS, func | met | +13.3 ps (TT +205.9, FF +271.8) | +10.9 ps (TT +208.7, FF +289.6) | sign-off, slack |
+| Hold, func and shift, SS / FF | met; FF at the base's 12 ps margin | +17.7 / +10.7 ps (counters +15.3 at FF) | +17.4 / +5.7 ps | sign-off, slack |
 | Slew, capacitance, port buffers | Liberty's | met | met | sign-off, electrical |
-| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.0 to 292.2 ps | 245.0 to 292.2 ps | own clock report |
-| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 47.3 ps (sign-off 41.8) | 47.2 ps (sign-off 41.8) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 40.2 ps | 49.0 ps (own budget check 49.0 ps) | sign-off, clocks; own clock budgets |
-| Port register skew | within 62.5 ps of the mean | 25.2 ps | 25.1 ps | sign-off, clocks |
-| SLVT share | at most 25% of instances | 10.87% | 10.83% | own SLVT check |
+| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.6 to 291.5 ps | 245.0 to 292.2 ps | own clock report and clock budgets |
+| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 45.9 ps (sign-off 41.5) | 47.2 ps (sign-off 41.8) | own clock report; sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.5 ps | 49.0 ps | sign-off, clocks; own clock budgets |
+| Port register skew | within 62.5 ps of the mean | 19.6 ps | 25.1 ps | sign-off, clocks |
+| SLVT share | at most 25% of instances | 10.41% | 10.83% | own SLVT check |
 | Static IR drop | 3% per rail | 1.55% VDD, 1.42% VSS | 1.55% VDD, 1.42% VSS | sign-off, ir |
-| DRC | no class beyond a stock block's | none in the default draw | none in the default draw and nineteen more; 332 of 384 windows read, every one of the 268 without an SRAM (`runs/drc_seeds.rst`) | sign-off, drc |
+| DRC | no class beyond a stock block's | none beyond stock classes in eighteen draws (default and seeds 12 to 24, 27, 28, 33, 34); 329 of 384 windows read, every one of the 268 without an SRAM (`runs/drc_seeds.rst`) | none in twenty draws, every window without an SRAM read | sign-off, drc |
 | LVS (metal traced to cell pins) | clean | clean | clean | sign-off, lvs |
 | Rule audit | zero | 0.00 um below M6 | 0.00 um below M6 | own rule audit |
-| Scan shift through 16 chains | every chain | pass, 17,134 scan flops | pass, 17,200 scan flops, chains of up to 1,147 | own scan shift |
-| Four-state reset simulation | no control output unknown | pass | pass (patched RTL) | own four-state check |
-| Power on the workload, TT | reported | 103.3 mW (75.5 in SRAMs, estimate) | 103.3 mW | sign-off, power |
-
-ECO 1's own targets (`signoff/rfs_eco1.toml`, each derived there) and the frozen comparison with the base's
-final database of the same build:
-
-| Figure | Goal | Release 1.4 |
-|---|---|---|
-| `cells_moved` | 0 | 0 |
-| `cells_removed` | 0 | 0 |
-| `cells_added` | at most 400 (estimate 377) | 377 (66 registers, 305 gates, 6 leaf buffers) |
-| `cells_resized` | recorded | 0 (the repair stage resized seven new cells, three leaf buffers among them, which count as added) |
-| `nets_rerouted` | recorded | 955 |
-| Frozen ports, pins, pin order, outline, placement | no change | 0 changes each |
+| Scan shift through 16 chains | every chain | pass, 17,384 scan flops (184 spare), chains of up to 1,154 | pass, 17,200, up to 1,147 | own scan shift |
+| Four-state reset simulation | no control output unknown | pass | pass | own four-state check |
+| Spare groups | every spare placed, supplied, tied and open; reach 15 um outside the channels, half a channel's length inside | 92 groups, 1,288 cells, all in place; reach 14.29 and 21.09 um (bounds 15.00 and 21.50) | no spares | own spare check |
+| Power on the workload, TT | reported | 103.5 mW (75.5 in SRAMs, estimate; spare flops' clock pins included) | 103.3 mW | sign-off, power |
 
 Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
-Release 1.3's figures, for comparison: setup +10.0 ps, hold +18.0 / +5.7 ps, clock-pin slew 47.5 ps, insertion
-up to 291.3 ps and skew 46.3 ps, `nets_rerouted` 1,008 (`runs/rebuild.rst` sets both releases side by side).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration notes (`doc/integration.rst`),
-the review table (`doc/design_review.rst`), two Murphi models of the protocol (`make model`, outside CI), the
-full RTL of every unit, the self-checking top-level bench with its Python reference model, constraints for both
-modes and the flow's own set (`flow/rfs_flow.sdc`), and every flow stage: synthesis that keeps the RTL's register
-names, floorplan on the fixed outline, power grid, scan stitching (16 chains, restitched by leaf after the tree),
-placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built by clusters, routing with the
-trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill, GDS, and
-the hand-off views with their read-back (`make views`). Static IR drop is closed by a denser grid: M8 and M9 at
-10.8 um and bank straps 0.408 um wide with five-column stacks (`runs/power_grid.rst`). Sign-off passes every
-check that applies. Functional ECO 1 is closed: the RTL and bench patches, the specification's rows, the patched
-synthesis, the scripted layout stages on the base's final database (the new leaf buffers sized at TT in the
-repair stage), `signoff/rfs_eco1.toml`, every own check with the plan's clock budgets, and the review table's
-rows 20 and 21. Release 1.4 is signed off at both levels (`--record` and `--release` runs, SIGNOFF PASS at rfs
-and at rfs_eco1), with every own check of both passing. Every build writes a record of its machine and a digest
-beside each saved stage database, and release 1.4's are committed (`runs/rebuild.rst`). CI runs the function checks of both configurations; a rehearsal of 90ea566 with
-the machine to itself ended 5 passed in 1,048 s (17.5 minutes), within the 20-minute aim (`runs/ci_time.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration notes (`doc/integration.rst`,
+with the spare map `doc/spare_map.rst`), the review table (`doc/design_review.rst`, rows 22 to 26 for revision B),
+two Murphi models of the protocol (`make model`, outside CI), the full RTL of every unit with ECO 1's stall
+counters merged (RTL freeze 326b73d), the self-checking top-level bench with its Python reference model, the
+SymbiYosys proofs of the splitter's row sum and of both stall counters (`make prove`, outside CI), constraints for
+both modes and the flow's own set (`flow/rfs_flow.sdc`), and every flow stage: synthesis that keeps the RTL's
+register names, floorplan on the fixed outline, power grid, spare cells (92 groups created after global
+placement, before scan stitching, repair and legalization), scan stitching (16 chains, restitched by leaf after
+the tree), placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built by clusters, routing
+with the trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill,
+GDS, and the hand-off views with their read-back (`make views`). Every tool call of the flow runs with
+`OMP_DYNAMIC=false`, and a trial with `OMP_DYNAMIC=true` in make's environment ran the route stage through on a loaded machine and wrote release 2.0's route database byte for byte (`runs/rebuild.rst`). Release 1.4's ports, pins, pin order and outline are held by sign-off's `frozen` comparison
+against a generated DEF of its interface. Every build writes a record of its machine and a digest beside each
+saved stage database. CI runs the function checks beside the flow to placement with the spare stage. Release 2.0 is signed off (`--record` and `--release`, SIGNOFF PASS at rfs) with
+every own check passing. The counter proofs pass (`make prove`, 22 sby calls in 34 s). A CI rehearsal of abb7d02
+with an empty HOME ended 4 passed in 590 s, within the 20-minute aim (`runs/ci_time.rst`).
 
 Open:
-- The ECO's hold margin at FF is +5.7 ps (5.716 ps in release 1.4, 5.701 in release 1.3), on a scan hop into a
-  new flop, against +12.0 ps in release 1.2 and in release 1.4's base. The ECO's repair only resizes, so it
-  cannot add the margin that the base's hold buffers gave.
-- DRC draws on release 1.4's final database have read 332 of the die's 384 windows, every one of the 268
-  without an SRAM among them, in twenty distinct draws that all passed with stock classes only. The 52 unread
-  windows lie under SRAMs (3 in part, 49 by more than half), which the draws seldom take (`runs/drc_seeds.rst`).
-- Main's build on release 1.4's machine departs from the earlier release build from the base's detailed route
-  on, and why is not known. Trials on release 1.4's machine varied, one at a time, the CPUs in the
-  affinity mask, the C library's CPU-specific routines, OpenMP's settings, address-space randomization and
-  malloc's arenas, on the clock ECO stage and on the full detailed route; none changed the output, so nothing is pinned
-  (`runs/rebuild.rst`). The earlier machine kept no record, so what differed between the machines cannot
-  be read now; a later rebuild names its first differing stage against `runs/digests_release_1_4.txt`.
-- With `OMP_DYNAMIC=true` in the environment, the detailed router stopped at its start with `DRT-0623` ("OMP
-  threading is not working") on the loaded machine, since OpenMP may then give fewer threads than asked. The
-  flow passes the caller's OpenMP settings on to every tool; the stage fails, so no other layout can come of it,
-  and the setting is not pinned, since no trial showed it to change an output.
-- ECO 1's synthesized netlist names the patched RTL by its path from the checkout, which runs through the build
-  link's target, so a checkout at another path with the same build folder synthesizes a netlist with other
-  source attributes, and ECO 1's add stage and those after it run again. The stage digests leave the attributes
-  out.
+- Hold at FF is +10.7 ps in sign-off, 1.3 ps short of the base's repair margin of 12 ps. The 15 functional
+  endpoints under 12 ps are input-port paths (`axi_rdata` into `u_miss_engine/beat_data`, `pu_data` into
+  `u_footprint/corner_top`), and the shift mode adds scan hops in the APB bridge; the counters read +15.3 ps.
+  The flow's repair works to 12 ps on its own extraction, which reads the port reference register's clock,
+  behind a leaf clock gate, 1.5 ps later than sign-off does. One attempt, a fifth ECO round repairing hold to
+  14 ps (`flow/scripts/eco_hold.tcl`, not in the flow), brought sign-off's hold at FF to +12.9 ps in a trial on
+  release 2.0's fourth-round database, setup unchanged, read by the slack check alone (`runs/revision_b.rst`).
+- DRC draws on release 2.0 have read 329 of the die's 384 windows, every one of the 268 without an SRAM among
+  them, in eighteen draws that all passed with stock classes only. The 55 unread windows lie under SRAMs (6 in
+  part, 49 by more than half), which the draws seldom take (`runs/drc_seeds.rst`).
+- The spare check's bound inside the bank channels is half the channel's length taken from the centre of the
+  channel's end, hypot(21, 4.5) = 21.5 um, since a register at the channel's middle stands half a channel's
+  length from any group at its mouth; the worst channel register reads 21.09 um.
+- Main's build on this machine departs from release 1.2's and 1.3's earlier release builds from the base's
+  detailed route on, and why is not known (`runs/rebuild.rst`). The machine record written at the start of
+  revision B's work equals release 1.4's, so no later-machine rebuild arose.
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
-  `ECO_EDGE_NETS`, which the base leaves off and ECO 1's routes turn on; no `DRT-1231` came up in ECO 1.
-- `make trunk-spacing` fails on release 1.2's tree stage on three crowded leaves whose pin windows meet. The
-  trunk pass and its repairs leave no wire below M6 there, so the check stays outside the own checks.
-- Release 1.2's skew and insertion delay at SS are 4.1 ps above release 1.1's, and its power is 0.18 mW higher,
-  on the spaced tree (`runs/release_1_2.rst`); all stay within the plan's clock budgets.
-- The trunk's history: release 1.1 had 253.5 um of `clk` trunk wire below M6, and five attempts are recorded in
-  `runs/trunk_audit.rst`. The fifth keeps each leaf within 2 um of the tree's place and is the one released.
-- The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW
-  (7.3 and 4.3 mW), so the grid is judged at more than the requirement's assumption. A lower load can only lower
-  the drop.
+  `ECO_EDGE_NETS`, which the flow leaves off; no `DRT-1231` came up in release 2.0's ECO rounds.
+- `make trunk-spacing` fails on the tree stage on crowded leaves whose pin windows meet; the trunk pass and its
+  repairs leave no wire below M6, so the check stays outside the own checks.
+- The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW, so the
+  grid is judged at more than the requirement's assumption. A lower load can only lower the drop.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
 - One surviving mutant remains in the sign-off run: bit 10 of the splitter's first-piece row sum stuck at 0. A
-  SymbiYosys proof (`make prove`, `runs/splitter_proof.rst`) shows that under the footprint unit's clamp, itself
-  proved from the footprint unit, bits 9 and 10 of that sum are never set while a footprint is valid, so the
-  mutant changes no port then. The bench does not kill it, so sign-off still counts it as a survivor.
-- The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each
-  is named in the check with its qualifier.
-- Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's
-  random runs, not on a proof (`runs/equivalence.rst`).
+  SymbiYosys proof (`make prove`, `runs/splitter_proof.rst`) shows that under the footprint unit's clamp bits 9
+  and 10 of that sum are never set while a footprint is valid, so the mutant changes no port then. The bench does
+  not kill it, so sign-off still counts it as a survivor.
+- The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each is
+  named in the check with its qualifier.
+- Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's random
+  runs, not on a proof (`runs/equivalence.rst`).
+- The counter proofs start the wrap cover from a free register state, since from reset the wrap takes 2^32 stall
+  cycles; the read path of the counters' addresses and the two events' wiring in `rfs.sv` are left to the bench.
+
+## Release 2.0
+
+Release 2.0 is revision B on the machine of release 1.4's build (`runs/revision_b.rst`). ECO 1's patches became
+`rtl/` and `tb/` at 326b73d (equal to ECO 1's patched copy), `eco/eco1` and its configuration left main, and the
+placement stage creates 92 spare groups (82 on a 19.3 um grid, 10 at the ends of the five bank channels: 184 scan
+flops, 920 gates and 184 tie cells) after global placement and before scan stitching. The build is a clean clone
+of abb7d02 with an empty build folder, `make signoff SIGNOFF_JOBS=7` run once with nothing changed while it ran:
+every stage, then SIGNOFF PASS rfs (29 passed, `frozen` passing), the own checks and the clock budgets. The
+record is bedca59, and the `--release` run at that commit on the same build ended in SIGNOFF PASS rfs: 30 passed. Against release
+1.4's ECO database, setup at SS is +13.3 ps (+10.9), hold at SS +17.7 ps (+17.4) and at FF +10.7 ps (+5.7, the
+base +12.0), TT clock-pin slew 39.5 ps (49.0), SS insertion up to 291.5 ps (292.2) and skew 45.9 ps (47.2), and
+power 103.5 mW (103.3). Chains are 1,153 and 1,154 flops, and the spare map is `doc/spare_map.rst`. Known
+limits: hold at FF short of the 12 ps margin, DRC on 329 of 384 windows (all 268 without an SRAM) across eighteen draws, and the SRAM figures that rest on typical-only
+abstracts. The views are built by `make views` and are not committed.
+
 
 ## Release 1.4
 
@@ -163,7 +152,8 @@ Against release 1.3, the ECO reads setup +10.9 ps (+10.0), hold at SS +17.4 ps (
 same), TT clock-pin slew 49.0 ps (47.5), SS insertion up to 292.2 ps (291.3) and skew 47.2 ps (46.3), five
 fewer hold buffers in the base, and 955 nets rerouted by the ECO (1,008). Known limits: hold at FF of +5.7 ps,
 DRC on 332 of 384 windows (all 268 without an SRAM) across twenty draws, the SRAM figures that rest on typical-only abstracts, and the open cause of the departure from the
-earlier release build. The views are built by `make eco1` and are not committed.
+earlier release build. The views are built by `make eco1` at 03b604d and are not committed. Main no longer builds
+release 1.4: it is built from a clean clone of its release commit (see Running).
 
 ## Release 1.3
 
