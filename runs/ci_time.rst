@@ -356,3 +356,7 @@ abb7d02 on a clean clone with an empty HOME (``env -i``, fifteen cores, beside r
 synthesis and placement, so not a clean timing figure) ended ``4 passed, 0 failed`` in 590 s (9.8 minutes): place,
 check-floorplan, early and test; the sign-off command's lock check reads not applicable in a clone without the
 shared lock.
+
+A second rehearsal, of 9915f43 (release 2.0's records, the same CI inputs as abb7d02 but for scripts that CI does
+not call), on a clean clone with an empty HOME and the machine otherwise idle, ended ``4 passed, 0 failed`` in
+586 s (9.8 minutes).

@@ -82,8 +82,9 @@ GDS, and the hand-off views with their read-back (`make views`). Every tool call
 `OMP_DYNAMIC=false`, and a trial with `OMP_DYNAMIC=true` in make's environment ran the route stage through on a loaded machine and wrote release 2.0's route database byte for byte (`runs/rebuild.rst`). Release 1.4's ports, pins, pin order and outline are held by sign-off's `frozen` comparison
 against a generated DEF of its interface. Every build writes a record of its machine and a digest beside each
 saved stage database. CI runs the function checks beside the flow to placement with the spare stage. Release 2.0 is signed off (`--record` and `--release`, SIGNOFF PASS at rfs) with
-every own check passing. The counter proofs pass (`make prove`, 22 sby calls in 34 s). A CI rehearsal of abb7d02
-with an empty HOME ended 4 passed in 590 s, within the 20-minute aim (`runs/ci_time.rst`).
+every own check passing. The counter proofs pass (`make prove`, 22 sby calls in 34 s). A CI rehearsal of 9915f43
+with an empty HOME and the machine otherwise idle ended 4 passed in 586 s, within the 20-minute aim
+(`runs/ci_time.rst`).
 
 Open:
 - Hold at FF is +10.7 ps in sign-off, 1.3 ps short of the base's repair margin of 12 ps. The 15 functional
