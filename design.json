@@ -47,6 +47,7 @@
  "bench": {
   "top": "rfs_tb",
   "files": [
+   "rtl/rfs_pkg.sv",
    "tb/rfs_tb_pkg.sv",
    "tb/rfs_tb.sv"
   ],

@@ -141,6 +141,8 @@ module rfs_tb;
     int           row0;
     int           col0;
     int           unit_number;
+    int           slot;
+    int           gen;
     bit           stale;
     bit           strict;
     int           python_first;
@@ -153,6 +155,7 @@ module rfs_tb;
   bit     current_open = 1'b0;
   int     current_beat = 0;
   longint beats_seen = 0;
+  longint pieces_seen = 0;
   longint lines_expected = 0;
   longint last_beat_cycle = 0;
   int     error_halves [longint];                // line address to beats that return an error
@@ -165,6 +168,7 @@ module rfs_tb;
   int     worst_latency = 0;
   longint window_start = -1;
   longint window_beats = 0;
+  longint window_pieces = 0;
   longint window_length = 0;
 
   function automatic logic [511:0] tile_data(slot_setup_t setup, int plane, int row, int col, int salt,
@@ -248,6 +252,8 @@ module rfs_tb;
       piece.row0 = list[i].row0;
       piece.col0 = list[i].col0;
       piece.unit_number = unit_number;
+      piece.slot = u.slot;
+      piece.gen = u.gen;
       piece.stale = stale;
       piece.strict = strict;
       piece.python_first = -1;
@@ -265,7 +271,11 @@ module rfs_tb;
     logic [551:0] expected;
     beats_seen++;
     last_beat_cycle = cycle;
-    if (window_start >= 0 && cycle >= window_start && cycle < window_start + window_length) window_beats++;
+    if (info[38]) pieces_seen++;
+    if (window_start >= 0 && cycle >= window_start && cycle < window_start + window_length) begin
+      window_beats++;
+      if (info[38]) window_pieces++;
+    end
     if (latency_open[info[7:0]]) begin
       int latency;
       latency = int'(cycle - 1 - accept_edge[info[7:0]]);
@@ -516,6 +526,43 @@ module rfs_tb;
   strobe_t prog_current;
   longint  prog_last_edge = 0;
 
+  // RELEASED LINES
+  // Lines of the pieces that a restart releases, with the cycle of the release. A read that the
+  // block took before the release can still wait in its address pipeline, so a read counts as
+  // late only from RELEASE_GRACE cycles on. A count for the slot's new picture ends the watch,
+  // because its own pieces may then read the same addresses.
+  typedef struct {
+    int     slot;
+    longint cycle;
+  } release_t;
+
+  localparam int RELEASE_GRACE = 40;
+  release_t released_lines [longint];
+
+  function automatic void watch_piece_lines(piece_c piece);
+    release_t entry;
+    entry.slot = piece.slot;
+    entry.cycle = cycle;
+    foreach (piece.beats[b]) begin
+      logic [39:0] info;
+      logic [39:0] address;
+      info = piece.beats[b][551:512];
+      address = line_address(dut_slots[piece.slot], int'(info[9:8]), int'(info[21:10]), int'(info[32:22]));
+      released_lines[longint'(address)] = entry;
+    end
+  endfunction
+
+  function automatic void note_release(int slot, int generation);
+    foreach (pending[i]) if (pending[i].slot == slot && pending[i].gen == generation) watch_piece_lines(pending[i]);
+    if (current_open && current.slot == slot && current.gen == generation) watch_piece_lines(current);
+  endfunction
+
+  function automatic void forget_release(int slot);
+    longint addresses [$];
+    foreach (released_lines[address]) if (released_lines[address].slot == slot) addresses.push_back(address);
+    foreach (addresses[i]) released_lines.delete(addresses[i]);
+  endfunction
+
   function automatic void producer_event(int slot, int rows);
     producer_rows[slot] = rows;
     if (rows == 0) begin
@@ -531,6 +578,8 @@ module rfs_tb;
       @(posedge clk);
       if (prog_active) begin
         if (clk_sync2) begin
+          if (prog_current.rows == 0) note_release(prog_current.slot, dut_gen[prog_current.slot]);
+          else forget_release(prog_current.slot);
           dut_rows[prog_current.slot] = prog_current.rows;
           if (prog_current.rows == 0) dut_gen[prog_current.slot] ^= 1;
           dut_updated[prog_current.slot] = 1'b1;
@@ -617,6 +666,7 @@ module rfs_tb;
         reset_seen = 1'b1;
         clk_resets++;
         flush_scoreboard();
+        released_lines.delete();
         for (int s = 0; s < 16; s++) begin
           dut_slots[s] = '{base: '{0, 0, 0}, luma_pitch: 0, chroma_pitch: 0, width_m1: 0, height_m1: 0};
           dut_rows[s] = 0;
@@ -703,6 +753,10 @@ module rfs_tb;
   int     arready_percent = 80;
   int     rvalid_percent = 90;
   bit     r_hold = 1'b0;
+  bit     ar_hold = 1'b0;                        // axi_arready held low
+  bit     stray_beat = 1'b0;                     // drive one beat with the ID of the waiting AR
+  bit     stray_presenting = 1'b0;
+  int     stray_id = 0;
   int     inject_error [longint];                // line address to beats that will return an error
   int     reads_by_address [longint];
   longint reads_accepted = 0;
@@ -735,6 +789,13 @@ module rfs_tb;
       fail($sformatf("AR with len %0d size %0d burst %0d", axi_arlen, axi_arsize, axi_arburst));
     end
     if (address[5:0] != 0) fail($sformatf("AR address %h not line aligned", address));
+    if (released_lines.exists(longint'(address))) begin
+      longint since;
+      since = cycle - released_lines[longint'(address)].cycle;
+      if (since > RELEASE_GRACE) begin
+        fail($sformatf("AR for line %h of a piece that a restart released %0d cycles earlier", address, since));
+      end
+    end
     if (reads[id].busy) fail($sformatf("AR with ID %0d already outstanding", id));
     salt = 0;
     if (address[39:32] != 0) begin
@@ -808,7 +869,11 @@ module rfs_tb;
         ar_waiting = axi_arvalid && !axi_arready && clk_sync2;
         ar_waiting_request = {axi_arid, axi_araddr};
         if (axi_arvalid && axi_arready) accept_read(int'(axi_arid), axi_araddr);
-        if (axi_rvalid && axi_rready) begin
+        if (axi_rvalid && axi_rready && stray_presenting) begin
+          if (verbose) $display("%0d stray R id %0d", cycle, stray_id);
+          stray_presenting = 1'b0;
+          stray_beat = 1'b0;
+        end else if (axi_rvalid && axi_rready) begin
           read_t entry;
           entry = reads[r_id];
           if (verbose) $display("%0d R id %0d beat %0d", cycle, r_id, entry.beat);
@@ -832,14 +897,22 @@ module rfs_tb;
         end
         outstanding = 0;
         r_presenting = 1'b0;
+        stray_presenting = 1'b0;
         ar_waiting = 1'b0;
         memory_reset = 1'b1;
       end else begin
         memory_reset = 1'b0;
       end
       #(SKEW);
-      axi_arready = !memory_reset && ($urandom % 100) < arready_percent;
-      if (!r_presenting && !memory_reset && !r_hold && ($urandom % 100) < rvalid_percent) begin
+      axi_arready = !memory_reset && !ar_hold && ($urandom % 100) < arready_percent;
+
+      // Test hook: a beat ahead of its AR handshake, which the block must drop.
+      if (stray_beat && !stray_presenting && !r_presenting && !memory_reset && axi_arvalid === 1'b1) begin
+        stray_presenting = 1'b1;
+        stray_id = int'(axi_arid);
+      end
+
+      if (!r_presenting && !stray_presenting && !memory_reset && !r_hold && ($urandom % 100) < rvalid_percent) begin
         int candidates [$];
         int mid_burst;
         candidates = {};
@@ -864,7 +937,13 @@ module rfs_tb;
           r_presenting = 1'b1;
         end
       end
-      if (r_presenting) begin
+      if (stray_presenting) begin
+        axi_rvalid = 1'b1;
+        axi_rid = 5'(stray_id);
+        axi_rdata = {8{$urandom}};
+        axi_rresp = 2'd0;
+        axi_rlast = 1'b0;
+      end else if (r_presenting) begin
         axi_rvalid = 1'b1;
         axi_rid = 5'(r_id);
         axi_rdata = beat_data(reads[r_id], reads[r_id].beat);
@@ -1374,6 +1453,134 @@ module rfs_tb;
     if (rate < 800) fail($sformatf("%s: all-hit burst at %0d lines per 1000 cycles", figure, rate));
   endtask
 
+  // SUSTAINED MISS RATE
+  // Memory latencies of the miss streams, in cycles. The last, four cycles a window entry, gives
+  // the figure, which the sign-off goals hold to the specification's one piece every four cycles.
+  // At every latency each stream must keep up the plan's one piece every five cycles, four line
+  // reads and one fill write of the banks.
+  // The design's package is among the bench's own files, so the netlist runs read the depth too.
+  localparam int WINDOW_ENTRIES = rfs_pkg::WINDOW_DEPTH;
+  localparam int MISS_LATENCIES [3] = '{8, 2 * WINDOW_ENTRIES, 4 * WINDOW_ENTRIES};
+  localparam int MISS_RATE_MIN = 200;            // pieces per 1000 cycles at every latency
+
+  // Every unit covers four tile columns at 1:1 over two tile rows, so it makes two four-line
+  // pieces, and the next unit of its stream lies one tile column to the right, so each piece
+  // needs one line that no earlier piece read. Stream A interleaves a third more pieces than
+  // the window holds, so each piece's other three lines were filled long before. Stream B is
+  // one stream, whose older lines can still be in flight. At 24 entries the 16 units of a round
+  // of stream A lie on distinct tile rows modulo 32, so no set ever has to hold a third line
+  // that is pinned or still needed, and a line read twice shows a set conflict.
+  task automatic measure_miss_stream(bit single, int latency, int layer, output int rate);
+    int          streams;
+    int          rounds;
+    int          warm_pieces;
+    int          lines;
+    int          new_lines [longint];
+    longint      reads_before;
+    longint      output_before;
+    longint      descriptor_before;
+    longint      start;
+    longint      first_piece;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    string       name;
+
+    streams = single ? 1 : (4 * WINDOW_ENTRIES + 5) / 6;
+    rounds = single ? 180 : 13;
+    warm_pieces = single ? 64 : 8 * streams;
+    name = $sformatf("miss stream %s at %0d cycles", single ? "B" : "A", latency);
+    latency_min = latency;
+    latency_max = latency;
+    clear_line_counters();
+    reads_before = reads_accepted;
+    output_before = stall_count[0];
+    descriptor_before = stall_count[1];
+    lines = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < streams; k++) begin
+        unit_t       u;
+        piece_desc_t list [$];
+        int          slot;
+        int          tile_col;
+        int          tile_row;
+        slot = single ? 0 : k % 8;
+        tile_col = single ? 8 + round : 8 + 16 * (k / 16) + round;
+        tile_row = single ? 960 + 4 * layer : 32 * (2 + layer) + 2 * (k % 16);
+        u = make_unit(slot, 3 + 8 * tile_col, 3 + 4 * tile_row, 25, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+        make_pieces(u, picture[u.slot], dut_ctu_log2(), dut_margin(), list);
+        foreach (list[i]) begin
+          for (int row = list[i].row0; row < list[i].row0 + list[i].rows; row++) begin
+            for (int col = list[i].col0; col < list[i].col0 + list[i].cols; col++) begin
+              new_lines[longint'(line_address(picture[u.slot], 0, row, col))] = 1;
+              lines++;
+            end
+          end
+        end
+        send(u);
+      end
+    end
+
+    start = cycle;
+    first_piece = pieces_seen;
+    while (pieces_seen < first_piece + warm_pieces && cycle - start < 20000) @(posedge clk);
+    window_pieces = 0;
+    window_length = 1000;
+    window_start = cycle + 1;
+    wait_drained(30000, name);
+    if (cycle < window_start + window_length) fail($sformatf("%s ended inside its measuring window", name));
+    rate = int'(window_pieces * 1000 / window_length);
+    window_start = -1;
+
+    reg_read('h010, hits);
+    reg_read('h014, misses);
+    $display("%s: %0d pieces per 1000 cycles; %0d reads for %0d new lines, HIT_LINES %0d, MISS_LINES %0d, %s %0d, %s %0d",
+             name, rate, reads_accepted - reads_before, new_lines.size(), hits, misses, "output stalls",
+             stall_count[0] - output_before, "descriptor stalls", stall_count[1] - descriptor_before);
+    if (reads_accepted - reads_before != new_lines.size()) begin
+      fail($sformatf("%s: %0d reads for %0d new lines", name, reads_accepted - reads_before, new_lines.size()));
+    end
+    if (longint'(hits) + longint'(misses) != lines) begin
+      fail($sformatf("%s: %0d lines looked up, counters give %0d", name, lines, hits + misses));
+    end
+    if (!single && misses != new_lines.size()) fail($sformatf("%s: %0d misses for %0d new lines", name, misses, new_lines.size()));
+  endtask
+
+  task automatic measure_miss_rate();
+    int lowest;
+    int rate [2][3];
+
+    // cold lines in slots 0 to 7, every count full
+    progress(0, 0);
+    progress(1, 0);
+    full_progress(0);
+    full_progress(1);
+    for (int s = 2; s < 8; s++) begin
+      define_slot(s, 1920, 1080);
+      program_slot(s);
+      full_progress(s);
+    end
+    ip_ready_percent = 100;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    reorder = 1'b0;
+    interleave = 1'b0;
+
+    foreach (MISS_LATENCIES[i]) begin
+      measure_miss_stream(1'b0, MISS_LATENCIES[i], i, rate[0][i]);
+      measure_miss_stream(1'b1, MISS_LATENCIES[i], i, rate[1][i]);
+    end
+    lowest = rate[0][2] < rate[1][2] ? rate[0][2] : rate[1][2];
+    $display("FIGURE miss_pieces_per_kcycle %0d", lowest);
+    for (int stream = 0; stream < 2; stream++) begin
+      foreach (MISS_LATENCIES[i]) begin
+        if (rate[stream][i] < MISS_RATE_MIN) begin
+          fail($sformatf("miss stream %s at %0d cycles of latency: %0d pieces per 1000 cycles, fewer than %0d",
+                         stream == 0 ? "A" : "B", MISS_LATENCIES[i], rate[stream][i], MISS_RATE_MIN));
+        end
+      end
+    end
+  endtask
+
   task automatic test_workload();
     unit_t units [$];
     unit_t quad [$];
@@ -1459,6 +1666,8 @@ module rfs_tb;
     $display("FIGURE cycles %0d", cycle);
     expect_stalls_still("stall counts after the workload");
     if (outstanding_peak < 16) fail($sformatf("miss-heavy phase reached only %0d outstanding reads", outstanding_peak));
+
+    measure_miss_rate();
   endtask
 
   // VECTORS
@@ -2131,6 +2340,8 @@ module rfs_tb;
       reg_expect('h00C, 1, "AXI_ERRORS, one read for two units");
     end
 
+    stray_beat_before_ar();
+
     // interleaved and reordered data under random back-pressure
     reorder = 1'b1;
     interleave = 1'b1;
@@ -2147,6 +2358,36 @@ module rfs_tb;
     interleave = 1'b0;
     random_units(20, 1, 900, 500);
     wait_drained(20000, "in-order traffic");
+  endtask
+
+  // A beat with the ID of an AR that still waits for axi_arready has no read outstanding, so it
+  // must be dropped, and the line is then filled from its own two beats.
+  task automatic stray_beat_before_ar();
+    unit_t  u;
+    longint start;
+    longint reads_before;
+
+    // one line, on the bottom tile row of slot 1
+    u = make_unit(1, 3 + 8 * 150, 1079, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1);
+    if (unit_lines(u) != 1) fail("stray beat unit is not one line");
+    reads_before = reads_accepted;
+    ar_hold = 1'b1;
+    send(u);
+    start = cycle;
+    while (axi_arvalid !== 1'b1 && cycle - start < 200) @(posedge clk);
+    if (axi_arvalid !== 1'b1) fail("no AR for the stray beat unit");
+
+    stray_beat = 1'b1;
+    start = cycle;
+    while (stray_beat && cycle - start < 200) @(posedge clk);
+    if (stray_beat) fail("stray beat never taken");
+    stray_beat = 1'b0;
+    wait_cycles(6);
+    if (reads_accepted != reads_before || axi_arvalid !== 1'b1) fail("AR taken or dropped while axi_arready was low");
+
+    ar_hold = 1'b0;
+    wait_tag_done(u.tag, 2000, "unit after a stray read beat");
+    if (reads_accepted != reads_before + 1) fail($sformatf("stray beat unit made %0d reads", reads_accepted - reads_before));
   endtask
 
   // FULL TABLES
@@ -2230,6 +2471,8 @@ module rfs_tb;
     define_slot(5, 1920, 1080);
     define_slot(6, 1920, 1080);
     define_slot(8, 1920, 1080);
+    define_slot(9, 2048, 2048);
+    define_slot(10, 2048, 2048);
     bring_up();
     full_progress(0);
     full_progress(5);
@@ -2344,6 +2587,63 @@ module rfs_tb;
       wait_drained(3000, "two restarts later");
       reg_expect('h014, lines, "MISS_LINES, same lines two restarts later");
     end
+
+    restart_with_fetch_held();
+  endtask
+
+  // A restart while a fetch of a covered piece waits for a miss slot. Slot 10's units take all
+  // 32 miss slots for at least 400 cycles, slot 9's count then covers two of its waiting units,
+  // and the restart releases all four while their fetches are held. Units of slot 10 that
+  // follow look up lines in the released lines' sets, so that a released line index is given
+  // to another key before any miss slot frees.
+  task automatic restart_with_fetch_held();
+    unit_t  released [$];
+    unit_t  filling [$];
+    longint reads_before;
+    longint start;
+
+    full_progress(10);
+    while (outstanding > 0) @(posedge clk);
+    latency_min = 400;
+    latency_max = 700;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    ip_ready_percent = 100;
+
+    // slot 9 at count 0: tile rows 20 and 26 need one CTU row, rows 200 and 300 more
+    released.push_back(make_unit(9, 3 + 8 * 40, 3 + 4 * 20, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+    released.push_back(make_unit(9, 3 + 8 * 45, 3 + 4 * 26, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+    released.push_back(make_unit(9, 3 + 8 * 50, 3 + 4 * 200, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+    released.push_back(make_unit(9, 3 + 8 * 55, 3 + 4 * 300, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+    foreach (released[k]) send(released[k], 1'b1);
+
+    // 32 lines of slot 10, four columns by two tile rows each
+    reads_before = reads_accepted;
+    for (int k = 0; k < 4; k++) begin
+      filling.push_back(make_unit(10, 3 + 8 * (100 + 8 * k), 3 + 4 * 100, 25, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+    end
+    foreach (filling[k]) send(filling[k]);
+    start = cycle;
+    while (reads_accepted < reads_before + 32 && cycle - start < 1000) @(posedge clk);
+    if (outstanding != 32) fail($sformatf("held fetch case: %0d reads outstanding, expected 32", outstanding));
+
+    progress(9, 1);
+    wait_cycles(20);
+    progress(9, 0);
+    foreach (released[k]) wait_tag_done(released[k].tag, 300, "pieces released with their fetches held");
+    if (outstanding != 32) fail("a miss slot freed before the released lines could be taken");
+
+    // two more keys in each set of the covered units' lines
+    for (int k = 0; k < 2; k++) begin
+      send(make_unit(10, released[k].x + 256, released[k].y, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+      send(make_unit(10, released[k].x + 512, released[k].y, 1, 1, 0, 0, SCALE_1_1, SCALE_1_1, 1));
+    end
+    wait_drained(4000, "units after a restart with fetches held");
+    full_progress(9);
+    latency_min = 4;
+    latency_max = 40;
+    arready_percent = 80;
+    rvalid_percent = 90;
   endtask
 
   // STALL COUNTER REGISTERS
@@ -2720,6 +3020,9 @@ module rfs_tb;
     ip_held = 1'b0;
     ar_waiting = 1'b0;
     r_presenting = 1'b0;
+    ar_hold = 1'b0;
+    stray_beat = 1'b0;
+    stray_presenting = 1'b0;
     for (int c = 0; c < 2; c++) begin
       stall_registered[c] = 1'b0;
       stall_count[c] = 0;
