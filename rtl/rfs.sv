@@ -104,6 +104,7 @@ module rfs
   logic                  result_last;
   line_index_t [3:0]     result_index;
   logic [3:0]            result_missing;
+  logic [3:0]            result_filling;
 
   logic                  fetch_valid;
   miss_t                 fetch;
@@ -225,6 +226,7 @@ module rfs
     .result_last   (result_last),
     .result_index  (result_index),
     .result_missing(result_missing),
+    .result_filling(result_filling),
     .fetch_valid   (fetch_valid),
     .fetch         (fetch),
     .fetch_ready   (fetch_ready),
@@ -274,6 +276,7 @@ module rfs
   rfs_data_store u_data_store (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .read_valid      (read_valid),
     .read_index      (read_index),
     .read_info       (read_info),
@@ -301,6 +304,7 @@ module rfs
     .result_last   (result_last),
     .result_index  (result_index),
     .result_missing(result_missing),
+    .result_filling(result_filling),
     .progress_rows (progress_rows),
     .progress_gen  (progress_gen),
     .update_valid  (update_valid),

@@ -4,6 +4,7 @@ module rfs_data_store
 (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     scan_en,
   input  logic                     read_valid,
   input  line_index_t              read_index,
   input  line_info_t               read_info,
@@ -17,28 +18,74 @@ module rfs_data_store
   output line_info_t               line_info
 );
 
+  // FIRST-BEAT STAGE
+  // The first beat of a line waits here and the second beat writes the whole line
+  // in one cycle. A first beat that finds the stage taken, which needs responses
+  // interleaved between IDs, and the second beat of such a line are written
+  // straight into their halves.
+  logic         stage_valid;
+  line_index_t  stage_index;
+  logic [255:0] stage_data;
+  logic         stage_load;
+  logic         stage_pair;                    // second beat of the staged line
+  logic         stage_clk;
+
+  assign stage_load = fill_write_valid && !fill_write_half && !stage_valid;
+  assign stage_pair = fill_write_valid && fill_write_half && stage_valid && stage_index == fill_write_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+    end else if (stage_pair) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  rfs_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_load),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_index <= fill_write_index;
+    stage_data <= fill_write_data;
+  end
+
   // BANK ACCESS
-  // A fill beat takes its four banks, and a read needs all eight, so a fill write holds
-  // every read back and one address serves all banks.
+  // A write holds every read back, since a read needs all eight banks, and one
+  // address serves all banks.
+  logic         bank_write;
   logic         read_now;
   line_index_t  address;
   logic [511:0] read_data;
 
-  assign read_grant = !fill_write_valid;
-  assign read_now = read_valid && !fill_write_valid;
-  assign address = fill_write_valid ? fill_write_index : read_index;
+  assign bank_write = fill_write_valid && !stage_load;
+  assign read_grant = !bank_write;
+  assign read_now = read_valid && !bank_write;
+  assign address = bank_write ? fill_write_index : read_index;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    logic write;
+    logic        write;
+    logic [63:0] write_data;
 
-    assign write = fill_write_valid && fill_write_half == 1'(k / 4);
+    if (k < 4) begin : g_low
+      assign write = bank_write && (!fill_write_half || stage_pair);
+      assign write_data = stage_pair ? stage_data[64 * k +: 64] : fill_write_data[64 * k +: 64];
+    end else begin : g_high
+      assign write = bank_write && fill_write_half;
+      assign write_data = fill_write_data[64 * (k - 4) +: 64];
+    end
 
     rfs_data_ram u_data_ram (
       .clk         (clk),
       .chip_enable (write || read_now),
       .write_enable(write),
       .address     (address),
-      .write_data  (fill_write_data[64 * (k % 4) +: 64]),
+      .write_data  (write_data),
       .read_data   (read_data[64 * k +: 64])
     );
   end

@@ -32,7 +32,7 @@ module rfs_miss_engine
   // SLOT STATE
   logic [MISS_SLOTS-1:0]       slot_busy;
   logic [MISS_SLOTS-1:0]       slot_queued;        // address written, AR not yet taken
-  logic [MISS_SLOTS-1:0]       slot_sent;          // AR taken, beats expected
+  logic [MISS_SLOTS-1:0]       slot_sent;          // AR taken before this cycle, beats expected
   logic [MISS_SLOTS-1:0]       slot_second;        // first beat written
   logic [MISS_SLOTS-1:0]       slot_error;
   line_index_t [MISS_SLOTS-1:0] slot_index;
@@ -183,6 +183,24 @@ module rfs_miss_engine
     end
   end
 
+  // A read is outstanding from the cycle after its address handshake. The beat
+  // register lags the port by a cycle, so the slot is marked one cycle later
+  // still, and a beat driven in the handshake cycle or before is dropped.
+  logic       ar_taken;
+  logic [4:0] ar_taken_id;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ar_taken <= 1'b0;
+    end else begin
+      ar_taken <= axi_arvalid_reg && axi_arready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_taken_id <= axi_arid;
+  end
+
   // READ DATA
   // Fill writes always take the data banks, so beats are never held back and the input
   // register loads every cycle.
@@ -266,7 +284,9 @@ module rfs_miss_engine
       end
       if (ar_load && slot_queued != '0) begin
         slot_queued[ar_pick] <= 1'b0;
-        slot_sent[ar_pick] <= 1'b1;
+      end
+      if (ar_taken) begin
+        slot_sent[ar_taken_id] <= 1'b1;
       end
       if (beat_expected) begin
         slot_second[beat_id] <= !beat_second;

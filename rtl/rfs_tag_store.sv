@@ -14,6 +14,7 @@ module rfs_tag_store
   output logic                     result_last,
   output line_index_t [3:0]        result_index,
   output logic [3:0]               result_missing,
+  output logic [3:0]               result_filling,  // missing, and its fetch already sent
   input  logic                     fetch_valid,
   input  miss_t                    fetch,
   output logic                     fetch_ready,
@@ -146,6 +147,7 @@ module rfs_tag_store
   logic [LINES-1:0]      line_live;                // matchable in the next cycle
   logic [LINES-1:0]      line_ready;               // valid in the next cycle
   logic [LINES-1:0]      line_free;                // replaceable in the next cycle
+  logic [LINES-1:0]      line_filling;             // fetch sent before this cycle, in the next cycle
 
   assign restart_gen = progress_gen[restart_slot];
   assign record_doomed = last_doomed
@@ -202,6 +204,7 @@ module rfs_tag_store
       line_ready[i] = state_update[i] == VALID;
       // A waiting line with no pins was left unread by a piece that a restart released.
       line_free[i] = state_update[i] != FILLING && line_pins[i] == 6'd0 && !touch[i];
+      line_filling[i] = state_update[i] == FILLING;
     end
   end
 
@@ -243,6 +246,7 @@ module rfs_tag_store
   logic [3:0][1:0]       check_live;
   logic [3:0][1:0]       check_ready;
   logic [3:0][1:0]       check_free;
+  logic [3:0][1:0]       check_filling;
   logic [3:0]            check_turn;
   logic [3:0]            check_same_set;           // same set as the commit record
   logic                  stall;
@@ -269,6 +273,7 @@ module rfs_tag_store
       check_live[b] <= line_live[{2'(b), request_word[b], 1'b0} +: 2];
       check_ready[b] <= line_ready[{2'(b), request_word[b], 1'b0} +: 2];
       check_free[b] <= line_free[{2'(b), request_word[b], 1'b0} +: 2];
+      check_filling[b] <= line_filling[{2'(b), request_word[b], 1'b0} +: 2];
     end
   end
 
@@ -282,6 +287,7 @@ module rfs_tag_store
   logic [3:0]       stall_bank;
   logic [3:0]       way;
   logic [3:0]       missing;
+  logic [3:0]       filling;
   logic [3:0][45:0] tags_written;
 
   always_comb begin
@@ -294,6 +300,7 @@ module rfs_tag_store
       logic [1:0]  set_live;
       logic [1:0]  set_ready;
       logic [1:0]  set_free;
+      logic [1:0]  set_filling;
       logic [1:0]  set_present;
       logic [1:0]  set_hit;
       logic [45:0] set_tags;
@@ -318,6 +325,7 @@ module rfs_tag_store
         ready[w] = set_ready[w] && !(by_last && last_alloc[b]);
         free[w] = set_free[w] && !by_last;
         fill_now[w] = fill_match && !fill_error;
+        set_filling[w] = check_filling[b][w] && !(by_last && last_alloc[b]);
         set_present[w] = check_use[b] && live[w] && set_tags[23 * w +: 23] == check_tag[b];
         set_hit[w] = set_present[w] && (ready[w] || fill_now[w]);
       end
@@ -334,6 +342,7 @@ module rfs_tag_store
       stall_bank[b] = need_line[b] && free == 2'b00;
       way[b] = set_present != 2'b00 ? set_present[1] : victim && check_use[b];
       missing[b] = check_use[b] && hit_way[b] == 2'b00;
+      filling[b] = missing[b] && (set_present & set_filling) != 2'b00;
       tags_written[b] = way[b] ? {check_tag[b], set_tags[22:0]} : {set_tags[45:23], check_tag[b]};
     end
   end
@@ -423,6 +432,7 @@ module rfs_tag_store
       bank = check_request.key.col[1:0] + 2'(c);
       result_index[c] <= {bank, check_word[bank], way[bank]};
       result_missing[c] <= missing[bank];
+      result_filling[c] <= filling[bank];
     end
   end
 

@@ -15,6 +15,7 @@ module rfs_window
   input  logic                     result_last,
   input  line_index_t [3:0]        result_index,
   input  logic [3:0]               result_missing,
+  input  logic [3:0]               result_filling,
   input  logic [15:0][8:0]         progress_rows,
   input  logic [15:0]              progress_gen,
   input  logic                     update_valid,
@@ -191,6 +192,24 @@ module rfs_window
   // set and the way there. The column and row carries pick one of four set
   // patterns that depend on the entry's own flops only.
   logic [15:0] fill_hit [DEPTH];
+  logic [15:0] sent_hit [DEPTH];
+
+  // A request that the tag store took last cycle marks the line as requested in
+  // every entry that waits for it, so no other entry spends a request on it.
+  logic        sent_valid;
+  line_index_t sent_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= fetch_valid && fetch_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_index <= fetch.index;
+  end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_fill
     logic [1:0] col_offset;
@@ -219,6 +238,23 @@ module rfs_window
     for (genvar l = 0; l < 16; l++) begin : g_line
       assign fill_hit[e][l] = fill_valid && mix_match && col_offset == 2'(l % 4) && row_offset == 2'(l / 4)
                               && way[e][l] == fill_index[0];
+    end
+
+    logic [1:0] sent_col_offset;
+    logic [1:0] sent_row_offset;
+    logic [2:0] sent_col_high;
+    logic [2:0] sent_row_high;
+    logic       sent_mix_match;
+
+    assign sent_col_offset = sent_index[7:6] - entry_header.col[1:0];
+    assign sent_row_offset = sent_index[5:4] - entry_header.row[1:0];
+    assign sent_col_high = sent_index[7:6] < entry_header.col[1:0] ? col_high_next : entry_header.col[4:2];
+    assign sent_row_high = sent_index[5:4] < entry_header.row[1:0] ? row_high_next : entry_header.row[4:2];
+    assign sent_mix_match = (sent_col_high ^ sent_row_high ^ {entry_header.plane, 1'b0}) == sent_index[3:1];
+
+    for (genvar l = 0; l < 16; l++) begin : g_sent
+      assign sent_hit[e][l] = sent_valid && sent_mix_match && sent_col_offset == 2'(l % 4)
+                              && sent_row_offset == 2'(l / 4) && way[e][l] == sent_index[0];
     end
   end
 
@@ -424,6 +460,7 @@ module rfs_window
   logic [ENTRY_BITS-1:0] fetch_pick_entry;
   logic [ENTRY_BITS-1:0] fetch_turn;
   logic                  select_take;
+  logic [DEPTH-1:0]      released;            // stale, or made stale by this cycle's event
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -432,6 +469,8 @@ module rfs_window
       want_upper[e] = want[e] && ENTRY_BITS'(e) >= fetch_turn;
     end
   end
+
+  assign released = stale | event_stale;
 
   // Rotating pick that stays on an entry until all its lines are sent
   assign want_search = |want_upper ? want_upper : want;
@@ -506,13 +545,15 @@ module rfs_window
   assign candidate_filled = fill_valid && fill_index == candidate_index;
 
   // Stage one
-  // A request held here while stage two waits is dropped when its line is
-  // filled, because the line could otherwise be replaced and allocated again
-  // before the stale request reaches the tag store.
+  // A held request is dropped when its line is filled or its entry is released
+  // by a restart. Either way the line can lose its last pin, be replaced and be
+  // allocated to another key before the request reaches the tag store, which
+  // checks only the line's state.
   logic        select_valid;
   logic        select_load;
   logic        select_drop;
   logic        select_move;
+  logic [ENTRY_BITS-1:0] select_entry;
   logic [3:0]  select_slot;
   logic [1:0]  select_plane;
   logic [11:0] select_row;
@@ -526,7 +567,7 @@ module rfs_window
   // the fill wins, so the fill comparison stays off the marking path.
   assign select_take = !select_valid && |want;
   assign select_load = select_take && !candidate_filled;
-  assign select_drop = fill_valid && fill_index == select_index;
+  assign select_drop = (fill_valid && fill_index == select_index) || released[select_entry];
   assign request_open = !fetch_valid || fetch_ready;
   assign select_move = select_valid && request_open && !select_drop;
 
@@ -540,6 +581,7 @@ module rfs_window
 
   always_ff @(posedge clk) begin
     if (select_take) begin
+      select_entry <= fetch_pick_entry;
       select_slot <= candidate_slot;
       select_plane <= candidate_plane;
       select_row <= candidate_row;
@@ -551,16 +593,23 @@ module rfs_window
   end
 
   // Stage two
+  // A request waiting here is on a line in WAIT, which no fill can reach, so
+  // only a release drops it.
+  logic [ENTRY_BITS-1:0] fetch_entry;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
     end else if (request_open) begin
       fetch_valid <= select_move;
+    end else if (released[fetch_entry]) begin
+      fetch_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (select_move) begin
+      fetch_entry <= select_entry;
       fetch.index <= select_index;
       fetch.slot <= select_slot;
       fetch.plane <= select_plane;
@@ -602,13 +651,15 @@ module rfs_window
           requested_next[e][l] = 1'b0;
         end else if (result_hit[e] && result_row == 2'(l / 4)) begin
           needs_fill_next[e][l] = result_missing[l % 4] && entry_header.cols_m1 >= 2'(l % 4) && !result_filled[l % 4];
-          requested_next[e][l] = result_missing[l % 4] && result_filled[l % 4] && fill_error;
+          requested_next[e][l] = result_missing[l % 4]
+                                 && (result_filled[l % 4] ? fill_error : result_filling[l % 4]);
         end else if (needs_fill[e][l] && fill_hit[e][l]) begin
           needs_fill_next[e][l] = 1'b0;
           requested_next[e][l] = fill_error;
         end else begin
           needs_fill_next[e][l] = needs_fill[e][l];
-          requested_next[e][l] = requested[e][l] || (select_take && fetch_pick[e] && candidate_first[l]);
+          requested_next[e][l] = requested[e][l] || (select_take && fetch_pick[e] && candidate_first[l])
+                                 || (needs_fill[e][l] && sent_hit[e][l]);
         end
       end
 
