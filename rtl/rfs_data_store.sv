@@ -19,18 +19,20 @@ module rfs_data_store
 );
 
   // FIRST-BEAT STAGE
-  // The first beat of a line waits here and the second beat writes the whole line
+  // Every first beat waits here, and its line's second beat writes the whole line
   // in one cycle. A first beat that finds the stage taken, which needs responses
-  // interleaved between IDs, and the second beat of such a line are written
-  // straight into their halves.
+  // interleaved between IDs, pushes the staged half into banks 0 to 3, and the
+  // second beat of that line then writes banks 4 to 7 alone.
   logic         stage_valid;
   line_index_t  stage_index;
   logic [255:0] stage_data;
   logic         stage_load;
+  logic         stage_evict;                   // staged half written out for a new first beat
   logic         stage_pair;                    // second beat of the staged line
   logic         stage_clk;
 
-  assign stage_load = fill_write_valid && !fill_write_half && !stage_valid;
+  assign stage_load = fill_write_valid && !fill_write_half;
+  assign stage_evict = stage_load && stage_valid;
   assign stage_pair = fill_write_valid && fill_write_half && stage_valid && stage_index == fill_write_index;
 
   always_ff @(posedge clk) begin
@@ -58,25 +60,27 @@ module rfs_data_store
   // BANK ACCESS
   // A write holds every read back, since a read needs all eight banks, and one
   // address serves all banks.
-  logic         bank_write;
+  logic         write_low;
+  logic         write_high;
   logic         read_now;
   line_index_t  address;
   logic [511:0] read_data;
 
-  assign bank_write = fill_write_valid && !stage_load;
-  assign read_grant = !bank_write;
-  assign read_now = read_valid && !bank_write;
-  assign address = bank_write ? fill_write_index : read_index;
+  assign write_low = stage_evict || stage_pair;
+  assign write_high = fill_write_valid && fill_write_half;
+  assign read_grant = !(write_low || write_high);
+  assign read_now = read_valid && read_grant;
+  assign address = stage_evict ? stage_index : !read_grant ? fill_write_index : read_index;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     logic        write;
     logic [63:0] write_data;
 
     if (k < 4) begin : g_low
-      assign write = bank_write && (!fill_write_half || stage_pair);
-      assign write_data = stage_pair ? stage_data[64 * k +: 64] : fill_write_data[64 * k +: 64];
+      assign write = write_low;
+      assign write_data = stage_data[64 * k +: 64];
     end else begin : g_high
-      assign write = bank_write && fill_write_half;
+      assign write = write_high;
       assign write_data = fill_write_data[64 * (k - 4) +: 64];
     end
 

@@ -191,25 +191,41 @@ module rfs_window
   // decodes the one line position that can hold it and checks the rest of the
   // set and the way there. The column and row carries pick one of four set
   // patterns that depend on the entry's own flops only.
-  logic [15:0] fill_hit [DEPTH];
-  logic [15:0] sent_hit [DEPTH];
+  logic [15:0] fill_hit [DEPTH];               // fill, or request taken, of the line
 
-  // A request that the tag store took last cycle marks the line as requested in
-  // every entry that waits for it, so no other entry spends a request on it.
+  // A request that the tag store took marks its line as requested in every entry
+  // that waits for it, so no other entry spends a request on it. The mark shares
+  // the fill comparators and goes out in the first or second cycle after the
+  // request that has no fill, or is dropped. A dropped mark costs a request that
+  // the tag store takes without a read, while a late one could reach a line that
+  // was filled and allocated again since.
   logic        sent_valid;
+  logic        sent_wait;                      // held one cycle behind a fill
   line_index_t sent_index;
+  logic        compare_valid;
+  line_index_t compare_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sent_valid <= 1'b0;
+      sent_wait <= 1'b0;
+    end else if (fetch_valid && fetch_ready) begin
+      sent_valid <= 1'b1;
+      sent_wait <= 1'b0;
     end else begin
-      sent_valid <= fetch_valid && fetch_ready;
+      sent_valid <= sent_valid && fill_valid && !sent_wait;
+      sent_wait <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    sent_index <= fetch.index;
+    if (fetch_valid && fetch_ready) begin
+      sent_index <= fetch.index;
+    end
   end
+
+  assign compare_valid = fill_valid || sent_valid;
+  assign compare_index = fill_valid ? fill_index : sent_index;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_fill
     logic [1:0] col_offset;
@@ -225,36 +241,19 @@ module rfs_window
 
     // Icarus cannot select a field of an array element, so each loop copies the header first.
     assign entry_header = header[e];
-    assign col_offset = fill_index[7:6] - entry_header.col[1:0];
-    assign row_offset = fill_index[5:4] - entry_header.row[1:0];
-    assign col_carry = fill_index[7:6] < entry_header.col[1:0];
-    assign row_carry = fill_index[5:4] < entry_header.row[1:0];
+    assign col_offset = compare_index[7:6] - entry_header.col[1:0];
+    assign row_offset = compare_index[5:4] - entry_header.row[1:0];
+    assign col_carry = compare_index[7:6] < entry_header.col[1:0];
+    assign row_carry = compare_index[5:4] < entry_header.row[1:0];
     assign col_high_next = entry_header.col[4:2] + 3'd1;
     assign row_high_next = entry_header.row[4:2] + 3'd1;
     assign col_high = col_carry ? col_high_next : entry_header.col[4:2];
     assign row_high = row_carry ? row_high_next : entry_header.row[4:2];
-    assign mix_match = (col_high ^ row_high ^ {entry_header.plane, 1'b0}) == fill_index[3:1];
+    assign mix_match = (col_high ^ row_high ^ {entry_header.plane, 1'b0}) == compare_index[3:1];
 
     for (genvar l = 0; l < 16; l++) begin : g_line
-      assign fill_hit[e][l] = fill_valid && mix_match && col_offset == 2'(l % 4) && row_offset == 2'(l / 4)
-                              && way[e][l] == fill_index[0];
-    end
-
-    logic [1:0] sent_col_offset;
-    logic [1:0] sent_row_offset;
-    logic [2:0] sent_col_high;
-    logic [2:0] sent_row_high;
-    logic       sent_mix_match;
-
-    assign sent_col_offset = sent_index[7:6] - entry_header.col[1:0];
-    assign sent_row_offset = sent_index[5:4] - entry_header.row[1:0];
-    assign sent_col_high = sent_index[7:6] < entry_header.col[1:0] ? col_high_next : entry_header.col[4:2];
-    assign sent_row_high = sent_index[5:4] < entry_header.row[1:0] ? row_high_next : entry_header.row[4:2];
-    assign sent_mix_match = (sent_col_high ^ sent_row_high ^ {entry_header.plane, 1'b0}) == sent_index[3:1];
-
-    for (genvar l = 0; l < 16; l++) begin : g_sent
-      assign sent_hit[e][l] = sent_valid && sent_mix_match && sent_col_offset == 2'(l % 4)
-                              && sent_row_offset == 2'(l / 4) && way[e][l] == sent_index[0];
+      assign fill_hit[e][l] = compare_valid && mix_match && col_offset == 2'(l % 4) && row_offset == 2'(l / 4)
+                              && way[e][l] == compare_index[0];
     end
   end
 
@@ -653,13 +652,13 @@ module rfs_window
           needs_fill_next[e][l] = result_missing[l % 4] && entry_header.cols_m1 >= 2'(l % 4) && !result_filled[l % 4];
           requested_next[e][l] = result_missing[l % 4]
                                  && (result_filled[l % 4] ? fill_error : result_filling[l % 4]);
-        end else if (needs_fill[e][l] && fill_hit[e][l]) begin
+        end else if (needs_fill[e][l] && fill_hit[e][l] && fill_valid) begin
           needs_fill_next[e][l] = 1'b0;
           requested_next[e][l] = fill_error;
         end else begin
           needs_fill_next[e][l] = needs_fill[e][l];
           requested_next[e][l] = requested[e][l] || (select_take && fetch_pick[e] && candidate_first[l])
-                                 || (needs_fill[e][l] && sent_hit[e][l]);
+                                 || (needs_fill[e][l] && fill_hit[e][l]);
         end
       end
 
