@@ -139,8 +139,9 @@ of the revision. Every fix is part of the Logbook-RFS plan and the Logbook-RFS i
        window hangs.
      - serious
      - A per-slot ``UPDATED`` flag is set by any port update since reset, and a progress write leaves the rows
-       alone while it is set. The write always sets the generation, which the block cannot know after
-       ``rst_n`` (found by the message model).
+       alone while it is set. The write sets the generation, which the block cannot know after ``rst_n``,
+       and a strobe of the slot in the same cycle drops the whole write, which the read-back shows (found
+       by the message model).
      - Bench run ``test=restore_race``: the final update at 24 offsets around the restore write, read-back and
        traffic checked.
    * - 19

@@ -196,11 +196,13 @@ after ``rst_n`` ends, and before the parser resumes, software restores the block
    ``SLOT_PITCH`` and ``SLOT_SIZE``.
 2. Write ``SLOT_PROGRESS`` of every live slot with its completed CTU rows and its generation, before that
    slot's next restart.
-3. Read ``SLOT_PROGRESS`` back and give the parser the generation that it shows for each slot.
+3. Read ``SLOT_PROGRESS`` back, write it again until the generation read back is the one written, and give
+   the parser that generation.
 
-A progress strobe that reaches a slot before or in the cycle of its restore write sets ``UPDATED``, and the
-block keeps the strobe's count and ignores the write's, so a restore never overwrites a newer count. The
-read-back in step 3 shows which count the slot holds. An access that completes with ``apb_pslverr`` because
+A progress strobe that reaches a slot before its restore write sets ``UPDATED``, and the block keeps the
+strobe's count and ignores the write's, so a restore never overwrites a newer count. A strobe of the slot in
+the cycle in which the write would apply drops the whole write, generation included. The read-back in step 3
+shows which count and generation the slot holds. An access that completes with ``apb_pslverr`` because
 the ``clk`` domain was still in reset is repeated.
 
 Scan

@@ -13,7 +13,8 @@ Clocks and signal conventions
 - ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The APB group is timed on it.
 - A valid/ready transfer completes on a rising edge where both are high. A valid, once high, holds its data
   until the transfer completes. The block never makes a ready depend on a valid in the same cycle.
-- Both clocks must run while either reset is asserted.
+- Both clocks must run while either reset is asserted. ``pclk`` may stop while no APB access is in progress
+  and neither reset is asserted.
 
 Ports
 -----
@@ -96,6 +97,8 @@ order from its base address:
   where ``PITCH_P`` is the luma pitch for Y and the chroma pitch for Cb and Cr;
 - sample (row ``r``, column ``s``) of a tile is the little-endian 16-bit word at byte ``(r * 8 + s) * 2`` of
   the tile, so the first AXI beat carries tile rows 0 and 1 and the second beat rows 2 and 3.
+
+The address is taken modulo 2\ :sup:`40`.
 
 Descriptor
 ----------
@@ -233,7 +236,8 @@ unless it is the footprint's last tile column.
      - the right part of the beat is missing and zero
    * - 37
      - ``error``
-     - a line of the beat came from an AXI error response, or the piece was released by a slot restart
+     - a line whose samples the beat carries came from an AXI error response, or the piece was released by a
+       slot restart
    * - 38
      - ``piece_last``
      - last beat of its piece
@@ -258,13 +262,15 @@ previous generation. A count that is lower than the previous one, other than 0, 
 
 - A descriptor may refer to the slot's next picture before its restart arrives, by carrying the next
   generation. Its pieces wait until the restart and then until progress covers them, and they never hit
-  lines of the previous picture. A descriptor can run at most one picture ahead of its slot.
+  lines of the previous picture. A descriptor can run at most one picture ahead of its slot. A slot's
+  descriptors come in picture order, and none of its current picture follows one of its next picture.
 - A restart that finds pieces of the previous generation still in the window releases them as they are.
   They issue without fetching their missing lines, whose samples are then undefined, their beats carry
   ``error``, and ``STATUS.STALE`` is set. A released piece stays released. Software must not restart a slot
   that pending units still read.
-- A piece counts as previous generation if it was allocated before the cycle of the restart. With one
-  generation bit, a descriptor two pictures ahead of its slot cannot be told from one behind it.
+- A piece of the previous generation is released if it is allocated no later than two cycles after the
+  restart strobe. A unit's first piece is allocated four cycles after its accept. With one generation bit, a
+  descriptor one picture behind its slot cannot be told from one ahead of it.
 - A line is fetched only once its piece is ready apart from fills: no read is issued for a line before
   progress covers the piece that needs it. Two pieces that need one line share one read.
 
@@ -285,7 +291,7 @@ are cleared by ``rst_n``. An access to an address that is not listed completes w
    * - 0x000
      - ``ID``
      - RO
-     - 0x5246_5301
+     - 0x5246_5301. A write is ignored and completes without ``apb_pslverr``.
    * - 0x004
      - ``CONFIG``
      - RW
@@ -294,7 +300,8 @@ are cleared by ``rst_n``. An access to an address that is not listed completes w
    * - 0x008
      - ``STATUS``
      - W1C
-     - [0] ``AXI_ERROR``, set by an error response; [1] ``STALE``, set when a restart releases pieces
+     - [0] ``AXI_ERROR``, set by an error response; [1] ``STALE``, set when a restart releases pieces. A set
+       in the cycle of a clear wins.
    * - 0x00C
      - ``AXI_ERRORS``
      - RO, write clears
@@ -339,20 +346,26 @@ are cleared by ``rst_n``. An access to an address that is not listed completes w
      - ``SLOT_PROGRESS``
      - RW
      - [8:0] completed CTU rows; [16] generation; [31] ``UPDATED``, RO, set by any progress strobe or restart
-       of the slot since ``rst_n``. A write always sets the generation, and sets the rows only while
-       ``UPDATED`` is 0.
+       of the slot since ``rst_n``. A write sets the generation, and the rows only while ``UPDATED`` is 0.
+       A strobe of the slot in the same cycle drops the whole write, and the read-back shows which took
+       effect.
 
 The counters take their events through a register, so a count lags the ports by one cycle. A write to
 a counter sets it to the event registered in the cycle of the write, so a clear loses no event and counts none
-twice. ``OUTPUT_STALLS`` and ``DESCRIPTOR_STALLS`` came with release 1.3, which is functional ECO 1 on
+twice. Each line of a piece is counted once in ``HIT_LINES`` or ``MISS_LINES``, when its row is looked up
+without a stall. ``OUTPUT_STALLS`` and ``DESCRIPTOR_STALLS`` came with release 1.3, which is functional ECO 1 on
 release 1.2. In release 1.2, an access to 0x018 or 0x01C completes with ``apb_pslverr`` and reads 0. In both
 releases every top-level offset from 0x020 to 0x0FC is unmapped.
 
-A progress write is how software restores slots after ``rst_n``. A strobe that arrives in the same cycle as the
-write, or before it, wins the count, and the write's count is ignored, so a restore never overwrites a newer
-count. The generation is not known to the block after ``rst_n``, so the write always sets it. Software restores
-every live slot after ``rst_n``, before that slot's next restart, and reads ``SLOT_PROGRESS`` back before the
-parser resumes.
+A ``CONFIG`` write applies to pieces made after the access. A piece made during the access may take either
+value, and a piece already made keeps its need. Write a slot's base, pitch and size registers only while no
+unit of its current picture is pending, and before the restart of the picture they describe.
+
+A progress write is how software restores slots after ``rst_n``. A strobe that arrives before the write wins
+the count, and the write's count is ignored, so a restore never overwrites a newer count. The generation is not
+known to the block after ``rst_n``, so the write sets it even then. Software restores every live slot after
+``rst_n``, before that slot's next restart, and reads ``SLOT_PROGRESS`` back before the parser resumes, writing
+again until the generation read back is the one written.
 
 Resets
 ------
@@ -368,7 +381,8 @@ Resets
   ``rst_n`` falls, ``pu_ready``, ``ip_valid``, ``axi_arvalid`` and ``axi_rready`` are 0, and from the second
   ``pclk`` edge after ``presetn`` falls, ``apb_pready`` is 0.
 - An APB access while the ``clk`` domain is in reset completes with ``apb_pslverr``, reads 0 and writes
-  nothing.
+  nothing. An APB access that starts within three ``pclk`` cycles after the ``clk`` reset ends may still
+  complete with ``apb_pslverr``.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -392,7 +406,8 @@ AXI
 - Each read is one line: ``axi_arid`` is the miss slot (0 to 31), the address is the line's, and at most 32
   reads are outstanding.
 - Read data may return interleaved between IDs and in any order of IDs. Beats of one ID arrive in order.
-  A beat whose ID has no outstanding read is dropped.
+  A read is outstanding from its address handshake until its second beat, and a beat whose ID has no
+  outstanding read is dropped, a beat driven in the cycle of its read's handshake or before it included.
 - An error response (``axi_rresp`` of 2 or 3 on either beat) is counted in ``AXI_ERRORS``, sets
   ``STATUS.AXI_ERROR``, and its data is delivered as returned to every piece waiting for the line, with
   ``ip_info.error`` set. The line is then left out of the cache, so the next lookup fetches it again. A lookup

@@ -209,8 +209,8 @@ index, including the result written in the same cycle, and sets the entry's erro
 Progress is met when the slot's generation equals the piece's and the slot's completed rows reach the piece's
 need. Met is taken from the progress table at allocation, and every update event from the allocation cycle on
 recomputes it for the entries of that slot, so an update in the allocation cycle is not lost. A restart event
-marks every busy entry of the slot with another generation as stale: met and error are set, and
-``STATUS.STALE`` is set once for the event.
+marks every busy entry of the slot with another generation as stale, an entry allocated in the event's cycle
+included. Met and error are set, and ``STATUS.STALE`` is set once for the event.
 
 The ready bit of an entry is busy, not building, met and no needs-fill, and it is registered. The pick chooses
 the oldest ready entry with an age matrix over the registered ready bits, in one cycle. The picked entry's
@@ -218,11 +218,16 @@ lines leave one a cycle in row-major order, each when the data store grants the 
 free. The next pick is made while the current piece issues its last line, so pieces leave back to back. Each
 line that leaves releases its pin, and the entry frees with its last line.
 
-Fetch rule. Among busy entries with met set, the fetch scheduler chooses a line with needs-fill set and not yet
-requested and sends it to the tag store with its key. The line is marked requested when the tag store takes
-it. A piece without met never fetches, so no read is issued for a line before progress covers the piece that
-needs it. Until then a missed line stays WAIT in the line state and needs-fill in the entry, holding no miss
-slot, and later lookups carry on. Stale entries released by a restart fetch without waiting.
+Fetch rule. Among busy entries with met set and not stale, the fetch scheduler chooses a line with needs-fill
+set and not yet requested and sends it to the tag store with its key. The line is marked requested when the
+scheduler takes it, and in every other entry that waits for the same line index in the cycle after the tag
+store takes the request. A line that the lookup finds already filling is marked requested when its result is
+written. Each fetched line therefore costs one request, however many pieces share it. A piece without met never
+fetches, so no read is issued for a line before progress covers the piece that needs it. Until then a missed
+line stays WAIT in the line state and needs-fill in the entry, holding no miss slot, and later lookups carry
+on. Entries released by a restart issue without fetching. A request that the scheduler holds for a released
+entry is dropped, because the released line can lose its last pin and be given to another key before the
+request reaches the tag store, which checks only the line's state.
 
 Progress table
 ~~~~~~~~~~~~~~
@@ -232,9 +237,9 @@ registered first.
 
 - A strobe sets the slot's rows to ``prog_rows`` and sets ``UPDATED``. ``prog_rows = 0`` also toggles the
   generation, which is the slot restart.
-- A restore from an APB write of ``SLOT_PROGRESS`` sets rows and generation only while ``UPDATED`` is 0, with
-  no restart. A restore waits one cycle when a strobe is registered in the same cycle, and it is dropped if
-  that strobe set ``UPDATED`` for its slot.
+- A restore from an APB write of ``SLOT_PROGRESS`` sets the generation, and the rows only while ``UPDATED`` is
+  0, with no restart. A restore waits one cycle when a strobe is registered in the same cycle, and the whole
+  restore, generation included, is dropped if that strobe is of its own slot.
 - Every change sends one registered update event (slot, rows, generation, restart) in the cycle in which the
   table changes, so the table and the event always agree.
 
@@ -247,10 +252,10 @@ free in the next cycle. The address is ``(base << 12) + (row * pitch + col) * 64
 pitch from the slot registers, and the multiply is pipelined. A free-running arbiter sends one AR from the slots
 with one pending, and ``axi_arvalid`` comes from a register.
 
-Read data enters a skid buffer, and ``axi_rready`` comes from a register. The first beat of an ID is written to
-banks 0 to 3 and the second (``axi_rlast``) to banks 4 to 7, so responses interleaved between IDs need no
-staging. After the second write, ``fill_valid`` pulses for one cycle with the index and error, and the slot
-frees. A beat with an ID that has no outstanding read is dropped.
+Read data enters a skid buffer, and ``axi_rready`` comes from a register. The first beat of an ID carries
+banks 0 to 3 of the line and the second (``axi_rlast``) banks 4 to 7. With the second beat's write,
+``fill_valid`` pulses for one cycle with the index and error, and the slot frees. A read is outstanding from
+the cycle after its AR handshake, and a beat with an ID that has no outstanding read is dropped.
 
 AXI errors. ``axi_rresp[1]`` on either beat marks the line as errored. The line is counted once in
 ``AXI_ERRORS``, sets ``STATUS.AXI_ERROR``, and its data goes as returned to every piece waiting for it, whose
@@ -261,9 +266,12 @@ Data store
 ~~~~~~~~~~
 
 Eight ``fakeram_256x64`` banks hold 256 lines. Bank ``k`` holds bytes ``8k`` to ``8k + 7`` of every line at word
-``line index``, so tile row ``r`` lies in banks ``2r`` and ``2r + 1``. A read takes all eight banks. Fill writes
-have priority (``read_grant`` is low in a fill cycle), so each missed line costs two read cycles. Read data
-leaves the SRAM in the next cycle and is registered at the channel exit, so ``line_valid`` follows the read by
+``line index``, so tile row ``r`` lies in banks ``2r`` and ``2r + 1``. A read takes all eight banks. Every
+first beat enters a one-line stage, and the line's second beat writes the whole line in one cycle. A first beat
+that finds the stage taken, which needs responses interleaved between IDs, writes the staged half into banks 0
+to 3 first, and that line's second beat then writes banks 4 to 7 alone. Fill writes have priority
+(``read_grant`` is low in a write cycle), so a missed line costs one read cycle, or two when a later first beat
+pushes its first half out of the stage. Read data leaves the SRAM in the next cycle and is registered at the channel exit, so ``line_valid`` follows the read by
 two cycles, with the line's sideband carried in flops beside it.
 
 Aligner and output
@@ -312,11 +320,14 @@ The design has these bypasses and stalls and no others.
      - needs-fill cleared in the written entry
    * - progress update or restart
      - an allocation in the same cycle or an entry still building
-     - met recomputed for the entry
+     - met recomputed for the entry, or the entry marked stale by a restart
    * - fetch of a line
      - a fetch of the same line in the next cycle
      - one miss sent
-   * - fill write
+   * - fetch taken by the tag store
+     - entries that wait for the same line
+     - the line marked requested in them one or two cycles later, or a request taken without a read
+   * - fill write (second beat, or a staged half pushed out)
      - a line read in the same cycle
      - the write goes first, the read waits (``read_grant`` low)
    * - restore write of ``SLOT_PROGRESS``
@@ -344,8 +355,8 @@ The design has these bypasses and stalls and no others.
 Pipeline and latency
 --------------------
 
-The first line of an all-hit unit must reach the interpolator within 15 cycles of descriptor accept. Cycle 0 is
-the cycle that ends with the accept edge.
+The first line of an all-hit unit must reach the interpolator within 15 cycles of descriptor accept, on a unit
+with no earlier beat still to leave and ``ip_ready`` high. Cycle 0 is the cycle that ends with the accept edge.
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +400,29 @@ Throughput
 - Hits. One line leaves a cycle, and pieces follow each other without a gap because the next pick is made
   during the current piece's last line. The workload run measures ``FIGURE hit_lines_per_kcycle`` on an all-hit
   stream of four-line pieces with the interpolator always ready, against the specification's minimum of 1000 lines per thousand cycles.
+  One line a cycle holds while units are not so small that the descriptor link, at four units in five cycles,
+  limits them, as with one-line units of a one-tile reference picture.
 - Lookup. Four lines are looked up a cycle, four times the output rate, so the splitter runs ahead and keeps
   the window full.
-- Misses. The read channel returns one line every two cycles, each missed line takes two cycles from the bank
-  reads, and 32 reads can be outstanding. At 128 cycles of memory latency the miss slots allow one missed line
-  every four cycles, which covers one piece every four cycles with one missed line each.
+- Misses. The read channel returns one line every two cycles, each missed line takes one cycle from the bank
+  reads, and 32 reads can be outstanding. The specification's sustained rate, one four-line piece every four
+  cycles, is set on a stream of four-line pieces that each need one line that no earlier piece fetched,
+  whether their other lines are cached or still being filled. On that stream a piece takes four line reads
+  and one fill write of the single-ported banks, so the design gives one piece every five cycles. The workload
+  run measures ``FIGURE miss_pieces_per_kcycle`` on both streams at four cycles of memory latency per window
+  entry, and it reads 200 pieces per thousand cycles against the specification's 250, which is not met.
+  One piece every four cycles needs the missed line read from a line buffer instead of the banks, and even
+  then the window bounds the rate below 250 at that latency (see Window depth).
 
 Sizes and margins
 -----------------
 
-Window depth. One four-line piece leaves every four cycles. While the oldest piece waits 128 cycles for memory,
-128 / 4 = 32 younger pieces arrive and must find an entry, so 32 entries cover 128 cycles of memory latency.
-The accepted range of 24 to 48 entries covers 96 to 192 cycles. At the chosen 24 entries the window covers 96
-cycles, and a longer memory latency lowers miss throughput in proportion.
+Window depth. A piece holds its entry from allocation until it issues, which is the memory latency plus
+about 17 cycles of lookup, fetch scheduling, address pipeline, fill write and pick. At one piece every ``T``
+cycles, ``WINDOW_DEPTH`` entries cover ``WINDOW_DEPTH x T - 17`` cycles of memory latency. At the design's
+five cycles a piece, 24 entries cover about 103 cycles, and a longer latency lowers miss throughput in
+proportion. At the specification's four cycles, 24 entries would cover about 79 cycles, short of the 96 that
+the specification pairs with 24 entries, because that pairing leaves out the 17 cycles.
 
 Cache. 256 lines of 64 bytes give 16 KB, held as eight banks of 256 words of 64 bits. Sixteen full 4 x 4
 pieces pin every line, while 32 four-line pieces pin half of them, so with large pieces the free ways rather
@@ -417,7 +438,8 @@ Pin count. A piece holds a line once, so at most ``WINDOW_DEPTH`` (48 at the mos
 six bits suffice.
 
 Miss slots. 32 slots give one outstanding read per window entry and match the 5-bit AXI ID. A stream in which
-every piece misses one line runs at one piece every four cycles at 128 cycles of latency. Pieces with more
+every piece misses one line runs at one piece every five cycles up to about 103 cycles of latency, where the
+window, not the slots, sets the bound (200 pieces per thousand cycles at 96 cycles in the workload run). Pieces with more
 missed lines share the slots and run slower, which the miss-heavy phase of the workload run shows.
 
 Output credits. With the interpolator ready, a credit comes back after the issue register, bank read, channel
@@ -489,9 +511,10 @@ Progress restore. A finished reference never receives progress again, so after `
 rows and its pieces would wait for ever. Software therefore restores every live slot by writing
 ``SLOT_PROGRESS`` (rows and generation), together with ``CONFIG`` and the slot registers, which ``rst_n`` also
 clears. A strobe from the port after ``rst_n`` sets the slot's ``UPDATED`` flag, and from then on a restore of
-that slot is ignored, so a restore can never overwrite a newer count and hang the window. A strobe in the same
-cycle as the restore also wins. Software reads ``SLOT_PROGRESS`` back and gives the parser the generation read
-there before it resumes.
+that slot sets only the generation, so a restore can never overwrite a newer count and hang the window. A
+strobe of the slot in the cycle in which the restore would apply drops the whole restore. Software reads
+``SLOT_PROGRESS`` back, writes it again until the generation read back is the one written, and gives the parser
+that generation before it resumes.
 
 Slot restart and generation. A strobe with ``prog_rows = 0`` starts a new picture in the slot and toggles its
 generation. The generation is part of every line tag and every window entry, and descriptors carry the

@@ -25,9 +25,10 @@ Messages model
 
 ``rfs_messages.m`` treats each message as one atomic step: allocate, lookup, fetch request, read request,
 read data beats in any order of IDs, issue with release, progress update, slot restart, reset and the APB
-restore. The lookup pipeline and its bypasses are left to the second model, which shows that the pipeline
-behaves like these atomic steps. A producer model holds the true picture number and row count of the slot,
-so the data check is made against what memory really holds, and not against the block's progress table.
+restore, alone or with a strobe of its slot in the same cycle. The lookup pipeline and its bypasses are left to
+the second model, which shows that the pipeline behaves like these atomic steps. A producer model holds the
+true picture number and row count of the slot, so the data check is made against what memory really holds,
+and not against the block's progress table.
 A message that the receiving state does not expect (a fill for a line that is not filling, a release of an
 unpinned line, a lookup for an entry that is not building) is an assertion failure.
 
@@ -68,7 +69,8 @@ ready bits, the miss slots and the progress table. The stages follow the latency
    * - Stage
      - Work
    * - Allocate
-     - entry taken, ``met`` from the progress table in that cycle (progress-event bypass)
+     - entry taken, ``met`` from the progress table in that cycle, and a piece of the previous generation
+       released by a restart in that cycle (progress-event bypass)
    * - Lookup read
      - SRAM word read, unless a tag write holds the port in that cycle
    * - Compare
@@ -90,7 +92,7 @@ messages model), and a second restart.
 Results
 -------
 
-Both runs used four threads on this machine.
+Both runs used two threads on this machine.
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +105,15 @@ Both runs used four threads on this machine.
      - Result
    * - ``rfs_messages.m``
      - 4,128,440
-     - 23,936,690
-     - 48 s
-     - 231 MB
+     - 23,936,702
+     - 86 s
+     - 229 MB
      - no error
    * - ``rfs_lookup.m``
-     - 334,829
-     - 3,360,084
-     - 30 s
-     - 20 MB
+     - 347,563
+     - 3,558,502
+     - 53 s
+     - 19 MB
      - no error
 
 Each rule that the models can switch off was switched off in turn, and each such run failed:
@@ -129,35 +131,36 @@ Each rule that the models can switch off was switched off in turn, and each such
      - liveness: a piece at the bottom of the picture waits for a CTU row that never comes
    * - lookup
      - ``fill_bypass_lookup``
-     - 356,929
+     - 370,095
      - liveness: a piece misses the fill of its line and waits forever
    * - lookup
      - ``fill_bypass_write``
-     - 356,509
+     - 369,675
      - liveness: as above, for the fill in the entry-write cycle
    * - lookup
      - ``fill_error_bypass``
-     - 1,376
+     - 30,228
      - errored samples delivered without ``error``
    * - lookup
      - ``progress_bypass``
-     - 427,038
-     - liveness: the last progress update is lost to a piece allocated in its cycle
+     - 2,650
+     - a piece of the previous generation allocated in the restart cycle keeps ``met``
+       from the old table and reads its line for the new picture
    * - lookup
      - ``tag_bypass``
-     - 152
+     - 694
      - the second of two back-to-back allocations in one set writes back the stale half of the SRAM word
    * - lookup
      - ``stall_merge``
-     - 6,201
+     - 13,074
      - as above, after a compare that stalled
    * - lookup
      - ``fetch_hold``
-     - 209
-     - a line read in the restart cycle escapes the restart and stays fillable
+     - 99
+     - a line is read in the restart cycle for a piece of the previous picture
    * - lookup
      - ``clamp_bottom``
-     - 42,619
+     - 44,653
      - liveness, as in the messages model
 
 ``make model`` repeats the ``clamp_bottom`` run on the messages model and the ``fill_bypass_write`` run on the
@@ -238,8 +241,10 @@ Decisions
 These decisions were needed for the models to pass, and they go into the specification.
 
 - A progress write sets the generation even when ``UPDATED`` is set, and sets the count only while it is 0.
-  Software restores a slot before that slot's next restart after ``rst_n``. A restart that comes first
-  makes the generation wrong, because a one-bit toggle cannot be restored from an unknown start.
+  A strobe of the slot in the cycle in which the write would apply drops the whole write, generation
+  included. The read-back shows it, and software writes again. Software restores a slot before that slot's
+  next restart after ``rst_n``. A restart that comes first makes the generation wrong, because a one-bit
+  toggle cannot be restored from an unknown start.
 - A restart removes every line of the slot whose generation differs from the new one from lookup. Valid lines
   become invalid, and filling lines become filling-dropped, which no lookup matches and which the fill leaves
   invalid. Lines that were allocated but never read stay as they are, because their data has not been read.
@@ -255,10 +260,11 @@ These decisions were needed for the models to pass, and they go into the specifi
 - A fetch that leaves in the cycle of a restart event is checked against the new generation in the tag store,
   and its line is dropped from lookup, so the fill leaves it invalid.
 - A row that stalls in compare keeps its read word with the pending tag write merged into it.
-- A piece is stale when its entry was allocated before the restart event's cycle. A piece of the previous
-  generation that is allocated in that cycle or later is taken as the next picture. A descriptor of the
-  picture after a restart must therefore not be accepted before the restart strobe. With a one-bit generation,
-  a descriptor two pictures behind its slot cannot be told from one that is one ahead.
+- A piece of the previous generation is stale when its entry is allocated in the restart event's cycle or
+  earlier, and is taken as the next picture when it is allocated later. At the ports this releases a piece
+  allocated no later than two cycles after the restart strobe, and a unit's first piece is allocated four
+  cycles after its accept. With a one-bit generation, a descriptor one picture behind its slot cannot be told
+  from one that is one ahead.
 - The fill sets a line valid only when its generation matches the progress table in the fill cycle, which
   already shows a restart of that cycle.
 - The picked entry's registered ready bit is cleared when it is picked, so it is not picked twice.

@@ -10,7 +10,7 @@ const
   fill_bypass_lookup: true;    -- a fill in the compare cycle counts as a hit
   fill_bypass_write: true;     -- a fill in the entry-write cycle clears its needs-fill bit
   fill_error_bypass: true;     -- that hit also carries the fill's error into the entry
-  progress_bypass: true;       -- an event in the alloc cycle reaches the new entry
+  progress_bypass: true;       -- an event in the alloc cycle reaches the new entry, a restart releasing it
   tag_bypass: true;            -- a pending tag write overrides the compare's read word
   stall_merge: true;           -- a stalled compare keeps the pending write in its word
   fetch_hold: true;            -- no fetch leaves in the cycle of a restart event
@@ -182,12 +182,13 @@ begin
 end;
 
 -- ONE CLOCK CYCLE
--- Inputs: a new one-line piece (0 none, else position and whether it names the next picture),
--- a progress strobe (0 none, 1 one more row, 2 restart), and one AXI action on a slot (1 address
--- accepted or a good beat, 2 an error beat). Every stage reads the state at the start of the cycle.
+-- Inputs: a new one-line piece (0 none, else position and whether it carries the other generation,
+-- which is the next picture, or the previous one in a restart cycle), a progress strobe (0 none,
+-- 1 one more row, 2 restart), and one AXI action on a slot (1 address accepted or a good beat,
+-- 2 an error beat). Every stage reads the state at the start of the cycle.
 ruleset new_piece: 0..4; strobe: 0..2; axi_slot: miss_t; axi_action: 0..2 do
   rule "cycle"
-    (new_piece <= 2 | restarts_left > (strobe = 2 ? 1 : 0)) &
+    (new_piece <= 2 | restarts_left > 0) &
     (strobe != 1 | table_rows < picture_rows) &
     (strobe != 2 | restarts_left > 0) &
     (axi_action = 0 | miss[axi_slot].state = address | miss[axi_slot].state = beat0 |
@@ -497,6 +498,11 @@ ruleset new_piece: 0..4; strobe: 0..2; axi_slot: miss_t; axi_action: 0..2 do
       end;
       entry[e].stale := false;
       entry[e].error_flag := false;
+      if progress_bypass & strobe = 2 & entry[e].gen != table_gen then
+        entry[e].stale := true;
+        entry[e].met := true;
+        entry[e].error_flag := true;
+      end;
       entry[e].needs_fill := false;
       entry[e].requested := false;
       for f: entry_t do

@@ -475,22 +475,33 @@ begin
   snapshot_gen := gen_of(truth_picture);
 end;
 
-rule "restore write"
-  restoring & snapshot_valid
-==>
-begin
-  if !table_updated then
-    table_rows := snapshot_rows;
-    table_gen := snapshot_gen;
-  elsif restore_sets_gen then
-    table_gen := snapshot_gen;
+-- A strobe of the slot in the cycle of the write drops the whole write. Software
+-- sees that in the read-back and writes again.
+ruleset strobe_same_cycle: boolean do
+  rule "restore write"
+    restoring & snapshot_valid & (!strobe_same_cycle | truth_rows < picture_rows)
+  ==>
+  begin
+    if strobe_same_cycle then
+      truth_rows := truth_rows + 1;
+      table_rows := truth_rows;
+      table_updated := true;
+      progress_event(false);
+    else
+      if !table_updated then
+        table_rows := snapshot_rows;
+        table_gen := snapshot_gen;
+      elsif restore_sets_gen then
+        table_gen := snapshot_gen;
+      end;
+      progress_event(false);
+      restoring := false;
+    end;
+    snapshot_valid := false;
+    undefine snapshot_rows;
+    undefine snapshot_gen;
   end;
-  progress_event(false);
-  restoring := false;
-  snapshot_valid := false;
-  undefine snapshot_rows;
-  undefine snapshot_gen;
-end;
+endruleset;
 
 -- OWNERSHIP
 invariant "pin count equals the pieces holding the line"
