@@ -316,11 +316,12 @@ proc space_trunk_cells {trunk_ports {cross_net 1}} {
               lappend intervals [list [expr {$ox1 - $gap - $width}] [expr {$ox2 + $gap}]]
             }
           }
+          # Two sites from a fixed cell too: a spare register is fixed and padded like a trunk cell.
           if {[dict exists $fixed $line]} {
             foreach span_fixed [dict get $fixed $line] {
               lassign $span_fixed fx1 fx2
-              if {$fx2 < $low - $site || $fx1 > $high + $width + $site} continue
-              lappend intervals [list [expr {$fx1 - $width - $site}] [expr {$fx2 + $site}]]
+              if {$fx2 < $low - 2 * $site || $fx1 > $high + $width + 2 * $site} continue
+              lappend intervals [list [expr {$fx1 - $width - 2 * $site}] [expr {$fx2 + 2 * $site}]]
             }
           }
           foreach band $bands {
