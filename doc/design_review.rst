@@ -6,7 +6,8 @@ then fixed. Rows 1 to 14 come from that review. Rows 15 to 19 come from a second
 each of them held. Rows 20 and 21 come from the review of functional ECO 1 (the stall counters), a reading of
 the requirements and the whole plan for faults of the ECO. Rows 22 to 26 come from the review of revision B
 (ECO 1 merged and spare cells), a reading of the requirements, the whole plan and the flow's scripts for faults
-of the revision. Every fix is part of the Logbook-RFS plan and the Logbook-RFS interface as they now stand.
+of the revision. Rows 27 to 29 are defects of release 2.0's RTL found by running concrete cases at the ports,
+and row 30 is the specification's sustained rate, which the design does not meet. Every fix is part of the Logbook-RFS plan and the Logbook-RFS interface as they now stand.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,32 @@ of the revision. Every fix is part of the Logbook-RFS plan and the Logbook-RFS i
        cell has loads (13 and 11).
      - CI's flow to placement with the floorplan check's scan coverage (every scan flop in a chain), and the
        spare check's tie loads.
+   * - 27
+     - A restart releases a piece whose fetch waits in the scheduler. The released line loses its last pin, is
+       allocated to another key, and the late fetch fills that key's line with the old address's samples,
+       delivered without ``error``.
+     - serious
+     - A held request keeps its entry and is dropped when the entry is released.
+     - Bench run ``test=restart``: a restart with all 32 miss slots busy and fetches held, then units that
+       reuse the released lines' sets. Every run: no read of a released piece's line after the release.
+   * - 28
+     - A read beat driven while its AR waits for ``axi_arready`` is taken as the line's first beat.
+     - serious
+     - A read is outstanding from the cycle after its address handshake.
+     - Bench run ``test=errors``: one stray beat with the waiting AR's ID.
+   * - 29
+     - A missed line holds the bank reads back for two cycles, and a line fetched for one piece costs every
+       later piece that shares it a request, so four-line pieces with one new line each run at one per six
+       or eight cycles.
+     - major
+     - The first beat waits in a stage and the line is written in one cycle; a line found filling at lookup,
+       or fetched for another entry, is marked requested.
+     - Bench run ``test=workload``: two streams at 8, 48 and 96 cycles of latency, each at least one piece
+       every five cycles, with reads and counters checked.
+   * - 30
+     - The specification's one four-line piece every four cycles at 96 cycles of latency with 24 entries.
+     - major
+     - None in this release. Four line reads and one fill write of the single-ported banks take five cycles,
+       and the window holds a piece for the latency plus about 17 cycles (Logbook-RFS plan, Window depth).
+       The goal stays open at 200 pieces per 1000 cycles.
+     - ``FIGURE miss_pieces_per_kcycle`` in the workload run, against the sign-off goal.
