@@ -360,3 +360,9 @@ shared lock.
 A second rehearsal, of 9915f43 (release 2.0's records, the same CI inputs as abb7d02 but for scripts that CI does
 not call), on a clean clone with an empty HOME and the machine otherwise idle, ended ``4 passed, 0 failed`` in
 586 s (9.8 minutes).
+
+Release 2.1. The workload run gained the two miss streams and the restart and errors runs one test each, so the
+bench's twelve runs take 18.6 s of CPU (was 12.7 s). A rehearsal of 6ffb8f4 on a clean clone with an empty HOME,
+at the lowest priority beside release 2.1's route and ECO stages on eight threads, ended ``4 passed, 0 failed``
+in 1,139 s (19.0 minutes, 78.9 minutes of CPU). That is not a clean timing figure, and no idle rehearsal of the
+new bench was run.

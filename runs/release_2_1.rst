@@ -1,0 +1,138 @@
+Release 2.1
+===========
+
+Release 2.1 is revision B with three RTL defects mended. All three needed new logic, including 256 flops
+for a fill stage, which is more than the spare groups hold (184 spare flops), so the change is a new run of
+the whole flow from synthesis. It is not a metal-only ECO on release 2.0's database. Ports, pins, pin
+order, outline, clocks, modes, constraints and every target are release 2.0's. The flow changed in one
+place, the trunk spacing's margin to fixed cells (below).
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Mend
+   * - A restart could release a piece whose fetch was held in the scheduler. The late fetch then filled
+       another key's line with the released line's samples, delivered without ``error``.
+     - The scheduler's two stages kept a request after its entry was released. The line lost its last pin,
+       was allocated to another key, and the tag store, which checks only the line's state, sent the old
+       address into the new owner's line.
+     - Each held request keeps its entry number and is dropped when that entry is stale or made stale in
+       the same cycle (``rfs_window``).
+   * - A read beat driven while its AR waited for ``axi_arready`` was taken as data.
+     - A slot counted as outstanding from the cycle in which its AR was loaded into the output register.
+     - A slot is outstanding from the cycle after the handshake. At the beat register that is one cycle
+       later still, so a beat driven in or before the handshake cycle is dropped (``rfs_miss_engine``).
+   * - Four-line pieces with one new line each ran at one piece per 6 cycles, or per 8 when their other
+       lines were still in flight.
+     - Each fill beat held the bank reads back, so a missed line cost two read cycles. A line fetched for
+       one piece also cost every later piece that shared it a two-cycle request.
+     - Every first beat waits in a one-line stage, and the second beat writes the whole line in one cycle
+       (``rfs_data_store``). The tag store reports lines already filling at lookup, and a taken request
+       marks its line as requested in every waiting entry, using the fill comparators (``rfs_tag_store``,
+       ``rfs_window``).
+
+The bench gained one test for each defect (restart, errors and workload runs). On the RTL before the mend,
+``signoff run --only design,bench`` failed with these lines:
+
+::
+
+    restart:  BENCH FAIL AR for line 0a00050a00 of a piece that a restart released 341 cycles earlier
+    errors:   BENCH FAIL ip_data differs (tag 8 plane 0 row 269 col 150), first word 2dd6 expected d6a2
+    workload: BENCH FAIL miss stream A at 8 cycles of latency: 166 pieces per 1000 cycles, fewer than 200
+
+On the mended RTL all twelve runs pass. Coverage passes, and so do mutants, at 26 of 30 (release 2.0: 29
+of 30) and 20 of 20.
+
+Sustained miss rate
+-------------------
+
+The workload run measures two streams of four-line pieces, each piece needing one line that no earlier
+piece fetched, with the interpolator ready and memory answering in order after a fixed latency. In stream A
+the other three lines were filled long before. Stream B is one stream of units a tile column apart, whose
+older lines may still be in flight. Figures are pieces per 1000 cycles over a 1000-cycle window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency (cycles)
+     - A, before
+     - B, before
+     - A, after
+     - B, after
+   * - 8
+     - 166
+     - 166
+     - 200
+     - 200
+   * - 48
+     - 166
+     - 125
+     - 200
+     - 200
+   * - 96 (``FIGURE miss_pieces_per_kcycle``)
+     - 166
+     - 125
+     - 200
+     - 200
+
+Each stream made one read a piece, before and after. The specification's goal of 250 is not met and is
+listed in ``signoff/pending``. A piece takes four line reads and one fill write of the single-ported banks,
+which is five cycles. To reach four cycles, the new line would have to be read from a line buffer beside the
+banks, with the read channel held back while the buffer is full. We estimate that at about 3,000 cells,
+against a ceiling of 100,000 and a design of 97,729. Even then the window would bound the rate at 96 cycles
+of latency. Probe runs outside the repository fed stream B and a 32-stream variant of A into the mended RTL
+at longer latencies:
+
+::
+
+    latency  96: 200 and 200    100: 200 and 200    104: 198 and 198
+    latency 108: 192 and 192    112: 186 and 186    116: 181 and 180    120: 176 and 173
+
+At 108 cycles, 192 pieces per 1000 cycles with 24 entries means each entry is held for 125 cycles, which is
+the latency plus 17. At four cycles a piece, 24 entries therefore cover only about 79 cycles of latency.
+The plan derives this under Window depth.
+
+Cell count
+----------
+
+The first version of the mend synthesized to 100,543 cells, over the specification's ceiling of 100,000.
+The window had its own comparators for the request mark (about 1,960 cells), and the data store's stage had
+a write-data multiplexer (about 1,180). The mark now shares the fill comparators through an index
+multiplexer. The stage writes its half out when a new first beat needs it, so banks 0 to 3 always take the
+stage's data. The design then synthesized to 97,729 cells (release 2.0: 96,290). The throughput figures
+above are those of this second version.
+
+Tree stage
+----------
+
+The first tree stage of the mended design stopped at ``check_placement``:
+
+::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     u_csr/g_slot\[14\].g_register\[2\].u_slot_gate.u_icg_leaf6
+    [ERROR DPL-0033] detailed placement checks failed.
+
+We reran the stage with a database written just before the check. It showed that trunk spacing had placed
+the FIRM leaf gate (ICGx2, x 48.114 to 49.140 um) one site from the FIRM spare flop ``spare_g12_sdfh0``
+(from x 49.194 um). Each master keeps one site of placement padding. Spacing kept two sites between trunk
+cells but only one from fixed cells, so it now keeps two from fixed cells too
+(``flow/scripts/trunk_cells.tcl``).
+
+Open and seen
+-------------
+
+- Mutant survivors. Three of the four survivors in the all-module draw lie in the new request-mark logic. They
+  are ``line_filling`` compared with VALID instead of FILLING, ``line_filling[100]`` stuck at 1, and a bit
+  of ``candidate_first``. These only change how many requests the scheduler spends or the order of a
+  piece's reads. A line that the lookup wrongly marks as requested is still fetched by the entry that
+  allocated it. No bench run checks the rate on a stream that needs the lookup-time mark, since the request
+  mark covers every stream it has.
+- The lookup-time mark reads the line state without this cycle's fetch, to keep the fetch decode out of the
+  lookup path. A line fetched in the cycle of its lookup therefore still costs one request that the tag store
+  takes without a read.
