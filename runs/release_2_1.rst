@@ -124,6 +124,46 @@ the FIRM leaf gate (ICGx2, x 48.114 to 49.140 um) one site from the FIRM spare f
 cells but only one from fixed cells, so it now keeps two from fixed cells too
 (``flow/scripts/trunk_cells.tcl``).
 
+Tree, route and ECO rounds
+--------------------------
+
+With the padding fix, the tree stage met the plan's clock budgets on placement parasitics. TT clock-pin slew
+was 39.5 ps on 17,861 pins, against release 2.0's 39.2 ps. SS insertion was 300.4 ps (298.6) and skew 42.0 ps
+(40.1) over 17,709 ``clk`` pins. The global route had no overflow (M2 58%, M3 43%, M4 38%), and the detailed
+route ended with 0 violations. On the clock ECO's extracted parasitics, setup at SS read -27.4 ps (release
+2.0: -41.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at its start (ps)
+     - Hold SS / FF at its start (ps)
+     - Work
+   * - 1, ``eco.tcl``
+     - -27.4
+     - +8.7 / +1.0
+     - 59 cells added (45 hold buffers, 14 buffers for slew and setup). The first route session stopped on
+       DRT-1231 at ``u_footprint/product_left_high[22]$_DFF_P_/SE``. The second destroyed the wires of 155 nets
+       within 2 um of the pin and routed again.
+   * - 2, ``eco.tcl``
+     - -10.7
+     - +27.5 / +12.0
+     - 10 nets on resized cells routed again
+   * - 3, ``eco_drive.tcl``
+     - not printed
+     - not printed
+     - 2 scan flops sized up (SDFHx1 to SDFHx2) for 6 pins over 300 ps of slew
+   * - 4, ``eco_setup.tcl``
+     - not read; the round was running when this record was written
+     - not read
+     - not finished
+The first round took about an hour, because of the second route session. Each later round took about 25
+minutes. The fourth round was still running when this record was written. The finish, GDS and
+view stages, sign-off and the own checks have not run on the build. Every stage is content-stamped, so a
+later ``make signoff`` in a clone of 91666f9 or later, with ``build/`` linked to the same build folder, goes on
+from the first stage that is not done.
+
 Open and seen
 -------------
 

@@ -443,3 +443,27 @@ estimates.
      - not read
      - not read
      - rebuild.rst
+   * - tree-2.1-first (mended RTL)
+     - clean clone of ea44fb0
+     - tree stage stopped: ``check_placement`` DPL-0011 padding, a leaf gate one site from a spare flop
+     - +8.9 (placement)
+     - 0 (placement)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_2_1.rst
+   * - release-2.1 (mended RTL)
+     - clean clone of 91666f9
+     - fourth ECO round running (stages to the third ECO round done); sign-off not run
+     - -27.4 (clock ECO, extracted); -10.7 at the second ECO round
+     - not read
+     - +8.7 / +1.0 at the first ECO round; +27.5 / +12.0 at the second
+     - 0, trunk 0
+     - 0 router violations in the route stage
+     - not read
+     - up to 300.4 (tree stage estimate, SS)
+     - 42.0 (tree stage estimate, SS)
+     - release_2_1.rst

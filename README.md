@@ -9,25 +9,32 @@ clock `pclk` at 100 MHz.
 
 ![routed layout](runs/layout_routed.png)
 
-Release 2.0 is revision B (`runs/revision_b.rst`): released ECO 1's stall counters merged into the RTL (RTL freeze
-326b73d), and 92 groups of spare cells placed with the logic, so that later fixes can be made in metal only.
-Ports, pins, pin order and outline are release 1.4's, and clocks, modes, constraints, flow settings outside the
-spare stage and every target are unchanged. Its build is a clean clone of abb7d02 with an empty build folder,
-where `make signoff SIGNOFF_JOBS=7` ran every stage from synthesis to the views once and ended with `signoff run
-signoff/rfs.toml --record` in **SIGNOFF PASS rfs: 29 passed** (`frozen` passing against release 1.4's interface),
-every own check passing (the spare check and the plan's clock budgets included) and the target's exit status 0.
-The record was committed as bedca59, and on the same build at that commit `signoff run signoff/rfs.toml
---release` ended in **SIGNOFF PASS rfs: 30 passed**, its record check comparing 22 figures. The build's machine record (`runs/machine_release_2_0.txt`) and the digests
-of its 39 saved stage files (`runs/digests_release_2_0.txt`) are committed with it.
+The RTL on main (freeze ea44fb0) is revision B with three defects of release 2.0's RTL mended
+(`runs/release_2_1.rst`). A fetch held in the window's scheduler for a piece that a slot restart released could
+fill another unit's line with the wrong samples. A read beat driven before its AR handshake was taken as data.
+Each missed line cost two bank read cycles, and each piece that shared an in-flight line cost one more request.
+Each defect has a bench test that fails on release 2.0's RTL and passes on main's. The mend needs 256 new flops
+and about 1,400 cells, more than the spare groups hold, so it is built as release 2.1, a new run of the whole
+flow from synthesis. Ports, pins, pin order, outline, clocks, modes, constraints and every target stay as in
+release 2.0.
 
-One figure of the job is short: hold at FF reads +10.7 ps in sign-off, against the base's repair margin of 12 ps
-(release 1.4's base: +12.0 ps). The counters' own hold paths read +15.3 ps at FF. The 15 endpoints under 12 ps
-(18 in the shift mode) are input-port paths from `axi_rdata` and `pu_data` and scan hops in the APB bridge, where
-sign-off reads the reference register's clock arrival 1.5 ps earlier than the flow's own extraction, whose repair
-stops at 12 ps (`runs/revision_b.rst`). It is listed as open below.
+**Release 2.1 is not built to the end and is not signed off.** Its build is a clean clone of main at 91666f9, run
+by `make gds views` on eight threads. It has passed synthesis (97,729 cells), placement, the tree (clock budgets
+met: TT clock-pin slew 39.5 ps, SS insertion 300.4 ps, skew 42.0 ps), the route (0 router violations, no global
+route overflow) and the clock ECO. When this README was written it was in its ECO rounds (the fourth round, after setup at SS had gone from -27.4 ps at the first round's start to -10.7 ps at the second's), so
+sign-off and the own checks have not run on it. Release 2.0 below is the last signed-off layout, and it
+carries the three defects.
 
-The pictures are release 2.0's routed layout (above) and its placed layout with the spare groups marked in red
-(`runs/layout_placed.png`); the supply grid at the tag cluster is in `runs/grid_tag_cluster.svg`.
+One target of the specification is not met by the design: the sustained miss rate, one four-line piece every
+four cycles (`bench_miss_pieces_per_kcycle`, at least 250). It reads 200 pieces per 1000 cycles on main's RTL,
+and 125 on release 2.0's. A piece with one new line takes four line reads and one fill write of the
+single-ported data banks. The window also holds a piece for the memory latency plus about 17 cycles, so even
+with a line buffer beside the banks, 24 entries would not cover 96 cycles of latency at that rate (Logbook-RFS
+plan, Throughput and Window depth). The target stands in `signoff/pending`. While it is open, sign-off ends
+OPEN, not PASS.
+
+The pictures are release 2.0's routed layout (above) and release 2.1's placed layout with the spare groups
+marked in red (`runs/layout_placed.png`). The supply grid at the tag cluster is in `runs/grid_tag_cluster.svg`.
 
 ## Targets and measured results
 
@@ -39,7 +46,8 @@ its ECO 1 database (release 1.3's design), which revision B replaces.
 | Target | Specification | Release 2.0 | Release 1.4, ECO 1 | Source |
 |---|---|---|---|---|
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | 1000 | sign-off, goals |
-| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 12 | 12 | sign-off, goals |
+| Sustained miss rate (`bench_miss_pieces_per_kcycle`), four-line pieces with one new line each, 96 cycles of latency | at least 250 | 125; main's RTL 200 (`signoff run --only design,bench,coverage` on ea44fb0), not met | not measured | bench, workload run; open in `signoff/pending` |
+| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 13 (the bench prints 12, counting from the cycle after the accept edge) | 13 (12 printed) | sign-off, goals |
 | Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 | 16 of 16 and 24 of 24 | sign-off, bench and gatesim |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off, coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | 96.7%, 100% (the same survivor) | sign-off, mutants |
@@ -71,7 +79,8 @@ Figures that rest on the fakeram macros, whose views are abstracts with typical 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration notes (`doc/integration.rst`,
 with the spare map `doc/spare_map.rst`), the review table (`doc/design_review.rst`, rows 22 to 26 for revision B),
 two Murphi models of the protocol (`make model`, outside CI), the full RTL of every unit with ECO 1's stall
-counters merged (RTL freeze 326b73d), the self-checking top-level bench with its Python reference model, the
+counters merged and release 2.0's three defects mended (RTL freeze ea44fb0), the self-checking top-level bench
+with its Python reference model and a test for each mended defect, the
 SymbiYosys proofs of the splitter's row sum and of both stall counters (`make prove`, outside CI), constraints for
 both modes and the flow's own set (`flow/rfs_flow.sdc`), and every flow stage: synthesis that keeps the RTL's
 register names, floorplan on the fixed outline, power grid, spare cells (92 groups created after global
@@ -82,17 +91,26 @@ GDS, and the hand-off views with their read-back (`make views`). Every tool call
 `OMP_DYNAMIC=false`, and a trial with `OMP_DYNAMIC=true` in make's environment ran the route stage through on a loaded machine and wrote release 2.0's route database byte for byte (`runs/rebuild.rst`). Release 1.4's ports, pins, pin order and outline are held by sign-off's `frozen` comparison
 against a generated DEF of its interface. Every build writes a record of its machine and a digest beside each
 saved stage database. CI runs the function checks beside the flow to placement with the spare stage. Release 2.0 is signed off (`--record` and `--release`, SIGNOFF PASS at rfs) with
-every own check passing. The counter proofs pass (`make prove`, 22 sby calls in 34 s). A CI rehearsal of 9915f43
-with an empty HOME and the machine otherwise idle ended 4 passed in 586 s, within the 20-minute aim
-(`runs/ci_time.rst`).
+every own check passing; release 2.1 is not (below). The counter proofs pass (`make prove`, 22 sby calls in
+34 s). A CI rehearsal of 6ffb8f4 (release 2.1's RTL and bench) with an empty HOME ended 4 passed in 1,139 s,
+at the lowest priority beside release 2.1's route and ECO stages on eight threads; the last rehearsal on an
+otherwise idle machine, of 9915f43, took 586 s (`runs/ci_time.rst`).
 
 Open:
-- Hold at FF is +10.7 ps in sign-off, 1.3 ps short of the base's repair margin of 12 ps. The 15 functional
+- Release 2.1, the layout of main's RTL, has not reached the end of its ECO rounds, so neither sign-off nor the
+  own checks have run on it (see the top of this file). Its figures so far are in `runs/release_2_1.rst`.
+- The sustained miss rate is not met: 200 pieces per 1000 cycles against the specification's 250, with its
+  cause in `signoff/pending` and the plan (Throughput, Window depth). The bench checks the design's one piece
+  every five cycles on both streams at 8, 48 and 96 cycles of latency.
+- Mutants on main's RTL: 26 of 30 (the bar) and 20 of 20. Three of the four survivors lie in the new
+  request-mark logic, where a mutant changes only how many requests the scheduler spends or the order of a
+  piece's reads, which no bench run observes at the ports; the fourth is the splitter survivor below.
+- Release 2.0: hold at FF is +10.7 ps in sign-off, 1.3 ps short of the base's repair margin of 12 ps. The 15 functional
   endpoints under 12 ps are input-port paths (`axi_rdata` into `u_miss_engine/beat_data`, `pu_data` into
   `u_footprint/corner_top`), and the shift mode adds scan hops in the APB bridge; the counters read +15.3 ps.
   The flow's repair works to 12 ps on its own extraction, which reads the port reference register's clock,
   behind a leaf clock gate, 1.5 ps later than sign-off does. One attempt, a fifth ECO round repairing hold to
-  14 ps (`flow/scripts/eco_hold.tcl`, not in the flow), brought sign-off's hold at FF to +12.9 ps in a trial on
+  14 ps (`flow/scripts/eco_hold.tcl`, not in the flow; it runs on release 2.0's build of abb7d02), brought sign-off's hold at FF to +12.9 ps in a trial on
   release 2.0's fourth-round database, setup unchanged, read by the slack check alone (`runs/revision_b.rst`).
 - DRC draws on release 2.0 have read 329 of the die's 384 windows, every one of the 268 without an SRAM among
   them, in eighteen draws that all passed with stock classes only. The 55 unread windows lie under SRAMs (6 in
@@ -104,14 +122,16 @@ Open:
   detailed route on, and why is not known (`runs/rebuild.rst`). The machine record written at the start of
   revision B's work equals release 1.4's, so no later-machine rebuild arose.
 - The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
-  `ECO_EDGE_NETS`, which the flow leaves off; no `DRT-1231` came up in release 2.0's ECO rounds.
+  `ECO_EDGE_NETS`, which the flow leaves off. No `DRT-1231` came up in release 2.0's ECO rounds. In release 2.1's
+  first round it stopped the first route session on an SE pin in `u_footprint`, and the second session
+  destroyed the wires of 155 nets within 2 um of the pin and routed again.
 - `make trunk-spacing` fails on the tree stage on crowded leaves whose pin windows meet; the trunk pass and its
   repairs leave no wire below M6, so the check stays outside the own checks.
 - The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW, so the
   grid is judged at more than the requirement's assumption. A lower load can only lower the drop.
 - The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
   entries are larger than the plan estimated. It is reported, not padded or cut.
-- One surviving mutant remains in the sign-off run: bit 10 of the splitter's first-piece row sum stuck at 0. A
+- One surviving mutant remains from release 2.0's sign-off run: bit 10 of the splitter's first-piece row sum stuck at 0. A
   SymbiYosys proof (`make prove`, `runs/splitter_proof.rst`) shows that under the footprint unit's clamp bits 9
   and 10 of that sum are never set while a footprint is valid, so the mutant changes no port then. The bench does
   not kill it, so sign-off still counts it as a survivor.
@@ -121,6 +141,13 @@ Open:
   runs, not on a proof (`runs/equivalence.rst`).
 - The counter proofs start the wrap cover from a free register state, since from reset the wrap takes 2^32 stall
   cycles; the read path of the counters' addresses and the two events' wiring in `rfs.sv` are left to the bench.
+
+## Release 2.1 (not built to the end)
+
+Release 2.1 is the layout of main's RTL (freeze ea44fb0), built from a clean clone of 91666f9
+(`runs/release_2_1.rst`). The flow changed in one place: trunk spacing keeps two sites from fixed cells, as it
+does from other trunk cells. This was needed because its first tree stage stopped on a leaf gate placed one site
+from a spare flop, against both masters' placement padding. The build has not been signed off.
 
 ## Release 2.0
 
@@ -216,10 +243,11 @@ no SoC run has used yet. The views are built by `make views` and are not committ
 
 ## RTL freeze
 
-The RTL is frozen at commit 326b73d, which merged released ECO 1's RTL and bench changes into `rtl/` and `tb/`
-(the merged files equal ECO 1's patched copy, `runs/revision_b.rst`). From freeze on, CI measures coverage with
-the bench, and an RTL change needs a reason from a report, a review row or a failing test, written in its commit
-message and in runs/. The earlier freeze was fed2226, release 1.2's RTL.
+The RTL is frozen at commit ea44fb0, which merged the mend of release 2.0's three RTL defects (the review
+table's rows 27 to 29, `runs/release_2_1.rst`); each defect has a bench test that failed on the RTL before it
+(7e6b0c9). From freeze on, CI measures coverage with the bench, and an RTL change needs a reason from a report,
+a review row or a failing test, written in its commit message and in runs/. The earlier freezes were 326b73d
+(revision B, release 2.0) and fed2226 (release 1.2's RTL).
 
 ## Running
 
