@@ -1456,12 +1456,14 @@ module rfs_tb;
   // SUSTAINED MISS RATE
   // Memory latencies of the miss streams, in cycles. The last, four cycles a window entry, gives
   // the figure, which the sign-off goals hold to the specification's one piece every four cycles.
-  // At every latency each stream must keep up the plan's one piece every five cycles, four line
-  // reads and one fill write of the banks.
+  // At 8 cycles and at two cycles an entry, where neither the window nor the miss slots limit a
+  // stream, each stream must keep up the specification's one piece every four cycles. At four
+  // cycles an entry the bench holds each stream to one piece every five cycles, and the goal
+  // judges the figure.
   // The design's package is among the bench's own files, so the netlist runs read the depth too.
   localparam int WINDOW_ENTRIES = rfs_pkg::WINDOW_DEPTH;
   localparam int MISS_LATENCIES [3] = '{8, 2 * WINDOW_ENTRIES, 4 * WINDOW_ENTRIES};
-  localparam int MISS_RATE_MIN = 200;            // pieces per 1000 cycles at every latency
+  localparam int MISS_RATE_MIN [3] = '{250, 250, 200}; // pieces per 1000 cycles at each latency
 
   // Every unit covers four tile columns at 1:1 over two tile rows, so it makes two four-line
   // pieces, and the next unit of its stream lies one tile column to the right, so each piece
@@ -1573,9 +1575,9 @@ module rfs_tb;
     $display("FIGURE miss_pieces_per_kcycle %0d", lowest);
     for (int stream = 0; stream < 2; stream++) begin
       foreach (MISS_LATENCIES[i]) begin
-        if (rate[stream][i] < MISS_RATE_MIN) begin
+        if (rate[stream][i] < MISS_RATE_MIN[i]) begin
           fail($sformatf("miss stream %s at %0d cycles of latency: %0d pieces per 1000 cycles, fewer than %0d",
-                         stream == 0 ? "A" : "B", MISS_LATENCIES[i], rate[stream][i], MISS_RATE_MIN));
+                         stream == 0 ? "A" : "B", MISS_LATENCIES[i], rate[stream][i], MISS_RATE_MIN[i]));
         end
       end
     end
