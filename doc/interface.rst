@@ -269,8 +269,8 @@ previous generation. A count that is lower than the previous one, other than 0, 
   ``error``, and ``STATUS.STALE`` is set. A released piece stays released. Software must not restart a slot
   that pending units still read.
 - A piece of the previous generation is released if it is allocated no later than two cycles after the
-  restart strobe. A unit's first piece is allocated four cycles after its accept. With one generation bit, a
-  descriptor one picture behind its slot cannot be told from one ahead of it.
+  restart strobe. A unit's first piece is allocated four cycles after its accept at the earliest. With one
+  generation bit, a descriptor one picture behind its slot cannot be told from one ahead of it.
 - A line is fetched only once its piece is ready apart from fills: no read is issued for a line before
   progress covers the piece that needs it. Two pieces that need one line share one read.
 

@@ -263,8 +263,8 @@ These decisions were needed for the models to pass, and they go into the specifi
 - A piece of the previous generation is stale when its entry is allocated in the restart event's cycle or
   earlier, and is taken as the next picture when it is allocated later. At the ports this releases a piece
   allocated no later than two cycles after the restart strobe, and a unit's first piece is allocated four
-  cycles after its accept. With a one-bit generation, a descriptor one picture behind its slot cannot be told
-  from one that is one ahead.
+  cycles after its accept at the earliest. With a one-bit generation, a descriptor one picture behind its slot
+  cannot be told from one that is one ahead.
 - The fill sets a line valid only when its generation matches the progress table in the fill cycle, which
   already shows a restart of that cycle.
 - The picked entry's registered ready bit is cleared when it is picked, so it is not picked twice.
