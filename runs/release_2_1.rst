@@ -82,11 +82,8 @@ older lines may still be in flight. Figures are pieces per 1000 cycles over a 10
 
 Each stream made one read a piece, before and after. The specification's goal of 250 is not met and is
 listed in ``signoff/pending``. A piece takes four line reads and one fill write of the single-ported banks,
-which is five cycles. To reach four cycles, the new line would have to be read from a line buffer beside the
-banks, with the read channel held back while the buffer is full. We estimate that at about 3,000 cells,
-against a ceiling of 100,000 and a design of 97,729. Even then the window would bound the rate at 96 cycles
-of latency. Probe runs outside the repository fed stream B and a 32-stream variant of A into the mended RTL
-at longer latencies:
+which is five cycles. Probe runs outside the repository fed stream B and a 32-stream variant of A into the
+mended RTL at longer latencies:
 
 ::
 
@@ -96,6 +93,89 @@ at longer latencies:
 At 108 cycles, 192 pieces per 1000 cycles with 24 entries means each entry is held for 125 cycles, which is
 the latency plus 17. At four cycles a piece, 24 entries therefore cover only about 79 cycles of latency.
 The plan derives this under Window depth.
+
+Attempts at one piece every four cycles
+---------------------------------------
+
+The workload run now holds both streams to one piece every four cycles at 8 cycles and at two cycles a window
+entry (48), where neither the window nor the miss slots limit them. On main's RTL it fails there with four
+checks (200 pieces per 1000 cycles on each), and it still fails after the attempts below, so the run stays a
+listed miss. Since coverage, mutants and the netlist runs need every run to pass, they are listed too.
+
+The banks hold a line as 64 bits in each of eight single-ported banks, so they move one line a cycle in all.
+A piece with one new line needs five line moves (four reads, one write). The only way to four cycles with
+these twelve macros is to serve the new line's read from outside the banks, from a buffer that holds the line
+from its fill until the piece issues, and to write the banks in that read's cycle. Three attempts built such
+a buffer. Each is a patch in ``runs/rate_attempts/`` against 0d3c661, applied with ``patch -p1``. The figures
+come from ``+test=workload`` of a Verilator build of the bench on the patched RTL, and the cell counts from
+``make synth`` in a copy of the tree with the patch applied (the sum of the synthesis statistics, as
+``make synth-cells`` counts it; 97,717 without a patch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - A / B at 8
+     - A / B at 48
+     - A / B at 96
+     - Cells
+     - Longest wait of a ready piece
+   * - Main's RTL
+     - 200 / 200
+     - 200 / 200
+     - 200 / 200
+     - 97,717
+     - 116 cycles
+   * - 1, two-line fill buffer (``fill_buffer.patch``)
+     - 200 / 200
+     - 200 / 200
+     - 212 / 212
+     - 102,012
+     - not measured
+   * - 2, and a pick that favours freshly filled pieces, with every fourth take for the oldest ready piece
+       (``fill_first_pick.patch`` on top)
+     - 235 / 235
+     - 232 / 232
+     - 214 / 214
+     - 108,668
+     - 324 cycles
+   * - 3, attempt 2 without the turn for the oldest piece (``no_oldest_turn.patch`` on top)
+     - 241 / 250
+     - 250 / 250
+     - 214 / 214
+     - not synthesized
+     - 1,516 cycles
+
+Attempt 1. Each first beat takes one of two line entries, the second beat completes it, and the first read
+of the line comes from the entry while the banks write it. A full entry is also written out in a cycle without
+a read, and a first beat that finds both entries taken writes one out and holds the read back. Every other
+bench run passed on it. At 8 and 48 cycles nothing changed. A trace of stream A at 8 cycles showed why: the
+window was full, with up to 20 ready pieces queued for issue, and the oldest-ready pick reads a piece about 20
+pieces after its line arrived. Every line was therefore pushed out to the banks by later fills before its
+read, and the write still cost a read cycle. At 96 cycles the window, not the banks, limits the stream, the
+reads leave idle cycles, and the buffer writes in them (212). The data store grew from 1,764 to 6,461 cells:
+768 more flops and the multiplexers into the banks and the channel exit.
+
+Attempt 2. The pick takes, before the oldest ready piece, a piece that this cycle's fill completes, then one
+that the last fill reached. The new line is then read within two fills of its arrival and comes from the
+buffer. But the pieces queued before it still have to issue. After three takes that pass over the oldest
+ready piece, the fourth takes it. Each such take delays a fresh piece past the next fills, and its line goes
+out to the banks at a read cycle's cost. Under a steady stream the queue stays as long as it is: each piece
+that leaves makes room for a new one. The rate is then (K + 1) pieces in 4(K + 1) + 1 cycles for K passes,
+235 for K = 3. The window also grew by 6,504 cells, mostly from synthesis duplicating the pick for speed.
+
+Attempt 3. Without the turn for the oldest piece, the pick reaches 250 on three of the four streams, but the
+queued pieces wait until the stream pauses: the longest wait of a ready piece grew from 116 to 1,516 cycles,
+and it grows with the stream's length. A unit whose piece waits without bound is a liveness fault, so we did
+not pursue this design.
+
+A buffer that holds each new line until its piece issues would need as many entries as the window holds
+ready pieces, up to 20 lines of 512 bits, which is far beyond the ceiling. Holding the read channel back while
+the buffer is full would keep fills from outrunning the reads, but the second beat of a line then waits for
+a read to free an entry, which leaves issue gaps with two entries. Throttling new fetches to the issue rate
+needs a lead that depends on the latency. One trial of a lead that grew when issue starved and shrank when a
+line left the buffer unread gave 176, 235, 167, 232, 157 and 214, worse than main's RTL at every latency for
+stream A; it was not kept as a patch. The RTL stays as at freeze ea44fb0, and release 2.1 lays it out.
 
 Cell count
 ----------
