@@ -313,7 +313,7 @@ module rfs_tag_store
       set_ready = check_ready[b];
       set_free = check_free[b];
       set_tags = tags[b];
-
+      set_filling = check_filling[b];
       // A line filled in this cycle hits. With an error it is dropped in this cycle, and the
       // row allocates again, because its result comes too late for the fill broadcast.
       for (int w = 0; w < 2; w++) begin
@@ -325,7 +325,7 @@ module rfs_tag_store
         ready[w] = set_ready[w] && !(by_last && last_alloc[b]);
         free[w] = set_free[w] && !by_last;
         fill_now[w] = fill_match && !fill_error;
-        set_filling[w] = check_filling[b][w] && !(by_last && last_alloc[b]);
+        set_filling[w] = set_filling[w] && !(by_last && last_alloc[b]);
         set_present[w] = check_use[b] && live[w] && set_tags[23 * w +: 23] == check_tag[b];
         set_hit[w] = set_present[w] && (ready[w] || fill_now[w]);
       end
