@@ -243,5 +243,9 @@ and row 30 is the specification's sustained rate, which the design does not meet
      - major
      - None in this release. Four line reads and one fill write of the single-ported banks take five cycles,
        and the window holds a piece for the latency plus about 17 cycles (Logbook-RFS plan, Window depth).
-       The goal stays open at 200 pieces per 1000 cycles.
-     - ``FIGURE miss_pieces_per_kcycle`` in the workload run, against the sign-off goal.
+       A fill buffer read in place of the banks, with or without a pick that favours freshly filled pieces,
+       did not reach one piece every four cycles without starving older pieces, and put the design over the
+       cell ceiling (Release 2.1 record, Attempts at one piece every four cycles). The goal stays open at 200
+       pieces per 1000 cycles.
+     - ``FIGURE miss_pieces_per_kcycle`` in the workload run, against the sign-off goal; the same run holds
+       both streams to one piece every four cycles at 8 and 48 cycles of latency and fails there.

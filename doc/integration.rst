@@ -224,16 +224,21 @@ inverts, so a chain of odd length shifts out the inverse of what was shifted in.
    * - Chains
      - Release 1.4 (ECO 1)
      - Revision B (release 2.0)
+     - Release 2.1
    * - 0, 1
      - 1,147 each
      - 1,153 and 1,154
+     - 1,173 and 1,174
    * - 2 to 6
      - 1,146 each
      - 1,153 (2, 5) and 1,154 (3, 4, 6)
+     - 1,173 (5) and 1,174 (2, 3, 4, 6)
    * - 7 to 14
      - 1,137 each
      - 1,153 (7, 10, 12) and 1,154 (8, 9, 11, 13, 14)
+     - 1,173 (10) and 1,174 (7 to 9, 11 to 14)
    * - 15 (``pclk``)
+     - 80
      - 80
      - 80
 
