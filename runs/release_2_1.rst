@@ -235,14 +235,37 @@ route ended with 0 violations. On the clock ECO's extracted parasitics, setup at
      - not printed
      - 2 scan flops sized up (SDFHx1 to SDFHx2) for 6 pins over 300 ps of slew
    * - 4, ``eco_setup.tcl``
-     - not read; the round was running when this record was written
-     - not read
-     - not finished
-The first round took about an hour, because of the second route session. Each later round took about 25
-minutes. The fourth round was still running when this record was written. The finish, GDS and
-view stages, sign-off and the own checks have not run on the build. Every stage is content-stamped, so a
-later ``make signoff`` in a clone of 91666f9 or later, with ``build/`` linked to the same build folder, goes on
-from the first stage that is not done.
+     - not printed
+     - not printed
+     - ran to its end; its log was not read for this record
+
+Finish, GDS and views followed, and ``views_readback`` reported 0 failed. Every stage is content-stamped: the
+clone was brought forward to 48eed0e and then to e74517a, and each time ``make signoff`` printed ``inputs
+unchanged`` for every layout stage. At d3f7105 only sign-off's power, IR and goals checks ran. At e74517a synthesis ran again, since ``rtl/rfs_tag_store.sv`` changed, and
+wrote the same netlist byte for byte, as a synthesis of that RTL in a copy of the tree had shown with ``cmp``
+before the commit.
+
+Sign-off
+--------
+
+Three sign-off runs read the same final database.
+
+- 48eed0e, ``make signoff SIGNOFF_JOBS=7`` (the workload run's floor at one piece every five cycles): SIGNOFF
+  OPEN rfs, 28 passed, open: goals (the miss rate, 200). Bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (26 of
+  30 with the four survivors listed below, 20 of 20), gatesim 24 of 24. Setup at SS +9.1 ps, hold +12.0 ps at
+  worst, power 103.7 mW, 97,717 synthesized cells. The own checks then failed on one: the four-state reset check,
+  because Icarus rejected two variable selects in ``rfs_tag_store`` (mended at e74517a).
+- e74517a, ``make signoff SIGNOFF_JOBS=7``: SIGNOFF FAIL rfs, 22 passed; open: bench, coverage, mutants,
+  gatesim (the workload run fails on the specification's floor); failed: power and IR, which had no activity
+  since the workload run failed on the final netlist, and goals, which read no bench figure. Every own check
+  passed (scan shift through 16 chains of up to 1,174 flops, four-state reset, rule audit with 0 um of trunk
+  below M6, SLVT share 10.00%, spare check with reach 14.33 and 21.10 um, floorplan check), and so did the
+  clock budgets: TT clock-pin slew 41.0 ps, SS insertion 291.8 ps and skew 46.9 ps, setup on the budget
+  extraction +12.3 ps.
+- d3f7105, ``signoff run --only power,ir,goals``, with the power run's floor at one piece every five cycles
+  and the two hit goals listed: the lines are in ``runs/signoff_release_2_1.txt``.
+
+The check lines of the e74517a run and the d3f7105 run are in ``runs/signoff_release_2_1.txt``.
 
 Open and seen
 -------------

@@ -456,14 +456,14 @@ estimates.
      - not read
      - release_2_1.rst
    * - release-2.1 (mended RTL)
-     - clean clone of 91666f9
-     - fourth ECO round running (stages to the third ECO round done); sign-off not run
-     - -27.4 (clock ECO, extracted); -10.7 at the second ECO round
-     - not read
-     - +8.7 / +1.0 at the first ECO round; +27.5 / +12.0 at the second
+     - clean clone begun at 91666f9, empty build folder; brought forward to 48eed0e, e74517a and d3f7105
+     - sign-off at e74517a: SIGNOFF FAIL (22 passed; power, IR and goals without the failing workload run; bench, coverage, mutants and gatesim listed); own checks and clock budgets pass; at 48eed0e SIGNOFF OPEN (28 passed, goals open)
+     - +9.1 (sign-off)
+     - 0 (sign-off)
+     - +12.0 at worst (sign-off)
      - 0, trunk 0
-     - 0 router violations in the route stage
-     - not read
-     - up to 300.4 (tree stage estimate, SS)
-     - 42.0 (tree stage estimate, SS)
+     - 0 router violations; deck: the default draw passes
+     - 15,715
+     - up to 291.8 (own clock budgets, SS)
+     - 46.9 (own clock budgets, SS)
      - release_2_1.rst
