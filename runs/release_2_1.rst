@@ -263,7 +263,9 @@ Three sign-off runs read the same final database.
   clock budgets: TT clock-pin slew 41.0 ps, SS insertion 291.8 ps and skew 46.9 ps, setup on the budget
   extraction +12.3 ps.
 - d3f7105, ``signoff run --only power,ir,goals``, with the power run's floor at one piece every five cycles
-  and the two hit goals listed: the lines are in ``runs/signoff_release_2_1.txt``.
+  and the two hit goals listed: power passes (103.7 mW, 75.6 in SRAMs) and IR drop passes (1.55%, 10.9 mV).
+  Goals read no bench figure in an ``--only`` run and fail there, so the hit goals' pending rows are not yet
+  seen to take effect. A whole run at d3f7105 was not made.
 
 The check lines of the e74517a run and the d3f7105 run are in ``runs/signoff_release_2_1.txt``.
 

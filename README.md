@@ -61,7 +61,7 @@ floor at one piece every five cycles. "Own" is `make own-checks` and `make clock
 | `clk` insertion delay and skew at SS | at most 350 and 80 ps (plan's budgets 320 and 60) | 291.8 ps, 46.9 ps | own clock budgets |
 | Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 41.0 ps | own clock budgets |
 | SLVT share | at most 25% | 10.00% | own |
-| Static IR drop, power | 3% per rail; reported | see `runs/signoff_release_2_1.txt`; 103.7 mW at 48eed0e | ir, power |
+| Static IR drop, power | 3% per rail; reported | 1.55% (10.9 mV), 103.7 mW (75.6 in SRAMs, estimate), at d3f7105 | ir, power |
 | DRC, LVS | stock classes only; clean | pass (the default draw); clean | drc, lvs |
 | Rule audit | zero | 0 um of trunk below M6 | own |
 | Scan shift through 16 chains | every chain | pass, 17,687 scan flops (184 spare), chains of up to 1,174 | own |
@@ -137,8 +137,10 @@ Open:
   sign-off, and are listed in `signoff/pending`. `make test` (CI) therefore ends PARTIAL with bench, coverage
   and mutants open. Sign-off's power and IR checks take their activity from the workload run at the design's
   floor (`+miss_rate_min=200`, `[power]` in `signoff/rfs.toml`).
-- The release 2.1 sign-off figures come from two runs on one build: the whole run at e74517a, and power, IR and
-  goals again at d3f7105, after the power run got its own floor. The whole run at d3f7105 was not made.
+- The release 2.1 sign-off figures come from runs on one build: the whole run at e74517a, and power and IR again
+  at d3f7105 (both pass), after the power run got its own floor. Goals read no figure in an `--only` run, so the
+  two hit goals' pending rows are not yet seen to take effect; the whole run at d3f7105 was not made, and no
+  `--release` run, which cannot pass while anything is pending.
 - Mutants on main's RTL: 26 of 30 (the bar) and 20 of 20. Three of the four survivors lie in the new
   request-mark logic, where a mutant changes only how many requests the scheduler spends or the order of a
   piece's reads, which no bench run observes at the ports; the fourth is the splitter survivor below.
@@ -259,8 +261,10 @@ Open:
   sign-off, and are listed in `signoff/pending`. `make test` (CI) therefore ends PARTIAL with bench, coverage
   and mutants open. Sign-off's power and IR checks take their activity from the workload run at the design's
   floor (`+miss_rate_min=200`, `[power]` in `signoff/rfs.toml`).
-- The release 2.1 sign-off figures come from two runs on one build: the whole run at e74517a, and power, IR and
-  goals again at d3f7105, after the power run got its own floor. The whole run at d3f7105 was not made.
+- The release 2.1 sign-off figures come from runs on one build: the whole run at e74517a, and power and IR again
+  at d3f7105 (both pass), after the power run got its own floor. Goals read no figure in an `--only` run, so the
+  two hit goals' pending rows are not yet seen to take effect; the whole run at d3f7105 was not made, and no
+  `--release` run, which cannot pass while anything is pending.
 - Mutants on main's RTL: 26 of 30 (the bar) and 20 of 20. Three of the four survivors lie in the new
   request-mark logic, where a mutant changes only how many requests the scheduler spends or the order of a
   piece's reads, which no bench run observes at the ports; the fourth is the splitter survivor below.
