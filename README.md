@@ -141,7 +141,7 @@ Open:
   at d3f7105 (both pass), after the power run got its own floor. Goals read no figure in an `--only` run, so the
   two hit goals' pending rows are not yet seen to take effect; the whole run at d3f7105 was not made, and no
   `--release` run, which cannot pass while anything is pending.
-- Mutants on main's RTL: 26 of 30 (the bar) and 20 of 20. Three of the four survivors lie in the new
+- Mutants on main's RTL, at 48eed0e (not judged at e74517a, see above): 26 of 30 (the bar) and 20 of 20. Three of the four survivors lie in the new
   request-mark logic, where a mutant changes only how many requests the scheduler spends or the order of a
   piece's reads, which no bench run observes at the ports; the fourth is the splitter survivor below.
 - Release 2.0: hold at FF is +10.7 ps in sign-off, 1.3 ps short of the base's repair margin of 12 ps. The 15 functional
@@ -191,126 +191,6 @@ the route. Sign-off ends OPEN: every check passes but the sustained miss rate an
 workload run takes with it (`signoff/pending`). Every own check passes, with the plan's clock budgets. Its
 machine record and stage digests are `runs/machine_release_2_1.txt` and `runs/digests_release_2_1.txt`. The
 views are built by `make views` and are not committed.
-
-## Release 2.0
-
-"Sign-off" is `signoff run signoff/rfs.toml --record` in release 2.0's `make signoff` (check lines in
-`runs/signoff_release_2_0.txt`, figures in `runs/signoff.csv` as committed at bedca59), and "own" is the project's
-checks (`make own-checks`, `make clock-budgets`) in the same run, on the same database. Release 1.4's column is
-its ECO 1 database (release 1.3's design), which revision B replaces.
-
-| Target | Specification | Release 2.0 | Release 1.4, ECO 1 | Source |
-|---|---|---|---|---|
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 | 1000 | sign-off, goals |
-| Sustained miss rate (`bench_miss_pieces_per_kcycle`), four-line pieces with one new line each, 96 cycles of latency | at least 250 | 125; main's RTL 200 (`signoff run --only design,bench,coverage` on ea44fb0), not met | not measured | bench, workload run; open in `signoff/pending` |
-| First-line latency (`bench_hit_latency_cycles`) | at most 15 cycles | 13 (the bench prints 12, counting from the cycle after the accept edge) | 13 (12 printed) | sign-off, goals |
-| Bench on RTL, synthesized and final netlists | all pass | 16 of 16 and 24 of 24 | 16 of 16 and 24 of 24 | sign-off, bench and gatesim |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7%, 100% (1 survivor) | 96.7%, 100% (the same survivor) | sign-off, mutants |
-| Counter proofs (count, write, wrap, reset, lag) | proved | 6 tasks proved, 11 mutants fail | not proved (bench only) | `make prove` |
-| Cells (ceiling 100,000 synthesized) | about 97,000 at `WINDOW_DEPTH` 24 | 96,290 synthesized; 97,578 with the 1,288 spare cells | 96,290 synthesized | sign-off, size |
-| Outline, pins, pin order | 235.98 x 158.76 um, at most 37,470 um2; release 1.4's | 37,464 um2; unchanged | 37,464 um2 | sign-off, placement, frozen |
-| Final netlist against the RTL | proved | 4 of 53,990 points on random runs | 4 of 53,866 points on random runs | sign-off, rtl |
-| Setup, SS, func | met | +13.3 ps (TT +205.9, FF +271.8) | +10.9 ps (TT +208.7, FF +289.6) | sign-off, slack |
-| Hold, func and shift, SS / FF | met; FF at the base's 12 ps margin | +17.7 / +10.7 ps (counters +15.3 at FF) | +17.4 / +5.7 ps | sign-off, slack |
-| Slew, capacitance, port buffers | Liberty's | met | met | sign-off, electrical |
-| `clk` insertion delay at SS | at most 350 ps (plan's budget 320 ps) | 245.6 to 291.5 ps | 245.0 to 292.2 ps | own clock report and clock budgets |
-| `clk` skew at SS | at most 80 ps (plan's budget 60 ps) | 45.9 ps (sign-off 41.5) | 47.2 ps (sign-off 41.8) | own clock report; sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps (plan's budget 55 ps) | 39.5 ps | 49.0 ps | sign-off, clocks; own clock budgets |
-| Port register skew | within 62.5 ps of the mean | 19.6 ps | 25.1 ps | sign-off, clocks |
-| SLVT share | at most 25% of instances | 10.41% | 10.83% | own SLVT check |
-| Static IR drop | 3% per rail | 1.55% VDD, 1.42% VSS | 1.55% VDD, 1.42% VSS | sign-off, ir |
-| DRC | no class beyond a stock block's | none beyond stock classes in eighteen draws (default and seeds 12 to 24, 27, 28, 33, 34); 329 of 384 windows read, every one of the 268 without an SRAM (`runs/drc_seeds.rst`) | none in twenty draws, every window without an SRAM read | sign-off, drc |
-| LVS (metal traced to cell pins) | clean | clean | clean | sign-off, lvs |
-| Rule audit | zero | 0.00 um below M6 | 0.00 um below M6 | own rule audit |
-| Scan shift through 16 chains | every chain | pass, 17,384 scan flops (184 spare), chains of up to 1,154 | pass, 17,200, up to 1,147 | own scan shift |
-| Four-state reset simulation | no control output unknown | pass | pass | own four-state check |
-| Spare groups | every spare placed, supplied, tied and open; reach 15 um outside the channels, half a channel's length inside | 92 groups, 1,288 cells, all in place; reach 14.29 and 21.09 um (bounds 15.00 and 21.50) | no spares | own spare check |
-| Power on the workload, TT | reported | 103.5 mW (75.5 in SRAMs, estimate; spare flops' clock pins included) | 103.3 mW | sign-off, power |
-
-Figures that rest on the fakeram macros, whose views are abstracts with typical timing only, are estimates.
-
-## What is closed and what is open
-
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the integration notes (`doc/integration.rst`,
-with the spare map `doc/spare_map.rst`), the review table (`doc/design_review.rst`, rows 22 to 26 for revision B, 27 to 30 for release 2.1),
-two Murphi models of the protocol (`make model`, outside CI), the full RTL of every unit with ECO 1's stall
-counters merged and release 2.0's three defects mended (RTL freeze e74517a), the self-checking top-level bench
-with its Python reference model and a test for each mended defect, the
-SymbiYosys proofs of the splitter's row sum and of both stall counters (`make prove`, outside CI), constraints for
-both modes and the flow's own set (`flow/rfs_flow.sdc`), and every flow stage: synthesis that keeps the RTL's
-register names, floorplan on the fixed outline, power grid, spare cells (92 groups created after global
-placement, before scan stitching, repair and legalization), scan stitching (16 chains, restitched by leaf after
-the tree), placement, clock tree with leaf gates, leaf balancing and a `scan_en` tree built by clusters, routing
-with the trunk on M6 and M7 and routed alone in detail, four scripted ECO rounds on the routed database, fill,
-GDS, and the hand-off views with their read-back (`make views`). Every tool call of the flow runs with
-`OMP_DYNAMIC=false`, and a trial with `OMP_DYNAMIC=true` in make's environment ran the route stage through on a loaded machine and wrote release 2.0's route database byte for byte (`runs/rebuild.rst`). Release 1.4's ports, pins, pin order and outline are held by sign-off's `frozen` comparison
-against a generated DEF of its interface. Every build writes a record of its machine and a digest beside each
-saved stage database. CI runs the function checks beside the flow to placement with the spare stage. Release 2.0 is signed off (`--record` and `--release`, SIGNOFF PASS at rfs) with
-every own check passing. Release 2.1 passes every own check and every sign-off check but those listed in
-`signoff/pending`, so its sign-off ends OPEN (below). The counter proofs pass (`make prove`, 22 sby calls in
-34 s). A CI rehearsal of 6ffb8f4 (release 2.1's RTL and bench) with an empty HOME ended 4 passed in 1,139 s,
-at the lowest priority beside release 2.1's route and ECO stages on eight threads; the last rehearsal on an
-otherwise idle machine, of 9915f43, took 586 s (`runs/ci_time.rst`).
-
-Open:
-- The sustained miss rate is not met: 200 pieces per 1000 cycles against the specification's 250, with its
-  cause and three attempts in `signoff/pending`, the plan (Throughput, Window depth) and
-  `runs/release_2_1.rst`. The workload run holds both streams to one piece every four cycles at 8 and 48 cycles
-  of latency and fails; with it, coverage, mutants, the netlist runs and the two hit goals cannot be judged by
-  sign-off, and are listed in `signoff/pending`. `make test` (CI) therefore ends PARTIAL with bench, coverage
-  and mutants open. Sign-off's power and IR checks take their activity from the workload run at the design's
-  floor (`+miss_rate_min=200`, `[power]` in `signoff/rfs.toml`).
-- The release 2.1 sign-off figures come from runs on one build: the whole run at e74517a, and power and IR again
-  at d3f7105 (both pass), after the power run got its own floor. Goals read no figure in an `--only` run, so the
-  two hit goals' pending rows are not yet seen to take effect; the whole run at d3f7105 was not made, and no
-  `--release` run, which cannot pass while anything is pending.
-- Mutants on main's RTL: 26 of 30 (the bar) and 20 of 20. Three of the four survivors lie in the new
-  request-mark logic, where a mutant changes only how many requests the scheduler spends or the order of a
-  piece's reads, which no bench run observes at the ports; the fourth is the splitter survivor below.
-- Release 2.0: hold at FF is +10.7 ps in sign-off, 1.3 ps short of the base's repair margin of 12 ps. The 15 functional
-  endpoints under 12 ps are input-port paths (`axi_rdata` into `u_miss_engine/beat_data`, `pu_data` into
-  `u_footprint/corner_top`), and the shift mode adds scan hops in the APB bridge; the counters read +15.3 ps.
-  The flow's repair works to 12 ps on its own extraction, which reads the port reference register's clock,
-  behind a leaf clock gate, 1.5 ps later than sign-off does. One attempt, a fifth ECO round repairing hold to
-  14 ps (`flow/scripts/eco_hold.tcl`, not in the flow; it runs on release 2.0's build of abb7d02), brought sign-off's hold at FF to +12.9 ps in a trial on
-  release 2.0's fourth-round database, setup unchanged, read by the slack check alone (`runs/revision_b.rst`).
-- DRC draws on release 2.0 have read 329 of the die's 384 windows, every one of the 268 without an SRAM among
-  them, in eighteen draws that all passed with stock classes only. The 55 unread windows lie under SRAMs (6 in
-  part, 49 by more than half), which the draws seldom take (`runs/drc_seeds.rst`).
-- The spare check's bound inside the bank channels is half the channel's length taken from the centre of the
-  channel's end, hypot(21, 4.5) = 21.5 um, since a register at the channel's middle stands half a channel's
-  length from any group at its mouth; the worst channel register reads 21.09 um.
-- Main's build on this machine departs from release 1.2's and 1.3's earlier release builds from the base's
-  detailed route on, and why is not known (`runs/rebuild.rst`). The machine record written at the start of
-  revision B's work equals release 1.4's, so no later-machine rebuild arose.
-- The ECO route's fix for `DRT-1231`, a pin without access point (`runs/eco_pin_access.rst`), is under
-  `ECO_EDGE_NETS`, which the flow leaves off. No `DRT-1231` came up in release 2.0's ECO rounds. In release 2.1's
-  first round it stopped the first route session on an SE pin in `u_footprint`, and the second session
-  destroyed the wires of 155 nets within 2 um of the pin and routed again.
-- `make trunk-spacing` fails on the tree stage on crowded leaves whose pin windows meet; the trunk pass and its
-  repairs leave no wire below M6, so the check stays outside the own checks.
-- The sign-off run's bank powers are each bank's Liberty power on the workload plus the limit's 5 and 2 mW, so the
-  grid is judged at more than the requirement's assumption. A lower load can only lower the drop.
-- The cell count is twice the plan's 50,000, because the line state in flops, the output queue and the window
-  entries are larger than the plan estimated. It is reported, not padded or cut.
-- One surviving mutant remains from release 2.0's sign-off run: bit 10 of the splitter's first-piece row sum stuck at 0. A
-  SymbiYosys proof (`make prove`, `runs/splitter_proof.rst`) shows that under the footprint unit's clamp bits 9
-  and 10 of that sum are never set while a footprint is valid, so the mutant changes no port then. The bench does
-  not kill it, so sign-off still counts it as a survivor.
-- The four-state reset check lists six data registers that stay unknown beside their reset valid bits; each is
-  named in the check with its qualifier.
-- Four points of the rtl check (the top bit of each chroma clamp of the footprint unit) rest on the check's random
-  runs, not on a proof (`runs/equivalence.rst`).
-- The counter proofs start the wrap cover from a free register state, since from reset the wrap takes 2^32 stall
-  cycles; the read path of the counters' addresses and the two events' wiring in `rfs.sv` are left to the bench.
-
-## Release 2.1 (not built to the end)
-
-Release 2.1 is the layout of main's RTL (freeze ea44fb0), built from a clean clone of 91666f9
-(`runs/release_2_1.rst`). The flow changed in one place: trunk spacing keeps two sites from fixed cells, as it
-does from other trunk cells. This was needed because its first tree stage stopped on a leaf gate placed one site
-from a spare flop, against both masters' placement padding. The build has not been signed off.
 
 ## Release 2.0
 
