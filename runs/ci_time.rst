@@ -366,3 +366,9 @@ bench's twelve runs take 18.6 s of CPU (was 12.7 s). A rehearsal of 6ffb8f4 on a
 at the lowest priority beside release 2.1's route and ECO stages on eight threads, ended ``4 passed, 0 failed``
 in 1,139 s (19.0 minutes, 78.9 minutes of CPU). That is not a clean timing figure, and no idle rehearsal of the
 new bench was run.
+
+With the workload run failing on the specification's miss rate (bench, coverage and mutants listed in
+``signoff/pending``), a rehearsal of db4894d on a clean clone with an empty HOME, at nice 10 and otherwise alone
+on the machine, ended ``4 passed, 0 failed`` in about 19.5 minutes (03:01 to 03:20 by the clock). The test
+target ended ``SIGNOFF PARTIAL`` with bench, coverage and mutants open, exit 0; mutants stop at their first
+item when a run fails.
