@@ -125,8 +125,8 @@ against a generated DEF of its interface. Every build writes a record of its mac
 saved stage database. CI runs the function checks beside the flow to placement with the spare stage. Release 2.0 is signed off (`--record` and `--release`, SIGNOFF PASS at rfs) with
 every own check passing. Release 2.1 passes every own check and every sign-off check but those listed in
 `signoff/pending`, so its sign-off ends OPEN (below). The counter proofs pass (`make prove`, 22 sby calls in
-34 s). A CI rehearsal of 6ffb8f4 (release 2.1's RTL and bench) with an empty HOME ended 4 passed in 1,139 s,
-at the lowest priority beside release 2.1's route and ECO stages on eight threads; the last rehearsal on an
+34 s). A CI rehearsal of db4894d with an empty HOME ended 4 passed in about 19.5 minutes, the test target PARTIAL
+with bench, coverage and mutants open (listed); the last rehearsal on an
 otherwise idle machine, of 9915f43, took 586 s (`runs/ci_time.rst`).
 
 Open:
