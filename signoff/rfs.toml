@@ -9,12 +9,6 @@ odb = "build/rfs/final/rfs.odb"
 gds = "build/rfs/final/rfs.gds"
 
 # FROZEN INTERFACE
-[power]
-# The workload run with its miss-rate floor at 8 and 48 cycles of latency at the design's one piece every
-# five cycles: power and IR drop take their activity from a run that passes, and the specification's floor,
-# which the design misses, stays in the bench's own workload run (signoff/pending).
-workload = "test=workload +miss_rate_min=200"
-
 [frozen]
 start = "signoff/rfs_release_1_4_interface.def"
 keep = ["ports", "pins", "pin_order", "outline"]
