@@ -247,5 +247,6 @@ and row 30 is the specification's sustained rate, which the design does not meet
        did not reach one piece every four cycles without starving older pieces, and put the design over the
        cell ceiling (Release 2.1 record, Attempts at one piece every four cycles). The goal stays open at 200
        pieces per 1000 cycles.
-     - ``FIGURE miss_pieces_per_kcycle`` in the workload run, against the sign-off goal; the same run holds
-       both streams to one piece every four cycles at 8 and 48 cycles of latency and fails there.
+     - ``FIGURE miss_pieces_per_kcycle`` in the workload run, against the sign-off goal, which stays open;
+       the same run holds both streams to the design's one piece every five cycles at 8, 48 and 96 cycles
+       of latency, so that it fails if the rate drops.

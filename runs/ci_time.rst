@@ -372,3 +372,8 @@ With the workload run failing on the specification's miss rate (bench, coverage 
 on the machine, ended ``4 passed, 0 failed`` in about 19.5 minutes (03:01 to 03:20 by the clock). The test
 target ended ``SIGNOFF PARTIAL`` with bench, coverage and mutants open, exit 0; mutants stop at their first
 item when a run fails.
+
+With the workload run's floor back at the design's rate, a rehearsal of 61b0df9 on a clean clone with an empty
+HOME, at nice 10 beside the own checks and clock budgets of release 2.1's sign-off (three threads), ended ``4
+passed, 0 failed`` in 1,040 s (17.3 minutes). The test target ended ``SIGNOFF PARTIAL`` with design, bench,
+coverage and mutants passing, and lock not applicable, since a clone has no lock to compare.

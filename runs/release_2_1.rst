@@ -97,10 +97,13 @@ The plan derives this under Window depth.
 Attempts at one piece every four cycles
 ---------------------------------------
 
-The workload run now holds both streams to one piece every four cycles at 8 cycles and at two cycles a window
-entry (48), where neither the window nor the miss slots limit them. On main's RTL it fails there with four
-checks (200 pieces per 1000 cycles on each), and it still fails after the attempts below, so the run stays a
-listed miss. Since coverage, mutants and the netlist runs need every run to pass, they are listed too.
+For these attempts the workload run held both streams to one piece every four cycles at 8 cycles and at two
+cycles a window entry (48), where neither the window nor the miss slots limit them (27740b9). On main's RTL it
+failed there with four checks (200 pieces per 1000 cycles on each), and it still failed after the attempts
+below. With the rate out of reach, that floor failed the run on every sign-off and took coverage, mutants, the
+netlist workload runs, the goals' bench figures and power's activity with it. At 61b0df9 the floor went back
+to the design's 200 at every latency, so that the run fails if the rate drops, and the goal alone judges the
+figure against the specification's 250.
 
 The banks hold a line as 64 bits in each of eight single-ported banks, so they move one line a cycle in all.
 A piece with one new line needs five line moves (four reads, one write). The only way to four cycles with
@@ -241,14 +244,14 @@ route ended with 0 violations. On the clock ECO's extracted parasitics, setup at
 
 Finish, GDS and views followed, and ``views_readback`` reported 0 failed. Every stage is content-stamped: the
 clone was brought forward to 48eed0e and then to e74517a, and each time ``make signoff`` printed ``inputs
-unchanged`` for every layout stage. At d3f7105 only sign-off's power, IR and goals checks ran. At e74517a synthesis ran again, since ``rtl/rfs_tag_store.sv`` changed, and
+unchanged`` for every layout stage, and so it was again at 61b0df9. At d3f7105 only sign-off's power, IR and goals checks ran. At e74517a synthesis ran again, since ``rtl/rfs_tag_store.sv`` changed, and
 wrote the same netlist byte for byte, as a synthesis of that RTL in a copy of the tree had shown with ``cmp``
 before the commit.
 
 Sign-off
 --------
 
-Three sign-off runs read the same final database.
+Four sign-off runs read the same final database. The last, at 61b0df9, is release 2.1's sign-off.
 
 - 48eed0e, ``make signoff SIGNOFF_JOBS=7`` (the workload run's floor at one piece every five cycles): SIGNOFF
   OPEN rfs, 28 passed, open: goals (the miss rate, 200). Bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (26 of
@@ -266,8 +269,20 @@ Three sign-off runs read the same final database.
   and the two hit goals listed: power passes (103.7 mW, 75.6 in SRAMs) and IR drop passes (1.55%, 10.9 mV).
   Goals read no bench figure in an ``--only`` run and fail there, so the hit goals' pending rows are not yet
   seen to take effect. A whole run at d3f7105 was not made.
+- 61b0df9, ``make signoff SIGNOFF_JOBS=12``, with the workload run's floor back at one piece every five cycles
+  at every latency, the plusarg and the power run's own floor removed, and the pending list down to the miss
+  goal: SIGNOFF OPEN rfs, 28 passed, open: goals (``bench_miss_pieces_per_kcycle`` 200, at least 250). The two
+  hit goals read 1000 lines per 1000 cycles and 12 cycles. Bench 16 of 16, coverage 100% of lines and
+  branches, mutants 26 of 30 and 20 of 20 with the same four survivors, gatesim 24 of 24. Setup at SS +9.1 ps,
+  hold +27.9 ps at SS and +12.0 ps at FF, power 103.7 mW (75.6 in SRAMs), IR drop 1.55% (10.9 mV), 97,717
+  synthesized cells. The record check wrote 21 figures to ``runs/signoff.csv``. Every own check passed, and so
+  did the clock budgets: scan shift through 16 chains of up to 1,174 flops, four-state reset, rule audit
+  with 0 um of trunk below M6, SLVT share 10.00%, spare check with reach 14.33 and 21.10 um, floorplan check,
+  TT clock-pin slew 41.0 ps, SS insertion 291.8 ps and skew 46.9 ps. ``make signoff`` exited 0. After it,
+  ``scripts/stage_digests.py compare`` found all 39 stage digests equal to ``runs/digests_release_2_1.txt``, and
+  the build's machine record equals ``runs/machine_release_2_1.txt``.
 
-The check lines of the e74517a run and the d3f7105 run are in ``runs/signoff_release_2_1.txt``.
+The check lines of the 61b0df9, e74517a, d3f7105 and 48eed0e runs are in ``runs/signoff_release_2_1.txt``.
 
 Open and seen
 -------------

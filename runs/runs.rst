@@ -456,8 +456,8 @@ estimates.
      - not read
      - release_2_1.rst
    * - release-2.1 (mended RTL)
-     - clean clone begun at 91666f9, empty build folder; brought forward to 48eed0e, e74517a and d3f7105
-     - sign-off at e74517a: SIGNOFF FAIL (22 passed; power, IR and goals without the failing workload run; bench, coverage, mutants and gatesim listed); own checks and clock budgets pass; at 48eed0e SIGNOFF OPEN (28 passed, goals open)
+     - clean clone begun at 91666f9, empty build folder; brought forward to 48eed0e, e74517a, d3f7105 and 61b0df9
+     - sign-off at 61b0df9: SIGNOFF OPEN (28 passed, goals open on the miss rate alone); own checks and clock budgets pass; at e74517a SIGNOFF FAIL (22 passed, the workload run failing on the specification's floor); at 48eed0e SIGNOFF OPEN (28 passed, goals open)
      - +9.1 (sign-off)
      - 0 (sign-off)
      - +12.0 at worst (sign-off)

@@ -1,24 +1,25 @@
 name,figure,value
-rfs,bench_cycles,12873
+rfs,bench_cycles,12524
 rfs,bench_hit_latency_cycles,12
 rfs,bench_hit_lines_per_kcycle,1000
-rfs,bench_miss_end_ns,16092
-rfs,bench_miss_start_ns,11211
+rfs,bench_miss_end_ns,15656
+rfs,bench_miss_pieces_per_kcycle,200
+rfs,bench_miss_start_ns,11013
 rfs,bench_unit21_lines_per_kcycle,1000
 rfs,bench_zquad_lines_per_kcycle,1000
-rfs,cell_area_um2,15528
+rfs,cell_area_um2,15715.4
 rfs,core_area_um2,35777.6
 rfs,die_area_um2,37464.2
-rfs,excepted_endpoints,59211
+rfs,excepted_endpoints,59718
 rfs,exceptions,18
-rfs,hold_slack_ns,0.010661
+rfs,hold_slack_ns,0.012024
 rfs,max_delays_ns,11.25
 rfs,period_ns,1.25
-rfs,power_mw,103.532
-rfs,setup_slack_ns,0.013326
-rfs,synth_cells,96290
-rfs,timed_endpoints,96467
-rfs,wire_length_um,761268
+rfs,power_mw,103.673
+rfs,setup_slack_ns,0.009075
+rfs,synth_cells,97717
+rfs,timed_endpoints,97580
+rfs,wire_length_um,773010
 rfs_eco1,bench_cycles,12873
 rfs_eco1,bench_hit_latency_cycles,12
 rfs_eco1,bench_hit_lines_per_kcycle,1000
