@@ -412,11 +412,12 @@ Throughput
   run measures ``FIGURE miss_pieces_per_kcycle`` on both streams at four cycles of memory latency per window
   entry, and it reads 200 pieces per thousand cycles against the specification's 250, which is not met. The
   run holds both streams at 8 cycles, two cycles an entry and four cycles an entry to the design's one piece
-  every five cycles, so that it fails if the rate drops. The eight banks move one line a cycle, so one piece every four cycles needs each new line read from
-  a buffer beside the banks while they write it. That saves the cycle only if the piece issues within about
-  two fills of its line, and under a steady stream the window holds up to 20 ready pieces ahead of it. A
-  two-line buffer alone costs about 4,700 cells, which puts the design over the ceiling of 100,000. At four
-  cycles an entry the window bounds the rate below 250 in any case (see Window depth).
+  every five cycles, so that it fails if the rate drops. The eight banks move one line a cycle, so one piece
+  every four cycles needs each new line read from a buffer beside the banks while they write it. That saves
+  the cycle only if the piece issues within about two fills of its line, and under a steady stream the window
+  holds up to 20 ready pieces ahead of it. A two-line buffer alone costs about 4,700 cells, which puts the
+  design over the ceiling of 100,000. At four cycles an entry the window bounds the rate below 250 in any
+  case (see Window depth).
 
 Sizes and margins
 -----------------

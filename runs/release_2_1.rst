@@ -244,14 +244,16 @@ route ended with 0 violations. On the clock ECO's extracted parasitics, setup at
 
 Finish, GDS and views followed, and ``views_readback`` reported 0 failed. Every stage is content-stamped: the
 clone was brought forward to 48eed0e and then to e74517a, and each time ``make signoff`` printed ``inputs
-unchanged`` for every layout stage, and so it was again at 61b0df9. At d3f7105 only sign-off's power, IR and goals checks ran. At e74517a synthesis ran again, since ``rtl/rfs_tag_store.sv`` changed, and
-wrote the same netlist byte for byte, as a synthesis of that RTL in a copy of the tree had shown with ``cmp``
-before the commit.
+unchanged`` for every layout stage, and so it was again at 61b0df9. At d3f7105 only sign-off's power, IR and
+goals checks ran. At e74517a synthesis ran again, since ``rtl/rfs_tag_store.sv`` changed, and wrote the same
+netlist byte for byte, as a synthesis of that RTL in a copy of the tree had shown with ``cmp`` before the
+commit.
 
 Sign-off
 --------
 
-Four sign-off runs read the same final database. The last, at 61b0df9, is release 2.1's sign-off.
+Five sign-off runs read the same final database. The run at 61b0df9 is release 2.1's sign-off, and the run at
+600b05a repeats it with the record compared.
 
 - 48eed0e, ``make signoff SIGNOFF_JOBS=7`` (the workload run's floor at one piece every five cycles): SIGNOFF
   OPEN rfs, 28 passed, open: goals (the miss rate, 200). Bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (26 of
@@ -281,8 +283,11 @@ Four sign-off runs read the same final database. The last, at 61b0df9, is releas
   TT clock-pin slew 41.0 ps, SS insertion 291.8 ps and skew 46.9 ps. ``make signoff`` exited 0. After it,
   ``scripts/stage_digests.py compare`` found all 39 stage digests equal to ``runs/digests_release_2_1.txt``, and
   the build's machine record equals ``runs/machine_release_2_1.txt``.
+- 600b05a, ``signoff run signoff/rfs.toml -j 12`` without ``--record``, on the same build, after the record
+  and documents of the 61b0df9 run were committed: SIGNOFF OPEN rfs, 29 passed, open: goals (the miss rate,
+  200). The record check compared 23 figures with ``runs/signoff.csv`` and passed.
 
-The check lines of the 61b0df9, e74517a, d3f7105 and 48eed0e runs are in ``runs/signoff_release_2_1.txt``.
+The check lines of the 600b05a, 61b0df9, e74517a, d3f7105 and 48eed0e runs are in ``runs/signoff_release_2_1.txt``.
 
 Open and seen
 -------------

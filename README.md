@@ -21,7 +21,8 @@ outline, clocks, modes, constraints and every target stay as in release 2.0.
 clean clone of main, begun at 91666f9 and brought forward to 61b0df9, where every layout stage printed `inputs
 unchanged`. There `make signoff` ran `signoff run signoff/rfs.toml --record`, which passed every check but the
 goals, open on the sustained miss rate alone, and every own check and the plan's clock budgets passed
-(`runs/signoff_release_2_1.txt`).
+(`runs/signoff_release_2_1.txt`). A run without `--record` at 600b05a, which adds that run's record and
+documents, ended the same way with its record check passing (29 passed).
 
 One target of the specification is not met: the sustained miss rate, one four-line piece every four cycles
 (`bench_miss_pieces_per_kcycle`, at least 250). The design gives 200 pieces per 1000 cycles on both miss
